@@ -1,0 +1,110 @@
+=============
+Design review
+=============
+
+Before any design work the plan was checked against the requirements by
+working concrete cases through it and recomputing its budgets. Every fault
+that could be shown with a failing case was fixed in the specification. The
+table gives each case, its severity, the fix and the bench run or flow run
+that covers it. Bench runs are selected with ``+test=`` in the chip testbench
+(``xcor_chip_tb``) or the tile testbench (``xcor_tile_tb``). Flow runs are
+recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - ``spi_cs_n`` rises 0 to 25 ns after the last edge of a ``CTRL`` write.
+       As a reset of the whole SPI block it clears the word and its request
+       while the core still synchronizes it, and the write is lost or zeros
+       are written.
+     - serious
+     - ``spi_cs_n`` resets only the bit counter and command state. The word,
+       its address and the request toggle sit in a holding register that only
+       ``rst_n`` resets.
+     - chip ``test=finding1``: ``spi_cs_n`` 0 ns and 18 ns after the last
+       edge, a burst cut in its third word
+   * - 2
+     - ``rst_n`` is released inside a burst write. The SPI side starts counting
+       at a data bit and writes later words to a misframed address.
+     - moderate
+     - After its reset the core ignores requests until it has seen ``spi_cs_n``
+       high.
+     - chip ``test=finding2``: release at several bit positions, no register
+       changes
+   * - 3
+     - A delay change needs new words, but a schedule of 16 slots on valid
+       cycles only keeps pace with consumption. Taps at the boundary come from
+       words never loaded, in unflagged frames.
+     - serious
+     - Schedule on core cycles with about 5 spare in 21, four-word windows,
+       bypass from the write register, next delays 128 cycles or more before
+       the mark reaches R.
+     - chip ``test=finding3``: changes in two consecutive frames across a word
+       boundary, delays 0 and 480, against the model
+   * - 4
+     - Selects copied with the delays switch the crossbar about 43 cycles
+       before the new frame's data reach X, and late captures of the previous,
+       unflagged frame count new routing against old data.
+     - moderate
+     - Each user switches when the frame mark reaches its stage: reader at R,
+       crossbar between R and X, timer at its boundary.
+     - chip ``test=finding4``: row 0 of tile 0 moved to receiver 23, both
+       frames against the model
+   * - 5
+     - After a reset or restart with ``DELAY`` 480, taps read stale history for
+       about 690 cycles, into the second frame at ``FRAME_LEN`` 1 or 2, which
+       is not flagged.
+     - moderate
+     - Frame 0 starts after B + 481 samples and is flagged. A stop takes effect
+       at the next frame boundary.
+     - chip ``test=finding5`` on the RTL and on the netlist with random SRAM
+       contents, ``FRAME_LEN`` 1 and 2
+   * - 6
+     - Late captures are written in the first cycles of the next sweep. With
+       the bank bit flipped at ``frame_start`` they land in the new bank, and a
+       host read meets an integrator write on one SRAM.
+     - serious
+     - Every integrator access carries its bank bit. The readout bank flips 16
+       cycles after ``frame_start``, in a slot the first sweep leaves free.
+     - tile ``test=swap_reads``: ``FRAME_LEN`` 1, reads in the first four
+       cycles after ``frame_start``, word 255
+   * - 7
+     - ``FRAME_LEN`` 0 defines no frame, above 2^23 sweeps an integrator can
+       wrap, and below 342 sweeps a full readout spans a swap unseen.
+     - moderate
+     - 23-bit ``FRAME_LEN`` with 0 stored as 1, ``FRAME_COUNT`` in ``STATUS``,
+       342 sweeps stated as the minimum for a full readout.
+     - chip ``test=finding7``: ``FRAME_LEN`` 0, a burst across a swap
+   * - 8
+     - With the sweep mux at the east end of each column, 2,560 prescaler bits
+       cross a cut that offers about 2,200 tracks on Metal3 and Metal5.
+     - serious
+     - Mux levels spread through the array, about 40 bits per column at the
+       east end.
+     - tile flow ``tile_groute_1``: overflow at placement and global route
+   * - 9
+     - The top's 0.58 mm2 overfills a 450 um band once halos are counted, and
+       the delay unit takes about 1,100 um of its height.
+     - moderate
+     - Band of 540 um with the SRAMs in its west half, die about 2.65 mm,
+       crossbar north of the delay unit.
+     - chip flow ``chip_place_1``: band utilization and overflow
+
+The review recomputed the following and left them unchanged: the fold mapping
+(exactly 496 baselines, each cell with the lane bits it needs), the five-cycle
+latency from R to C, the 10-bit prescaler floor, the read-add-write schedule of
+512 accesses per sweep, the SRAM read into a register (about 1.4 ns of slack
+at the slow corner), the ``spi_miso`` and ``sample_in`` budgets, the pad slots
+per side, the tile's share of the IR drop and the scan shift time.
+
+The crossbar, prescaler and adder paths, the clock insertion across the
+hierarchy and the chip's share of the IR drop were not reached. They are left
+to the first placed runs of the tile and the chip, and their figures go into
+the run records in ``runs/``.

@@ -1,0 +1,451 @@
+====================================
+XCOR correlator chip: specification
+====================================
+
+XCOR is the complete correlator of a small-satellite aperture-synthesis
+radiometer. It takes 32 one-bit receivers at 100 MS/s, delays each receiver by
+its own number of samples, and counts the I-I and I-Q agreements of all 496
+receiver pairs. Every receiver carries a real IF at a quarter of the sample
+rate, which makes the next sample of a receiver its quadrature tap. The product
+of two one-bit samples is their agreement (an XNOR). Agreements are counted in
+short prescalers beside each product and swept into 32-bit integrators, and
+you read the integrators through a single SPI port (3.6-GHz 0.2-mW/ch/GHz
+65-nm Cross-Correlator for Synthetic Aperture Radiometry, sections II and III).
+
+The chip is built in the IHP SG13G2 PDK with the approved cell list only. It is
+a pad ring with top logic and one hardened partition placed four times. You
+find the behaviour at the ports and registers, cycle by cycle, in the XCOR
+interface specification. This document gives the structure, the floorplan and
+clocking, and the derivation of the main sizes and margins.
+
+
+Levels
+======
+
+=============  ======================  ===============================================
+Module         Instances               Contents
+=============  ======================  ===============================================
+``xcor_chip``  top level               pad ring, capture register and FIFO, delay
+                                       unit, crossbar, transport registers, SPI port
+                                       and registers, frame timer, four tiles
+``xcor_tile``  ``u_tile0`` to          128 cells with 256 prescalers, the sweep, two
+               ``u_tile3``             integrator SRAMs, the readout port
+=============  ======================  ===============================================
+
+The tiles are direct children of ``xcor_chip`` and are instantiated without
+parameter overrides. Their static ``fold`` input is tied to 0 for tiles 0 and
+1 (squares) and to 1 for tiles 2 and 3 (folded triangles). SRAMs, clock gates
+and synchronizers sit behind the wrappers ``xcor_sram_256x32``,
+``xcor_sram_256x16``, ``xcor_clock_gate`` (around ``sg13g2_slgcp_1``) and
+``xcor_sync``.
+
+
+Clocks and modes
+================
+
+==============  ========================  =======  ===============  =================================
+Clock           Source                    Period   Setup / hold     Logic
+                                                   uncertainty
+==============  ========================  =======  ===============  =================================
+``clk_core``    north pad, tile ``clk``   7.5 ns   0.25 / 0.05 ns   core and tiles
+``clk_sample``  south-west corner pad     10 ns    0.3 / 0.05 ns    capture register, FIFO write side
+``spi_sck``     north pad                 40 ns    1.0 / 0.05 ns    SPI bit counter, shift and
+                                                                    holding registers
+==============  ========================  =======  ===============  =================================
+
+The three clocks are mutually asynchronous. Every crossing goes through a
+two-flop synchronizer or a Gray-coded pointer and is constrained with
+``set_max_delay`` of at most 7.5 ns. The tile's constraints name its clock
+``clk_core`` on port ``clk``, and the same limits apply at both levels.
+
+There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
+``shift``, both are 1 and the tester drives all three clock pins with one
+25 MHz clock. The shift constraints time the three clocks as one, with 1.0 ns
+setup uncertainty everywhere.
+
+
+Data path and latency
+=====================
+
+Samples are captured on ``clk_sample`` and written into an asynchronous FIFO of
+8 words of 32 bits. The core reads a word in every cycle in which the FIFO is
+not empty. At 100 MS/s into 133.3 MHz this is 0.75 words per core cycle (750
+samples per 1,000 core cycles), and no stage stalls. The frame timer issues its
+marks (``sweep_start``, ``frame_start`` and ``running``) at the core input, and
+they travel with the samples.
+
+==========  ==================================================  =====================  =========
+Stage       Register                                            Place                  Cycle
+==========  ==================================================  =====================  =========
+capture     ``sample_in`` on ``clk_sample``, then the FIFO       south-west corner      sample
+core input  FIFO read register with ``valid``, marks issued     band, south            t - D
+R           delay-reader output ``tap_i``, ``tap_q``, marks      delay unit             t
+X           crossbar output, 128 bits and marks                  north of delay unit    t+1
+T           transport register, one per tile                    band east edge         t+2
+P           tile input register                                 tile west edge         t+3
+A           agreement register, one I-I and one I-Q bit a cell  each cell              t+4
+C           prescaler count register                            each cell              t+5
+==========  ==================================================  =====================  =========
+
+R to C is five core cycles (37.5 ns) for every receiver and tap, the
+specification's limit. The cycle in which T holds a value is the tile's port
+cycle. The depth D from the core input to R is fixed by the delay unit and
+equal for every receiver. Because the marks travel with the data, D does not
+appear in any result. From the pin to the core input a sample spends one
+``clk_sample`` cycle in the capture register and about three to four core
+cycles in the FIFO (write, pointer synchronizer, read register), an estimate
+until the first netlist simulation.
+
+
+Delay unit
+==========
+
+Bank b (0 to 3) is one ``RM_IHPSG13_1P_256x16_c2_bm_bist`` and serves
+receivers 8b to 8b+7. Receiver r owns the 32 words starting at 32(r mod 8),
+a circular history of 512 samples in words of 16. A write register assembles
+each receiver's next word, and the eight receivers of a bank start their words
+at staggered phases. The reader keeps a window of four words per receiver and
+picks the I tap x[n-B-d] and the Q tap x[n-B-d+1] with a barrel shift, where d
+is ``DELAY[r]`` (0 to 480) and B = 40 is the base latency common to all
+receivers. A word that is still in the write register is taken from there.
+SRAM read data are registered at the macro pins.
+
+At d = 480 the I tap is B + 480 = 520 samples behind the newest sample. The
+SRAM and the write register always hold at least the last 512 samples. The
+reader fetches every word into its window at least 16 samples before it first
+uses it and keeps it until it has passed it, which extends the reach to
+512 + 16 = 528 samples. That allows B up to 48, and B = 40 leaves 8 samples of
+margin.
+
+The bank's schedule runs on core cycles. In every 16 samples it makes one
+write and one read for each of its eight receivers, 16 accesses. At 100 MS/s,
+16 samples last 160 ns or 21.3 core cycles, and about 5.3 of those cycles are
+spare for refill reads after a delay change. A change can need a whole new
+window of four words for all eight receivers, 32 reads per bank, which take
+32 / 5.3 x 21.3 = 128 core cycles. That is the minimum lead of the next delays
+before the frame mark reaches R.
+
+
+Crossbar
+========
+
+Each tile has 16 one-bit row inputs and 8 two-bit column inputs (I and Q), 96
+inputs and 128 bits over the four tiles. Each row bit is a 64:1 multiplexer of
+the 64 tap bits, each column bit a 32:1 multiplexer of the I or the Q taps, and
+all are registered in X. A row select names a receiver and a tap (6 bits), a
+column select names a receiver (5 bits). The reset values of the selects give
+all 496 baselines, and the chip correlates without any configuration.
+
+====  ========  ==============  ==============  ===========  ===================================
+Tile  ``fold``  Rows 0-7        Rows 8-15       Columns      Baselines
+====  ========  ==============  ==============  ===========  ===================================
+0     0         I of 0-7        I of 8-15       16-23        128 (0-15 with 16-23)
+1     0         I of 0-7        I of 8-15       24-31        128 (0-15 with 24-31)
+2     1         I of 0-7        Q of 0-7        8-15         120 (64 + 28 + 28), 8 self terms
+3     1         I of 16-23      Q of 16-23      24-31        120 (64 + 28 + 28), 8 self terms
+====  ========  ==============  ==============  ===========  ===================================
+
+Tiles 0 and 1 hold the 16 x 16 = 256 pairs between receivers 0-15 and 16-31.
+Tiles 2 and 3 hold the 16 x 15 / 2 = 120 pairs within each half. That is
+496 = 32 x 31 / 2 in all.
+
+
+Tile array and fold mapping
+===========================
+
+Cell (r, c), with row r = 0 to 15 and column c = 0 to 7, holds two prescalers,
+type 0 for I-I and type 1 for I-Q. With ``fold`` at 0 every cell correlates
+row r with column c. With ``fold`` at 1 the upper half (rows 0 to 7) is
+unchanged and gives the 64 pairs of row and column receivers. The lower half
+folds two triangles into one square, with i = r - 8 and j = c:
+
+* j < i pairs column receivers i and j (28 pairs),
+* j > i pairs the receivers on rows j and i and takes Q from row lane r
+  (28 pairs),
+* j = i counts the self terms of the receiver on row i, and its I-I prescaler
+  counts valid samples.
+
+Each cell gets the three lane bits it needs. The interface specification gives
+them in its section Cell operands.
+
+
+Prescalers and sweep
+====================
+
+A prescaler is ``PRESCALE_BITS`` wide, a parameter of ``xcor_tile`` with
+default 10 (10 to 12 allowed). Prescaler a, with a = 32c + 2r + type, is
+captured once per sweep at a fixed cycle, and in that cycle it loads the
+current agreement bit, so no count is lost. A sweep lasts 512 cycles and
+captures the 256 prescalers two cycles apart. At most 512 agreements fall
+between two captures, and the 513 values 0 to 512 need 10 bits, which is the
+floor. A wider prescaler adds cells and changes no result or throughput. The
+width is chosen after the first synthesis to bring the chip nearest to 84,000
+placed cells.
+
+The sweep mux is pipelined and spread through each column, with a mux level
+beside each pair of cells and another for each group of eight. About 40 bits
+per column reach the east end instead of 320 (16 cells x 2 prescalers x 10
+bits). Wiring all 2,560 prescaler bits of a tile to its east end would need
+that many horizontal tracks across a 525 um cut. Metal3 and Metal5 offer
+2 x 525 / 0.42 = 2,500, and about 2,200 once the Metal5 straps are taken out.
+
+
+Integrator banks and readout
+============================
+
+Each tile has two ``RM_IHPSG13_1P_256x32_c2_bm_bist``, one per bank. The
+integrator does a read-add-write of each captured prescaler into the active
+bank, 256 reads and 256 writes per sweep, alternating, and no macro sees more
+than one access per cycle. The first sweep of a frame writes without reading.
+The banks swap at every ``frame_start``. Every integrator access carries its
+own bank bit, because the last writes of a frame land in the first cycles of
+the next frame's first sweep. The readout bank flips 16 cycles after
+``frame_start``, once those writes are done. Host reads use the read slots,
+which the first sweep leaves free, and never meet an integrator access on one
+macro.
+
+A word counts at most 512 agreements per sweep, and ``FRAME_LEN`` is at most
+2^23 - 1 = 8,388,607 sweeps. A word therefore reaches at most
+8,388,607 x 512 = 4,294,966,784, below 2^32 = 4,294,967,296, and no
+integrator can wrap.
+
+SRAM read data are registered at the macro pins, because their clock-to-output
+is 5.1 to 5.4 ns at the slow corner. That path keeps about
+7.5 - 0.25 - 5.4 - 0.45 = 1.4 ns of slack, with 0.45 ns for setup and wire.
+``rd_data`` is registered near the SRAMs, crosses the tile to its west edge in
+one cycle and is captured by a chip register beside the T registers.
+
+A full readout over SPI moves 1,024 words of 32 bits, which takes
+1,024 x 32 x 40 ns = 1.31 ms at 25 MHz. A sweep lasts 512 x 7.5 ns = 3.84 us,
+so a full readout fits in one frame only from 1.31 ms / 3.84 us = 341.3, that
+is 342 sweeps (1.313 ms). You read shorter frames in parts. One tile of 256
+words takes 0.33 ms and fits from 86 sweeps.
+
+
+Frame timer, start and stop
+===========================
+
+The frame timer sits at the core input. It has the states IDLE (after reset),
+FILL, RUN and a final stop sweep. In RUN it issues ``sweep_start`` every 512
+core cycles and ``frame_start`` with every ``FRAME_LEN``-th sweep. You write
+``DELAY``, ``ROW_SEL``, ``COL_SEL`` and ``FRAME_LEN`` into pending registers.
+At a load point before each frame mark the pending values become the next
+values, and each user switches to them when the frame mark reaches its
+stage. The delay reader switches its output at the mark at R, the crossbar as
+the mark passes from R to X, and the frame timer takes ``FRAME_LEN`` at the
+load point. The active copies sit beside their users and are reached by a
+narrow register bus from the SPI block.
+
+The load point for frame 0 comes as sample B + 481 = 521 enters the delay
+unit. From then on every tap at every delay up to 480 holds a sample of the run
+(521 - 520 = 1). Frame 0 starts 128 samples later, with sample 649. No sample enters faster than
+one per core cycle, which gives the refill its 128 core cycles. For every later
+frame the load point comes 160 core cycles before the next frame mark at the
+core input (sweep cycle 512 - 160 = 352 of the frame's last sweep), which is
+the refill time of 128 cycles and 32 cycles of margin. The mark then needs D
+more cycles to reach R.
+
+Clearing ``CTRL.RUN`` takes effect at the next frame boundary. That mark is
+still issued, ends the last frame and begins one that is never completed. The
+timer then runs one more sweep, in which the tiles flush their pipelines and
+clear their prescalers, and returns to IDLE. In IDLE the capture register and
+the FIFO are held in reset. Frame 0 of every run is flagged in ``STATUS``, and
+so is every frame whose delays or selects changed at its start, because its
+windows mix two configurations.
+
+
+Resets
+======
+
+``rst_n`` asserts asynchronously and is released through two-flop reset
+synchronizers in ``clk_core`` (the core and every tile) and in ``clk_sample``.
+The sample domain also has its own reset, which holds the capture register and
+the FIFO while the frame timer is in IDLE. ``spi_cs_n`` high resets only the
+SPI bit counter and command state. ``spi_sck`` does not run between
+transactions, and after its reset the core therefore ignores SPI requests until
+it has seen ``spi_cs_n`` high. With ``test_mode`` at 1 every reset comes
+straight from the pad. The interface specification gives the outcome of each
+reset alone in its section Resets.
+
+
+Test
+====
+
+There are eight scan chains. Chain k enters at ``scan_in[k]`` (north), runs
+through a segment of the top logic in the band, then through chain k mod 2 of
+tile k/2 (tile pins ``scan_in[1:0]`` on the west edge, ``scan_out[1:0]`` on
+the east edge) and leaves at ``scan_out[k]`` (east). No chain ends on the first
+stage of a synchronizer. Latches outside clock gates are not approved, and
+there are no lockup latches. A link between two clock trees is ordered with the
+later clock first and fixed with hold buffers. Clock gates take ``scan_en`` on
+their test enable. The scan ports exist in the RTL with outputs tied low, and
+the chains are stitched in the flow.
+
+A tile has about 3,500 flops (see Sizes and margins), and each tile chain holds
+about 1,750 of them. The top's 4,400 flops give segments of about 550. A chain
+is then about 2,300 flops long and shifts in 2,300 x 40 ns = 92 us at 25 MHz.
+These lengths are estimates until scan insertion reports them.
+
+
+Floorplan
+=========
+
+The die is square, about 2.65 mm on a side, with ``sg13g2_Corner`` cells of
+180 x 180 um and I/O cells of 80 x 180 um. Each side holds
+(2,650 - 2 x 180) / 80 = 28 pad slots. Inputs use ``sg13g2_IOPadIn`` and
+outputs ``sg13g2_IOPadOut16mA``.
+
+=====  ======================================================  =======  =============================
+Side   Signal pads                                             Signals  Supply pads (minimum)
+=====  ======================================================  =======  =============================
+west   ``sample_in[15:0]``                                     16       2 VDD, 2 VSS, IOVDD, IOVSS
+south  ``clk_sample`` (slot next to the south-west corner),    17       2 VDD, 2 VSS, IOVDD, IOVSS
+       ``sample_in[31:16]``
+north  ``clk_core``, ``rst_n``, ``spi_sck``, ``spi_cs_n``,     16       2 VDD, 2 VSS, IOVDD, IOVSS
+       ``spi_mosi``, ``spi_miso``, ``test_mode``,
+       ``scan_en``, ``scan_in[7:0]``, near the west end
+east   ``scan_out[7:0]``                                       8        2 VDD, 2 VSS, IOVDD, IOVSS
+=====  ======================================================  =======  =============================
+
+The east side keeps 14 free slots next to the tiles, which draw most of the
+core current. The chip's IR-drop analysis confirms the number of core supply
+pads.
+
+The four tiles stand in one column against the east side of the core,
+``u_tile0`` at the south, each 1,600 x 525 um with 30 um channels between
+them, in orientations alternating R0 and MX. Every tile signal pin except
+``scan_out`` is on the west edge, centred, facing the band. The top logic
+fills a band 540 um wide on the west side, laid out along the data flow from
+south to north:
+
+* the capture flops and the FIFO at the south-west corner beside ``clk_sample``,
+* the delay unit in the south half, with its four SRAMs in one column along the
+  band's west edge as two facing pairs (MX under R0) that share a channel of
+  about 60 um,
+* the crossbar just north of the delay unit,
+* the SPI block and registers at the north end,
+* the T registers and the ``rd_data`` capture registers at the band's east edge,
+  beside each tile's pin group.
+
+The east half of the band stays free of SRAMs as the route for the 128
+crossbar nets, which may also cross the SRAMs on Metal5 and TopMetal1. Every
+channel, between tiles and between the band and the tile column, is at most
+30 um wide.
+
+Inside a tile, each of the 8 columns is a strip of 16 cells along the long
+axis, and the rows cross the strips. The input registers stand at the west
+edge, the array fills about 1,000 um of the length, and the two SRAMs stand at
+the east end as a facing pair (MX under R0). Their shared channel holds the
+sweep adder and the bank control.
+
+
+Power and routing
+=================
+
+=============  ==================  ===========================================  ======================
+Level          Signal layers       Power grid                                   Pins
+=============  ==================  ===========================================  ======================
+``xcor_tile``  Metal1 to Metal5    Metal1 rails, Metal5 and TopMetal1 straps,   signals on Metal2 to
+                                   Metal5 over the SRAMs                        Metal4, supplies on
+                                                                                TopMetal1
+``xcor_chip``  Metal1 to           TopMetal1 and TopMetal2 in the band,         I/O cells
+               TopMetal1           TopMetal2 over the tiles, joined to the
+                                   tile pins by a macro grid
+=============  ==================  ===========================================  ======================
+
+The static IR drop of 3% per rail (36 mV at 1.2 V) is shared out between the
+levels, because their drops add. The chip takes 2% (24 mV) from the pads to
+every cell and tile pin, and the tile takes 1% (12 mV) from its pins to its
+cells. The chip is filled to the density rules of the PDK.
+
+
+Sizes and margins
+=================
+
+The cell counts are estimates until the first synthesis counts them. Flop
+areas use the scan flop ``sg13g2_sdfrbp_1`` (69 um2), because every flop
+becomes a scan flop.
+
+=============================================================  ======  ===========
+Tile part (estimate)                                           Flops   Other cells
+=============================================================  ======  ===========
+128 cells: 256 prescalers of 10 bits, agreement, operands      2,816   7,700
+spread sweep mux and its pipeline                              500     2,600
+input registers, sweep adder, bank control, readout            200     700
+buffers and hold repair (about 15%)                                    2,000
+total, about 16,500 cells                                      3,500   13,000
+=============================================================  ======  ===========
+
+====================  ==============================================================
+Item                  Derivation
+====================  ==============================================================
+tile cell area        3,500 x 69 um2 + 13,000 x 10 um2 = 0.37 mm2 (estimate)
+tile SRAM area        2 x 416.64 x 118.78 um = 2 x 49,488 um2 = 0.099 mm2
+tile outline          (0.37 + 0.099) / 0.56 = 0.84 mm2 at 56% utilization,
+                      1,600 x 525 um
+top cells             about 17,500 cells with about 4,400 flops (estimate)
+top cell area         4,400 x 69 um2 + 13,100 x 13 um2 = 0.47 mm2 (estimate, the
+                      crossbar is mux-heavy)
+top SRAM area         4 x 236.8 x 118.78 um = 4 x 28,127 um2 = 0.113 mm2
+band                  0.583 mm2 at 60% needs 0.97 mm2, 445 um over the 2,190 um
+                      core height. The SRAM column (236.8 + 2 x 10 um of halo =
+                      257 um) must stay in the west half, which makes the band
+                      540 um wide (1.18 mm2). The top is then 49% used at the estimate and
+                      reaches 60% at 0.71 mm2.
+chip as placed        4 x 16,500 + 17,500 = 83,500, about 84,000 cells, 12 SRAMs
+core                  height 4 x 525 + 3 x 30 = 2,190 um, width
+                      540 + 30 + 1,600 = 2,170 um, 2.2 x 2.2 mm
+die                   2,200 + 2 x 180 (I/O cells) + 2 x 45 (core ring and
+                      spacing) = 2,650 um
+R to C latency        5 cycles, 37.5 ns, equal for every receiver and tap
+delay history         B + 480 = 520 samples, within 512 + 16 = 528
+SRAM schedule         16 accesses per 21.3 core cycles, 5.3 spare, a refill of 32
+                      words in 128 cycles
+load point lead       160 cycles against 128 needed
+prescaler floor       513 values per sweep, 10 bits
+integrator            (2^23 - 1) x 512 = 4,294,966,784 < 2^32
+readout per frame     1.31 ms, one frame from 342 sweeps
+SRAM read register    about 1.4 ns of slack at the slow corner
+scan chains           about 1,750 + 550 = 2,300 flops, 92 us per load (estimate)
+====================  ==============================================================
+
+Utilization is the placed standard-cell area (fill, decap and tap cells
+excluded) plus the SRAM area over the core area, measured by the project's
+script at both levels. The outlines are fixed at RTL freeze from the measured
+areas.
+
+
+Tile port budgets
+=================
+
+The tile's port budgets follow from the chip pipeline. Every tile input is
+driven by a T register at the band's east edge, about 30 um from the tile pins,
+and is captured by the P register at the tile's west edge. ``rd_data`` is
+launched by a register near the SRAMs at the tile's east end, crosses the tile
+in one cycle and is captured by a chip register beside the T registers. Each
+budget keeps room for the difference in clock insertion between the chip and
+the tile, which the first placed runs measure. The lanes are ``row_tap``,
+``col_tap_i``, ``col_tap_q``, ``tap_valid``, ``sweep_start``, ``frame_start``,
+``rd_en``, ``rd_addr`` and the static ``fold``.
+
+=====================  ================================================  ============  ==========================
+Tile ports             Chip side                                         Budget        Left to the tile
+                                                                         max / min
+=====================  ================================================  ============  ==========================
+lanes                  T clock-to-output 0.4 ns, 0.3 ns across the       input         7.5 - 0.25 - 2.5
+                       channel, 1.8 ns for clock insertion               2.5 / 0.2 ns  = 4.75 ns to P
+``rst_n``              synchronizer 0.4 ns, 1.6 ns of buffer tree to     input         3.75 ns for the reset
+                       four tiles, 1.5 ns for clock insertion            3.5 / 0.2 ns  tree (recovery)
+``rd_data``            0.3 ns from the pin, 0.2 ns setup, 1.5 ns for     output        5.25 ns for about
+                       clock insertion                                   2.0 / 0.0 ns  1,200 um of route
+``scan_en`` (shift)    16 ns at the chip pin, about 4 ns for the pad     input         40 - 1.0 - 20 = 19 ns
+                       and buffer tree                                   20 / 0.2 ns
+``scan_in`` (shift)    last flop of the top segment, budgeted like       input         19 ns
+                       ``scan_en``                                       20 / 0.2 ns
+``scan_out`` (shift)   16 ns at the chip pin, about 4 ns for the pad     output        19 ns
+                       into 10 pF                                        20 / 0.0 ns
+=====================  ================================================  ============  ==========================
+
+In ``func``, ``scan_en`` is held at 0. Inside the tile the ``rd_data`` path
+takes about 0.4 ns of clock-to-output and 1.5 ns of route at the slow corner,
+an estimate until the first placed tile.

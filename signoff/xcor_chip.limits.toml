@@ -1,0 +1,92 @@
+# Correlator chip (top level with pad ring)
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 35000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[decks]
+density = true
+
+[timing]
+max_delay_ns = 7.5
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_sample"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = "spi_sck"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.0]
+
+# sample inputs after the forwarded clock
+[[timing.port]]
+name = "sample_in*"
+modes = ["func"]
+input_ns = [1.0, 4.5]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+# SPI inputs after the rising edge of spi_sck
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["func"]
+input_ns = [0.0, 18.0]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+# SPI output into a 10 pF board load
+[[timing.port]]
+name = "spi_miso"
+modes = ["func"]
+output_ns = [0.0, 20.0]
+load_ff = 10000
+against = "pin"
+
+# scan shift at 25 MHz
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+against = "pin"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+against = "pin"
+
+# one sample per receiver every valid core cycle (750 per 1000 core cycles at 100 MS/s)
+[[goal]]
+figure = "bench_samples_per_kcycle"
+min = 749
