@@ -1,0 +1,10 @@
+# Scan flop swap
+source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/common/scan_chains.tcl
+
+load_stage $::env(IN_DB)
+
+# Swap before the power grid: OpenROAD's own scan_replace crashes on IHP after it.
+swap_scan_flops scan_en
+
+write_db $::env(OUT_DB)
