@@ -43,9 +43,9 @@ recorded in ``runs/``.
        cycles only keeps pace with consumption. Taps at the boundary come from
        words never loaded, in unflagged frames.
      - serious
-     - Schedule on core cycles with about 5 spare in 21, four-word windows,
-       bypass from the write register, next delays 128 cycles or more before
-       the mark reaches R.
+     - Schedule on core cycles, four-word windows (two for the active and two
+       for the next delays), next delays 128 cycles or more before the mark
+       reaches R. The bank became a two-port macro (finding 10).
      - chip ``test=finding3``: changes in two consecutive frames across a word
        boundary, delays 0 and 480, against the model
    * - 4
@@ -96,6 +96,34 @@ recorded in ``runs/``.
      - Band of 540 um with the SRAMs in its west half, die about 2.65 mm,
        crossbar north of the delay unit.
      - chip flow ``chip_place_1``: band utilization and overflow
+
+Later work changed the architecture once, and the change was reviewed the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - All receivers of a bank change from 0 to 480 at one mark. For d = 480
+       the word that holds x[n-520] is overwritten by the write of the word 32
+       later, before the mark reaches the core input, so the reader must track
+       the new position while the old one still feeds the taps. That costs one
+       write and two reads per receiver per 16 samples, 24 accesses in 21.3
+       core cycles on one single-port macro, and taps at the mark come from
+       words that were never read.
+     - serious
+     - Each bank is one ``RM_IHPSG13_2P_256x16_c2_bm_bist``: writes on port
+       B, reads on port A, two window words for the active and two for the
+       next delays. Still four 256x16 SRAMs and 12 in all. The band holds
+       0.230 mm2 of SRAM instead of 0.113 mm2.
+     - chip ``test=delay_change``: every receiver 0 to 480 and back in
+       consecutive frames, at every word offset, against the model
 
 The review recomputed the following and left them unchanged: the fold mapping
 (exactly 496 baselines, each cell with the lane bits it needs), the five-cycle

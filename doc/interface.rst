@@ -193,8 +193,8 @@ Word 0 has 8 ``spi_sck`` periods (320 ns, 42 core cycles) to be fetched and
 every later word 32 periods. The chip sends zeros for a word whose fetch has
 not finished by its launch edge, which happens only while the core is held in
 reset or has not yet accepted requests. ``spi_miso`` is 0 outside read data and
-while ``spi_cs_n`` is high. ``spi_cs_n`` must stay high for at least one
-``spi_sck`` period between transactions.
+while ``spi_cs_n`` is high. ``spi_cs_n`` must stay high for at least 20 ns
+between transactions.
 
 The core synchronizes the request toggle on ``clk_core`` and then performs the
 write or read. A completed write reaches its register within 40 core cycles of
@@ -398,9 +398,11 @@ Resets
      - ``rst_n``, released by a two-flop synchronizer
      - every register to its reset value, timer IDLE, ``STATUS`` 0, the tiles
        as in Readout. The SRAMs keep their data.
-     - SPI requests are ignored until the core has seen ``spi_cs_n`` high. A
-       transaction that starts 24 core cycles or more after ``rst_n`` rises,
-       with ``spi_cs_n`` high until then, is served.
+     - SPI requests are ignored until the core has seen ``spi_cs_n`` high in
+       two consecutive cycles. A transaction whose ``spi_cs_n`` falls 40 ns or
+       more after ``rst_n`` rises, with ``spi_cs_n`` high until then, is
+       served. A transaction that ``rst_n`` interrupted has no effect, and the
+       next one is served.
    * - sample (``clk_sample``)
      - ``rst_n`` through its own synchronizer, and the frame timer in IDLE
      - capture register, both FIFO pointers, overflow detector

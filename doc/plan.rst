@@ -100,30 +100,41 @@ until the first netlist simulation.
 Delay unit
 ==========
 
-Bank b (0 to 3) is one ``RM_IHPSG13_1P_256x16_c2_bm_bist`` and serves
-receivers 8b to 8b+7. Receiver r owns the 32 words starting at 32(r mod 8),
-a circular history of 512 samples in words of 16. A write register assembles
-each receiver's next word, and the eight receivers of a bank start their words
-at staggered phases. The reader keeps a window of four words per receiver and
-picks the I tap x[n-B-d] and the Q tap x[n-B-d+1] with a barrel shift, where d
-is ``DELAY[r]`` (0 to 480) and B = 40 is the base latency common to all
-receivers. A word that is still in the write register is taken from there.
-SRAM read data are registered at the macro pins.
+Bank b (0 to 3) is one two-port ``RM_IHPSG13_2P_256x16_c2_bm_bist`` and
+serves receivers 8b to 8b+7. Port B writes and port A reads. Receiver r owns
+the 32 words starting at 32(r mod 8), a circular history of 512 samples in
+words of 16. A write register assembles each receiver's next word. Receiver j
+of a bank starts its words at sample phase 2j+1, so exactly one receiver of the
+bank completes a word on every even sample, and that word is written in the
+next cycle. The unit picks the I tap x[n-B-d] and the Q tap x[n-B-d+1] with a
+two-stage barrel shift, where d is ``DELAY[r]`` (0 to 480) and B = 40 is the
+base latency common to all receivers. SRAM read data are registered at the
+macro pins. The unit is D = 6 core cycles deep, and the marks travel with the
+data through the same six stages.
+
+Each receiver has one window slot for each of two delay sets, the active set
+and the next set. A slot holds, indexed by word parity, the word that contains
+the next sample's position and the word after it, four words per receiver in
+all. A slot requests a read whenever one of its two words is missing. A
+round-robin arbiter over the bank's 16 slots grants one read per core cycle,
+and the word lands three cycles later. At the load point the next set's slots
+are cleared and start tracking the new delays, so their windows are full when
+the frame mark switches the sets at R. With at most 3 valid samples in any 4
+core cycles a request is granted within 16 cycles, and no word is needed
+sooner than 20 cycles after its request.
 
 At d = 480 the I tap is B + 480 = 520 samples behind the newest sample. The
-SRAM and the write register always hold at least the last 512 samples. The
-reader fetches every word into its window at least 16 samples before it first
-uses it and keeps it until it has passed it, which extends the reach to
-512 + 16 = 528 samples. That allows B up to 48, and B = 40 leaves 8 samples of
-margin.
+newest word that the reader fetches was completed at least 9 samples earlier,
+so no bypass from the write register is needed for B = 40, and the oldest word
+it fetches is read before the write that overwrites it.
 
-The bank's schedule runs on core cycles. In every 16 samples it makes one
-write and one read for each of its eight receivers, 16 accesses. At 100 MS/s,
-16 samples last 160 ns or 21.3 core cycles, and about 5.3 of those cycles are
-spare for refill reads after a delay change. A change can need a whole new
-window of four words for all eight receivers, 32 reads per bank, which take
-32 / 5.3 x 21.3 = 128 core cycles. That is the minimum lead of the next delays
-before the frame mark reaches R.
+The read port carries one read per receiver per 16 samples for each tracked
+position. At 100 MS/s, 16 samples last 160 ns or 21.3 core cycles, so the
+active positions use 8 of them and about 13 are left for the next positions.
+A single-port bank would have to carry the writes as well: 24 accesses in 21.3
+cycles while both positions are tracked, which is why the bank is a two-port
+macro (design review, finding 10). The next delays reach the unit at least 128
+core cycles before the frame mark reaches R.
 
 
 Crossbar

@@ -1,0 +1,119 @@
+// Delay window slot
+
+module xcor_delay_slot (
+  input         clk,
+  input         rst_n,
+  input         scan_en,
+  input         live,
+  input         clear,
+  input  [8:0]  base,
+  input  [8:0]  delay,
+  input         grant,
+  input         land,
+  input         land_odd,
+  input  [15:0] land_data,
+  output        request,
+  output [4:0]  fetch_word,
+  output [15:0] word_even,
+  output [15:0] word_odd
+);
+
+  // Find the two words of the next position
+  wire [8:0] position;
+
+  assign position = base - delay;
+
+  reg [3:0] need_even;
+  reg [3:0] need_odd;
+  reg       low_odd;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      need_even <= 4'd0;
+      need_odd  <= 4'd0;
+      low_odd   <= 1'b0;
+    end else begin
+      need_even <= position[8:5] + {3'd0, position[4]};
+      need_odd  <= position[8:5];
+      low_odd   <= position[4];
+    end
+  end
+
+  // Compare with the words held
+  reg  [3:0] tag_even;
+  reg  [3:0] tag_odd;
+  reg        valid_even;
+  reg        valid_odd;
+  wire       miss_even;
+  wire       miss_odd;
+  wire       fetch_odd;
+
+  assign miss_even  = ~valid_even | (tag_even != need_even);
+  assign miss_odd   = ~valid_odd | (tag_odd != need_odd);
+  assign fetch_odd  = (miss_even & miss_odd) ? low_odd : miss_odd;
+  assign request    = live & (miss_even | miss_odd);
+  assign fetch_word = fetch_odd ? {need_odd, 1'b1} : {need_even, 1'b0};
+
+  // Claim the word at the grant
+  // Tags change at the grant and data three cycles later, so a word in flight
+  // is never asked for twice.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_even   <= 4'd0;
+      tag_odd    <= 4'd0;
+      valid_even <= 1'b0;
+      valid_odd  <= 1'b0;
+    end else if (clear) begin
+      valid_even <= 1'b0;
+      valid_odd  <= 1'b0;
+    end else if (grant) begin
+      if (fetch_odd) begin
+        tag_odd   <= need_odd;
+        valid_odd <= 1'b1;
+      end else begin
+        tag_even   <= need_even;
+        valid_even <= 1'b1;
+      end
+    end
+  end
+
+  // Hold the window words
+  wire       even_clk;
+  wire       odd_clk;
+  reg [15:0] data_even;
+  reg [15:0] data_odd;
+
+  xcor_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (land & ~land_odd),
+    .test_enable (scan_en),
+    .gclk        (even_clk)
+  );
+
+  xcor_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (land & land_odd),
+    .test_enable (scan_en),
+    .gclk        (odd_clk)
+  );
+
+  always @(posedge even_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_even <= 16'd0;
+    end else begin
+      data_even <= land_data;
+    end
+  end
+
+  always @(posedge odd_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_odd <= 16'd0;
+    end else begin
+      data_odd <= land_data;
+    end
+  end
+
+  assign word_even = data_even;
+  assign word_odd  = data_odd;
+
+endmodule
