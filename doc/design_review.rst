@@ -28,7 +28,7 @@ recorded in ``runs/``.
      - ``spi_cs_n`` resets only the bit counter and command state. The word,
        its address and the request toggle sit in a holding register that only
        ``rst_n`` resets.
-     - chip ``test=finding1``: ``spi_cs_n`` 0 ns and 18 ns after the last
+     - chip ``test=spi``: ``spi_cs_n`` 0 ns and 18 ns after the last
        edge, a burst cut in its third word
    * - 2
      - ``rst_n`` is released inside a burst write. The SPI side starts counting
@@ -36,7 +36,7 @@ recorded in ``runs/``.
      - moderate
      - After its reset the core ignores requests until it has seen ``spi_cs_n``
        high.
-     - chip ``test=finding2``: release at several bit positions, no register
+     - chip ``test=resets``: release at several bit positions, no register
        changes
    * - 3
      - A delay change needs new words, but a schedule of 16 slots on valid
@@ -46,7 +46,7 @@ recorded in ``runs/``.
      - Schedule on core cycles, four-word windows (two for the active and two
        for the next delays), next delays 128 cycles or more before the mark
        reaches R. The bank became a two-port macro (finding 10).
-     - chip ``test=finding3``: changes in two consecutive frames across a word
+     - chip ``test=delay_change``: changes in two consecutive frames across a word
        boundary, delays 0 and 480, against the model
    * - 4
      - Selects copied with the delays switch the crossbar about 43 cycles
@@ -55,7 +55,7 @@ recorded in ``runs/``.
      - moderate
      - Each user switches when the frame mark reaches its stage: reader at R,
        crossbar between R and X, timer at its boundary.
-     - chip ``test=finding4``: row 0 of tile 0 moved to receiver 23, both
+     - chip ``test=select_change``: row 0 of tile 0 moved to receiver 23, both
        frames against the model
    * - 5
      - After a reset or restart with ``DELAY`` 480, taps read stale history for
@@ -64,8 +64,8 @@ recorded in ``runs/``.
      - moderate
      - Frame 0 starts after B + 481 samples and is flagged. A stop takes effect
        at the next frame boundary.
-     - chip ``test=finding5`` on the RTL and on the netlist with random SRAM
-       contents, ``FRAME_LEN`` 1 and 2
+     - chip ``test=short_frames`` (gate-level runs start the SRAMs at
+       random), ``FRAME_LEN`` 1 and 2
    * - 6
      - Late captures are written in the first cycles of the next sweep. With
        the bank bit flipped at ``frame_start`` they land in the new bank, and a
@@ -73,7 +73,7 @@ recorded in ``runs/``.
      - serious
      - Every integrator access carries its bank bit. The readout bank flips 16
        cycles after ``frame_start``, in a slot the first sweep leaves free.
-     - tile ``test=swap_reads``: ``FRAME_LEN`` 1, reads in the first four
+     - tile ``test=frame_len1``: ``FRAME_LEN`` 1, reads in the first four
        cycles after ``frame_start``, word 255
    * - 7
      - ``FRAME_LEN`` 0 defines no frame, above 2^23 sweeps an integrator can
@@ -81,7 +81,8 @@ recorded in ``runs/``.
      - moderate
      - 23-bit ``FRAME_LEN`` with 0 stored as 1, ``FRAME_COUNT`` in ``STATUS``,
        342 sweeps stated as the minimum for a full readout.
-     - chip ``test=finding7``: ``FRAME_LEN`` 0, a burst across a swap
+     - chip ``test=spi`` (``FRAME_LEN`` 0 and 0x7FFFFF) and ``test=swap_readout``
+       (a burst across a swap seen by ``FRAME_COUNT``)
    * - 8
      - With the sweep mux at the east end of each column, 2,560 prescaler bits
        cross a cut that offers about 2,200 tracks on Metal3 and Metal5.

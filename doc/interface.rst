@@ -398,11 +398,13 @@ Resets
      - ``rst_n``, released by a two-flop synchronizer
      - every register to its reset value, timer IDLE, ``STATUS`` 0, the tiles
        as in Readout. The SRAMs keep their data.
-     - SPI requests are ignored until the core has seen ``spi_cs_n`` high in
-       two consecutive cycles. A transaction whose ``spi_cs_n`` falls 40 ns or
-       more after ``rst_n`` rises, with ``spi_cs_n`` high until then, is
-       served. A transaction that ``rst_n`` interrupted has no effect, and the
-       next one is served.
+     - SPI requests are ignored until the core has seen the SPI side idle
+       for four consecutive cycles. The SPI side is idle from ``spi_cs_n``
+       high until the first ``spi_sck`` edge of the next transaction, and
+       ``rst_n`` does not make it idle. A transaction whose first ``spi_sck``
+       edge comes 60 ns or more after ``rst_n`` rises, with ``spi_cs_n`` high
+       until then, is served. A transaction that ``rst_n`` interrupted has no
+       effect, and the next one is served.
    * - sample (``clk_sample``)
      - ``rst_n`` through its own synchronizer, and the frame timer in IDLE
      - capture register, both FIFO pointers, overflow detector

@@ -433,30 +433,29 @@ The tile's port budgets follow from the chip pipeline. Every tile input is
 driven by a T register at the band's east edge, about 30 um from the tile pins,
 and is captured by the P register at the tile's west edge. ``rd_data`` is
 launched by a register near the SRAMs at the tile's east end, crosses the tile
-in one cycle and is captured by a chip register beside the T registers. Each
-budget keeps room for the difference in clock insertion between the chip and
-the tile, which the first placed runs measure. The lanes are ``row_tap``,
-``col_tap_i``, ``col_tap_q``, ``tap_valid``, ``sweep_start``, ``frame_start``,
-``rd_en``, ``rd_addr`` and the static ``fold``.
+in one cycle and is captured by a chip register beside the T registers. Budgets
+count from the mean clock arrival at the tile's registers, and both levels
+balance their trees to the same mean, so the budget is what the chip side
+takes of the period. The lanes are ``row_tap``, ``col_tap_i``, ``col_tap_q``,
+``tap_valid``, ``sweep_start``, ``frame_start``, ``rd_en``, ``rd_addr``,
+``scan_en`` and the static ``fold``.
 
-=====================  ================================================  ============  ==========================
-Tile ports             Chip side                                         Budget        Left to the tile
-                                                                         max / min
-=====================  ================================================  ============  ==========================
-lanes                  T clock-to-output 0.4 ns, 0.3 ns across the       input         7.5 - 0.25 - 2.5
-                       channel, 1.8 ns for clock insertion               2.5 / 0.2 ns  = 4.75 ns to P
-``rst_n``              synchronizer 0.4 ns, 1.6 ns of buffer tree to     input         3.75 ns for the reset
-                       four tiles, 1.5 ns for clock insertion            3.5 / 0.2 ns  tree (recovery)
-``rd_data``            0.3 ns from the pin, 0.2 ns setup, 1.5 ns for     output        5.25 ns for about
-                       clock insertion                                   2.0 / 0.0 ns  1,200 um of route
-``scan_en`` (shift)    16 ns at the chip pin, about 4 ns for the pad     input         40 - 1.0 - 20 = 19 ns
-                       and buffer tree                                   20 / 0.2 ns
-``scan_in`` (shift)    last flop of the top segment, budgeted like       input         19 ns
-                       ``scan_en``                                       20 / 0.2 ns
-``scan_out`` (shift)   16 ns at the chip pin, about 4 ns for the pad     output        19 ns
-                       into 10 pF                                        20 / 0.0 ns
-=====================  ================================================  ============  ==========================
+=====================  ================================================  ==============
+Tile ports             Chip side                                         Budget (ns)
+                                                                         min / max
+=====================  ================================================  ==============
+lanes                  T clock-to-output 0.45, wire and driver 0.25,     input
+                       skew 0.1, margin 0.7                              0.05 / 1.5
+``rst_n``              core reset synchronizer across up to 1 mm of      input
+                       the band                                          0.05 / 3.0
+``rd_data``            wire 0.4, setup 0.15, skew 0.1, margin 0.85       output
+                                                                         -0.15 / 1.5
+``scan_in`` (shift)    last flop of the band's chain segment             input
+                                                                         0.05 / 4.0
+``scan_out`` (shift)   output pad into the tester's 16 ns window         output
+                                                                         -0.15 / 20.0
+=====================  ================================================  ==============
 
-In ``func``, ``scan_en`` is held at 0. Inside the tile the ``rd_data`` path
-takes about 0.4 ns of clock-to-output and 1.5 ns of route at the slow corner,
-an estimate until the first placed tile.
+Inputs and the clock are driven by ``sg13g2_buf_4`` and outputs see 20 fF. In
+``func``, ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1.
+The same budgets stand in signoff/xcor_tile.toml and the tile's SDC.

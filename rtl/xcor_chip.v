@@ -319,13 +319,18 @@ module xcor_chip (
     .c2p (1'b0)
   );
 
-  // Supply pads, one of each kind per side
+  // Supply pads, two core pairs and one I/O pair per side
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_north_0 ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_north ();
+  sg13g2_IOPadVss u_pad_vss_north_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_vss_north ();
+  sg13g2_IOPadVdd u_pad_vdd_north_1 ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_north_1 ();
 
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_north ();
@@ -334,10 +339,16 @@ module xcor_chip (
   sg13g2_IOPadIOVss u_pad_iovss_north ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_east ();
+  sg13g2_IOPadVdd u_pad_vdd_east_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_vss_east ();
+  sg13g2_IOPadVss u_pad_vss_east_0 ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_east_1 ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_east_1 ();
 
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_east ();
@@ -346,10 +357,16 @@ module xcor_chip (
   sg13g2_IOPadIOVss u_pad_iovss_east ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_south ();
+  sg13g2_IOPadVdd u_pad_vdd_south_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_vss_south ();
+  sg13g2_IOPadVss u_pad_vss_south_0 ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_south_1 ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_south_1 ();
 
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_south ();
@@ -358,10 +375,16 @@ module xcor_chip (
   sg13g2_IOPadIOVss u_pad_iovss_south ();
 
   (* keep *)
-  sg13g2_IOPadVdd u_pad_vdd_west ();
+  sg13g2_IOPadVdd u_pad_vdd_west_0 ();
 
   (* keep *)
-  sg13g2_IOPadVss u_pad_vss_west ();
+  sg13g2_IOPadVss u_pad_vss_west_0 ();
+
+  (* keep *)
+  sg13g2_IOPadVdd u_pad_vdd_west_1 ();
+
+  (* keep *)
+  sg13g2_IOPadVss u_pad_vss_west_1 ();
 
   (* keep *)
   sg13g2_IOPadIOVdd u_pad_iovdd_west ();
@@ -504,6 +527,7 @@ module xcor_chip (
   wire [31:0]  hold_data;
   wire         hold_write;
   wire         request;
+  wire         spi_active;
   wire [3:0]   read_en;
   wire [7:0]   read_addr;
   wire [127:0] read_word;
@@ -520,13 +544,14 @@ module xcor_chip (
     .hold_addr  (hold_addr),
     .hold_data  (hold_data),
     .hold_write (hold_write),
-    .request    (request)
+    .request    (request),
+    .active     (spi_active)
   );
 
   xcor_regs u_regs (
     .clk            (pad_clk_core),
     .rst_n          (core_rst_n),
-    .spi_cs_n       (pad_spi_cs_n),
+    .spi_active     (spi_active),
     .request        (request),
     .hold_addr      (hold_addr),
     .hold_data      (hold_data),

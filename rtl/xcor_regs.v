@@ -3,7 +3,7 @@
 module xcor_regs (
   input          clk,
   input          rst_n,
-  input          spi_cs_n,
+  input          spi_active,
   input          request,
   input  [15:0]  hold_addr,
   input  [31:0]  hold_data,
@@ -37,9 +37,9 @@ module xcor_regs (
   localparam [3:0] REG_WAIT  = 4'd2;
   localparam [3:0] TILE_WAIT = 4'd11;
 
-  // Synchronize the request toggle and chip select
+  // Synchronize the request toggle and the transaction flag
   wire request_sync;
-  wire select_high;
+  wire active_sync;
 
   xcor_sync u_request_sync (
     .clk   (clk),
@@ -48,31 +48,32 @@ module xcor_regs (
     .q     (request_sync)
   );
 
-  xcor_sync u_select_sync (
+  xcor_sync u_active_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (spi_cs_n),
-    .q     (select_high)
+    .d     (spi_active),
+    .q     (active_sync)
   );
 
-  // Arm after spi_cs_n was seen high
-  // Two cycles of synchronized spi_cs_n high are required: a request toggled by
-  // the last edge of an interrupted transaction resolves at most one cycle after
-  // spi_cs_n in its own synchronizer, and is dropped before requests are served.
-  reg       arm_count;
+  // Arm after the SPI side was seen idle
+  // Four cycles without a transaction are required: the first two after reset
+  // only read the synchronizer's reset value, and a request toggled by the last
+  // edge of an interrupted transaction resolves at most one cycle after the
+  // flag falls, so it is dropped before requests are served.
+  reg [1:0] arm_count;
   reg       armed;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arm_count <= 1'b0;
+      arm_count <= 2'd0;
       armed     <= 1'b0;
     end else if (!armed) begin
-      if (!select_high) begin
-        arm_count <= 1'b0;
-      end else if (arm_count) begin
+      if (active_sync) begin
+        arm_count <= 2'd0;
+      end else if (arm_count == 2'd3) begin
         armed <= 1'b1;
       end else begin
-        arm_count <= 1'b1;
+        arm_count <= arm_count + 2'd1;
       end
     end
   end

@@ -12,7 +12,8 @@ module xcor_spi (
   output [15:0] hold_addr,
   output [31:0] hold_data,
   output        hold_write,
-  output        request
+  output        request,
+  output        active
 );
 
   localparam [7:0] CMD_WRITE = 8'h02;
@@ -24,6 +25,24 @@ module xcor_spi (
   wire frame_rst_n;
 
   assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n);
+
+  // Flag a transaction in progress for the core
+  // Only spi_cs_n high clears it, never rst_n, so a transaction that was
+  // running when rst_n was released still reads as active until it ends.
+  wire active_rst_n;
+  reg  active_reg;
+
+  assign active_rst_n = test_mode ? rst_n : ~spi_cs_n;
+
+  always @(posedge spi_sck or negedge active_rst_n) begin
+    if (!active_rst_n) begin
+      active_reg <= 1'b0;
+    end else begin
+      active_reg <= 1'b1;
+    end
+  end
+
+  assign active = active_reg;
 
   // Header and word bit counters
   reg  [4:0]  header_count;

@@ -29,7 +29,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 name = "xcor_tile"
 lef = "build/xcor_tile/xcor_tile.lef"
 gds = "build/xcor_tile/6_final.gds"
-lib = { slow = "build/xcor_tile/xcor_tile_slow.lib", fast = "build/xcor_tile/xcor_tile_fast.lib" }
+lib = { slow = "build/xcor_tile/xcor_tile_slow.lib", typical = "build/xcor_tile/xcor_tile_typ.lib", fast = "build/xcor_tile/xcor_tile_fast.lib" }
 
 # Scan chains are stitched in the flow
 [[inserted]]
@@ -50,3 +50,71 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Board drivers of the clock, reset and mode pins
+[[timing.port]]
+name = "clk_core"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "clk_sample"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_sck"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "test_mode"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_en"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+
+# Functional inputs and spi_miso in shift, driven and strobed by the tester in the scan window
+[[timing.port]]
+name = "sample_in*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_mosi"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "spi_miso"
+modes = ["shift"]
+output_ns = [0.0, 16.0]
+load_ff = 10000
+
+# The output pads drive the specification's 10 pF board load. That lies within the pad's
+# delay tables (up to 15 pF) but above its max_capacitance of 2.1 pF.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "the 10 pF board load of spi_miso and scan_out is within the pad's delay tables but above its max_capacitance"

@@ -1,0 +1,54 @@
+# Chip placement
+
+source flow/chip/setup.tcl
+
+load_chip_stage $build/3_pdn.odb
+read_constraints $::env(CHIP_SDC)
+check_constraints
+
+# Leave the board nets between port and pad alone
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] eq "SIGNAL"} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# Route signals up to TopMetal1, which the placer's congestion estimate uses too
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# Give every tied pin a tie cell of its own
+# Synthesis leaves one tie-high and one tie-low cell for the whole chip, with loads at the
+# SRAMs, the tiles and the scan-out pads.
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+# Place globally
+global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Repair setup with a margin
+# Global-route parasitics took 0.8 ns more than the placement estimates on the delay banks'
+# read-address paths, so setup is repaired to 0.5 ns here.
+repair_timing -setup -setup_margin 0.5
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_setup $::env(REPORTS)/4_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $::env(REPORTS)/4_place_hold.rpt
+report_worst_slack -min -digits 3
+report_band_utilization $::env(REPORTS)/4_place_band.txt
+
+write_db $build/4_place.odb
+count_removed $build/4_place.odb place

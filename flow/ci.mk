@@ -1,0 +1,26 @@
+# Continuous integration
+
+CI_OUT := build/ci
+SIGNOFF = signoff run -j $(THREADS)
+
+.PHONY: ci ci-function ci-tile-function ci-chip-function ci-tile-flow ci-chip-flow
+
+ci: ci-function ci-tile-flow ci-chip-flow
+	@echo "ci: all steps passed"
+
+ci-function: ci-tile-function ci-chip-function
+
+# Bench and mutants on the RTL, at both levels
+ci-tile-function:
+	$(SIGNOFF) signoff/xcor_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+
+ci-chip-function:
+	$(SIGNOFF) signoff/xcor_chip.toml --only lock,design,bench,mutants --out $(CI_OUT)/chip_function
+
+# Tile flow through placement, its targets and its constraints before routing
+ci-tile-flow: tile-place tile-check check-selftest
+	$(SIGNOFF) signoff/xcor_tile.toml --early $(TILE)/5_place.odb --out $(CI_OUT)/tile_early
+
+# Chip constraints on the synthesized netlist
+ci-chip-flow: chip-synth
+	$(SIGNOFF) signoff/xcor_chip.toml --early build/xcor_chip/1_synth.v --out $(CI_OUT)/chip_early
