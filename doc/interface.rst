@@ -198,7 +198,9 @@ between transactions.
 
 The core synchronizes the request toggle on ``clk_core`` and then performs the
 write or read. A completed write reaches its register within 40 core cycles of
-its last edge. Any two core accesses are at least 8 ``spi_sck`` periods (about
+its last edge. Writes other than ``CTRL`` are held while the frame timer is
+near a load point (16 cycles either side of it in RUN, samples 505 to 537 in
+FILL), so a write can take up to 52 core cycles in FILL. Any two core accesses are at least 8 ``spi_sck`` periods (about
 42 core cycles) apart. A read in a later transaction comes at least 25 periods
 after the last edge of a write and returns the written value.
 

@@ -24,18 +24,28 @@ SAMPLE_EDGE0 = 5 * NS
 GRID0 = 1 * NS
 SWEEP = chip.SWEEP_CYCLES * CORE
 
-# Sample 0 is taken at one of OFFSETS clk_sample edges after the CTRL.RUN
-# write, and the invalid core-input cycle of each four is one of three.  The
-# expected words cover every such alignment, and the bench keeps those that
-# match every word read.
-OFFSETS = 16
+# Sample 0 is taken at one of the clk_sample edges FIRST_OFFSET to
+# LAST_OFFSET after the last edge of the CTRL.RUN write (edge 0 is the first
+# after it), and the invalid core-input cycle of each four is one of three.
+# The expected words cover every such alignment, and the bench keeps those
+# that match every word read.
+#
+# No edge before FIRST_OFFSET can take sample 0.  The request toggle needs two
+# clk_core edges to cross and the write one more, so FILL begins at least 15 ns
+# after the last edge.  The sample reset synchronizer then takes two clk_sample
+# edges, and sample 0 is the edge after.  With clk_sample 4 ns after the SPI
+# grid, that is edge 4 at the earliest.
+FIRST_OFFSET = 4
+LAST_OFFSET = 15
+OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1
 PHASES = (1, 2, 3)
 CANDIDATES = OFFSETS * len(PHASES)
-NOMINAL_OFFSET = OFFSETS // 2
+NOMINAL_OFFSET = 8
 FIFO_DELAY = 40 * NS
 UNCERTAINTY = NOMINAL_OFFSET * SAMPLE + 60 * NS
 MARGIN = UNCERTAINTY + 450 * NS
 RUNNING_DELAY = 150 * NS
+LOAD_FREE = 32 * CORE
 FETCH_WINDOW = 320 * NS
 
 MAGIC = 0x58434631
@@ -55,6 +65,7 @@ FIGURES = {"active_from_ns": 1, "active_to_ns": 2}
 
 WRITE_WORD = 0x02
 TILE_BASE = 0x1000
+TILES = 4
 
 
 def sample_time(m):
@@ -182,7 +193,7 @@ class Case:
     def edge(self, item, k):
         return item["t0"] + SPI * k
 
-    def write(self, addr, values, cs_end=CS_RANDOM, cut=0, complete_at=None):
+    def write(self, addr, values, cs_end=CS_RANDOM, cut=0, complete_at=None, near_load=False):
         if isinstance(values, int):
             values = [values]
         if complete_at is not None:
@@ -192,7 +203,8 @@ class Case:
                 raise PlanError("%s: write to 0x%04x cannot complete at %d" % (self.name, addr, complete_at))
             self.t = start
         edges = cut if cut else 24 + 32 * len(values)
-        item = self._transaction(edges, "write", addr=addr, values=list(values), cs_end=cs_end, cut=cut)
+        item = self._transaction(edges, "write", addr=addr, values=list(values), cs_end=cs_end, cut=cut,
+                                 near_load=near_load)
         done = []
         for w in range(len(values)):
             last = 56 + 32 * w
@@ -357,10 +369,20 @@ class Case:
                     raise PlanError("%s: %s at %.3f us is %.0f ns from %.3f us"
                                     % (self.name, what, when / US, abs(when - t) / NS, t / US))
 
+        # A write close to a load point must be clear of the interval in which the
+        # frame that takes it is free
+        def near(when, times, what):
+            for t in times:
+                if t - LOAD_FREE - UNCERTAINTY < when < t + UNCERTAINTY:
+                    raise PlanError("%s: %s at %.3f us is %.0f ns from the load point at %.3f us"
+                                    % (self.name, what, when / US, (when - t) / NS, t / US))
+
         for item in self.items:
             if item["kind"] == "write":
                 for when, addr, _ in item["done"]:
-                    if addr in (0x0001, 0x0003) or 0x0100 <= addr < 0x0320:
+                    if item["near_load"]:
+                        near(when, loads, "write 0x%04x" % addr)
+                    elif addr in (0x0001, 0x0003) or 0x0100 <= addr < 0x0320:
                         away(when, loads, "write 0x%04x" % addr)
                     if addr == 0x0001:
                         away(when, [m[0] for m in marks], "CTRL write")
@@ -415,7 +437,10 @@ class Case:
                 for frame in frames:
                     rows = []
                     for k in range(item["count"]):
-                        rows.append(self.row(run, frame, item["tile"], item["word"] + k))
+                        offset = item["addr"] - TILE_BASE + k
+                        if offset >= TILES * 256:
+                            raise PlanError("%s: tile read beyond the last tile" % self.name)
+                        rows.append(self.row(run, frame, offset >> 8, offset & 0xFF))
                     item["rows"].append(rows[0])
                     if rows != list(range(rows[0], rows[0] + item["count"])):
                         raise PlanError("rows not consecutive")
@@ -442,7 +467,8 @@ class Case:
             run = self.runs[index]
             frames = run.configs[:len(run.marks()) - 1]
             tiles = sorted(set(key[2] for _, key in rows))
-            for j in range(OFFSETS):
+            for k in range(OFFSETS):
+                j = FIRST_OFFSET + k
                 samples = stream[run.m_first + j:]
                 for p, phase in enumerate(PHASES):
                     model = chip.Run(samples, frames, phase)
@@ -453,7 +479,7 @@ class Case:
                             raise PlanError("%s: tile model disagrees on %s" % (self.name, run.label))
                         print("  %s: tile model agrees on %s (%d tiles)" % (self.name, run.label, len(tiles)))
                     for r, key in rows:
-                        table[r, j * len(PHASES) + p] = words[key[2]][key[1]][key[3]]
+                        table[r, k * len(PHASES) + p] = words[key[2]][key[1]][key[3]]
         return table
 
     # Output
@@ -498,7 +524,8 @@ class Case:
         for assert_at, release_at in self.resets:
             words += [OP_RESET << 24, assert_at, release_at]
         words += [OP_END << 24, self.end_time()]
-        header = [MAGIC, CANDIDATES, len(self.runs), self.end_time(), self.seed, self.release, len(self.row_list), 0]
+        header = [MAGIC, CANDIDATES, len(self.runs), self.end_time(), self.seed, self.release, len(self.row_list),
+                  FIRST_OFFSET]
         return header + words
 
     def emit(self, cross_check=True):
@@ -575,11 +602,10 @@ def workload():
 
     case.figure("active_to_ns", run.mark(6))
 
-    # Last frame after the stop, one column of each tile
+    # Last frame after the stop, every word of the four tiles in one burst
     case.after_idle(run)
     case.status()
-    for tile, column in ((0, 4), (1, 1), (2, 3), (3, 5)):
-        case.tile(run, 5, tile, 32 * column, 32)
+    case.tile(run, 5, 0, 0, TILES * 256)
     case.status()
     case.write(TILE_BASE + 256 * 2 + 100, 0)
     case.write(0x0002, FULL)
@@ -754,10 +780,16 @@ def delay_change():
     run = case.start_run([8, 8, 12], "run")
     case.at_mark(run, 0)
     case.write(0x0108, first)
+
+    # DELAY[29] completed just after the load point of frame 1 waits for frame 2
+    case.write(0x011D, 100, complete_at=run.load(1) + UNCERTAINTY + SPI, near_load=True)
+    case.write(0x0003, 12)
     case.at_mark(run, 1)
     case.status()
     case.write(0x0108, second)
-    case.write(0x0003, 12)
+
+    # DELAY[5] completed 32 cycles before the load point of frame 2 is taken by it
+    case.write(0x0105, 77, complete_at=run.load(2) - LOAD_FREE - UNCERTAINTY, near_load=True)
 
     # Frame 1 during frame 2
     case.at_mark(run, 2)

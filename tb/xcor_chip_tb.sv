@@ -4,8 +4,9 @@
 module xcor_chip_tb;
 
   localparam int OPS_WORDS = 8192;
-  localparam int EXPECT_WORDS = 32768;
-  localparam int MAX_BITS = 8448;
+  localparam int EXPECT_WORDS = 65536;
+  localparam int MAX_WORDS = 1024;
+  localparam int MAX_BITS = 32 + 32 * MAX_WORDS + 8;
   localparam int MAX_RUNS = 16;
   localparam int MAX_CANDIDATES = 128;
 
@@ -58,6 +59,7 @@ module xcor_chip_tb;
   string       test;
   real         period_ns;
   int          candidates;
+  int          first_offset;
   int          runs;
   int          rows;
   longint      end_ps;
@@ -74,7 +76,7 @@ module xcor_chip_tb;
   logic        mosi_bits [0:MAX_BITS-1];
   logic        miso_bits [0:MAX_BITS-1];
   logic        miso_late [0:MAX_BITS-1];
-  logic [31:0] read_words [0:255];
+  logic [31:0] read_words [0:MAX_WORDS-1];
 
   int          transactions = 0;
 
@@ -255,6 +257,7 @@ module xcor_chip_tb;
   // Host read of count words; words cut short are not returned
   task automatic spi_read(longint t0, logic [15:0] addr, int count, logic [31:0] cs_end, int cut, bit check);
     int edges;
+    if (count > MAX_WORDS) fail($sformatf("read of %0d words is longer than the bench buffers", count));
     edges = (cut != 0) ? cut : 32 + 32 * count;
     clear_bits(edges + 1);
     put_bits(0, 32'h03, 8);
@@ -267,7 +270,7 @@ module xcor_chip_tb;
   endtask
 
   function automatic string alignment(int c);
-    return $sformatf("sample offset %0d, invalid phase %0d", c / 3, c % 3 + 1);
+    return $sformatf("sample offset %0d, invalid phase %0d", first_offset + c / 3, c % 3 + 1);
   endfunction
 
   // Keep the alignments of a run that give this word
@@ -297,6 +300,7 @@ module xcor_chip_tb;
     int          n;
     longint      t0;
     logic [15:0] addr;
+    logic [15:0] word_addr;
     logic [31:0] mask;
     logic [31:0] cs_end;
     int          cut;
@@ -364,14 +368,21 @@ module xcor_chip_tb;
           row = int'(ops[pc + 4]);
           figure = ops[pc + 5];
           spi_read(t0, addr, n, CS_RANDOM, 0, 1'b1);
-          for (int w = 0; w < n; w++)
+          for (int w = 0; w < n; w++) begin
+            word_addr = addr + 16'(w);
             match_word(run, row + w, read_words[w],
-                       $sformatf("tile %0d word %0d at %0.3f us", addr[9:8], addr[7:0] + w, us(t0)));
+                       $sformatf("tile %0d word %0d at %0.3f us", word_addr[9:8], word_addr[7:0], us(t0)));
+          end
           left = 0;
           for (int c = 0; c < candidates; c++)
             if (alive[run][c]) left++;
-          $display("[%0.3f us] tile %0d words %0d..%0d of run %0d match, %0d alignment(s) left",
-                   us(t0), addr[9:8], addr[7:0], addr[7:0] + n - 1, run, left);
+          word_addr = addr + 16'(n - 1);
+          if (word_addr[9:8] == addr[9:8])
+            $display("[%0.3f us] tile %0d words %0d..%0d of run %0d match, %0d alignment(s) left",
+                     us(t0), addr[9:8], addr[7:0], word_addr[7:0], run, left);
+          else
+            $display("[%0.3f us] tile words 0x%04h..0x%04h of run %0d match, %0d alignment(s) left",
+                     us(t0), addr, word_addr, run, left);
           if (figure[31]) begin
             got = read_words[figure[7:0]];
             per_kcycle = real'(got) * 1000.0 / (512.0 * real'(figure[30:8]));
@@ -485,6 +496,7 @@ module xcor_chip_tb;
     $readmemh({"tests/cases/chip/", test, "_expect.hex"}, expected);
     if (ops[0] !== MAGIC) fail($sformatf("no case tests/cases/chip/%s.hex", test));
     candidates = int'(ops[1]);
+    first_offset = int'(ops[7]);
     runs = int'(ops[2]);
     end_ps = longint'(ops[3]);
     seed = ops[4];
