@@ -25,7 +25,7 @@ TILE_SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(TILE_SRAM)_sl
 TILE_COMMON := flow/common/platform.tcl $(TILE_SDC) $(CELLS)/dont_use.txt
 
 TILE_ENV = DESIGN=xcor_tile REPORTS=$(TILE_REPORTS) SDC=$(CURDIR)/$(TILE_SDC) MACROS=$(TILE_SRAM) \
-	DONT_USE=$(CELLS)/dont_use.txt
+	DONT_USE=$(CELLS)/dont_use.txt APPROVED=$(CELLS)/approved.txt
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
 # run one OpenROAD stage: script, log name; records its run time
@@ -45,8 +45,8 @@ define count_removed
 		--stage $(2) --level xcor_tile --csv $(TILE_REPORTS)/removed_cells.csv
 endef
 
-.PHONY: all cells tile tile-ci tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-groute \
-	tile-abstract tile-clean
+.PHONY: all cells tile tile-ci tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-groute \
+	tile-route tile-final tile-gds tile-abstract tile-clean
 
 all: tile
 
@@ -55,14 +55,21 @@ cells: $(CELLS)/dont_use.txt
 $(CELLS)/dont_use.txt $(CELLS)/removed.txt $(CELLS)/approved.txt &: flow/common/cell_list.py $(CELL_LIBERTY)
 	python3 flow/common/cell_list.py $(CELL_LIBERTY) --out $(CELLS)
 
-tile: tile-groute tile-abstract
+# The views are made in a second pass, so that they come from the routed tile.
+tile: tile-gds
+	@$(MAKE) --no-print-directory tile-abstract
+
 tile-ci: tile-place
 tile-synth: $(TILE)/1_synth.v
 tile-floorplan: $(TILE)/2_floorplan.odb
 tile-scan: $(TILE)/3_scan.odb
 tile-pdn: $(TILE)/4_pdn.odb
 tile-place: $(TILE)/5_place.odb
-tile-groute: $(TILE)/6_groute.odb
+tile-cts: $(TILE)/6_cts.odb
+tile-groute: $(TILE)/7_groute.odb
+tile-route: $(TILE)/8_route.odb
+tile-final: $(TILE)/9_final.odb
+tile-gds: $(TILE)/9_final.gds
 tile-abstract: $(TILE)/xcor_tile.lef $(TILE)/xcor_tile_slow.lib $(TILE)/xcor_tile_fast.lib
 
 $(TILE)/1_synth.v: flow/common/synth.tcl $(TILE_RTL) $(CELLS)/dont_use.txt
@@ -93,19 +100,109 @@ $(TILE)/5_place.odb: $(TILE)/4_pdn.odb flow/tile/place.tcl flow/common/scan_chai
 	$(call tile_stage,flow/tile/place.tcl,5_place,IN_DB=$< OUT_DB=$@)
 	$(call count_removed,$@,5_place)
 
-$(TILE)/6_groute.odb: $(TILE)/5_place.odb flow/tile/groute.tcl flow/common/layout_image.py $(TILE_COMMON)
-	$(call tile_stage,flow/tile/groute.tcl,6_groute,IN_DB=$< OUT_DB=$@)
-	$(call count_removed,$@,6_groute)
+# report one stage at both corners, one session a corner
+define tile_timing
+	$(call tile_stage,flow/tile/timing.tcl,$(1)_timing_slow,IN_DB=$(2) STAGE=$(1) PARASITICS=$(3) CORNERS=slow)
+	$(call tile_stage,flow/tile/timing.tcl,$(1)_timing_fast,IN_DB=$(2) STAGE=$(1) PARASITICS=$(3) CORNERS=fast)
+endef
 
-# Abstract views come from the placed tile, so the chip can start before the tile
-# is routed; each corner's Liberty is written in a session of its own.
-$(TILE)/xcor_tile.lef: $(TILE)/5_place.odb flow/tile/abstract.tcl $(TILE_COMMON)
-	$(call tile_stage,flow/tile/abstract.tcl,7_abstract_lef,IN_DB=$< VIEW=lef OUT_VIEW=$@)
+# Clock tree and timing repair see both corners in one session.
+$(TILE)/6_cts.odb: $(TILE)/5_place.odb flow/tile/cts.tcl flow/tile/timing.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/cts.tcl,6_cts,IN_DB=$< OUT_DB=$@ CORNERS="slow fast")
+	$(call count_removed,$@,6_cts)
+	$(call tile_timing,6_cts,$@,placement)
 
-$(TILE)/xcor_tile_%.lib: $(TILE)/5_place.odb flow/tile/abstract.tcl $(TILE_COMMON)
-	$(call tile_stage,flow/tile/abstract.tcl,7_abstract_$*,IN_DB=$< VIEW=lib CORNERS=$* OUT_VIEW=$@)
+$(TILE)/7_groute.odb: $(TILE)/6_cts.odb flow/tile/groute.tcl flow/common/layout_image.py $(TILE_COMMON)
+	$(call tile_stage,flow/tile/groute.tcl,7_groute,IN_DB=$< OUT_DB=$@ CORNERS="slow fast")
+	$(call count_removed,$@,7_groute)
+
+$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/route.tcl,8_route,IN_DB=$< OUT_DB=$@)
+	$(call count_removed,$@,8_route)
+
+$(TILE)/9_final.odb: $(TILE)/8_route.odb flow/tile/final.tcl flow/tile/timing.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/final.tcl,9_final,IN_DB=$< OUT_DB=$@)
+	$(call count_removed,$@,9_final)
+	$(call tile_timing,9_final,$@,extraction)
+
+# Stream from the DEF with the kit's layer map, cell and SRAM layouts.
+$(TILE)/9_final.gds: $(TILE)/9_final.odb flow/common/stream_gds.py
+	@echo "xcor_tile: 9_gds"
+	@start=$$(date +%s); \
+	klayout -b -r flow/common/stream_gds.py -rd design=xcor_tile -rd in_def=$(TILE)/9_final.def \
+		-rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+		-rd lefs="$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+			$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(TILE_SRAM).lef" \
+		-rd gds="$(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(TILE_SRAM).gds" \
+		-rd out=$@.tmp > $(TILE)/logs/9_gds.log 2>&1; status=$$?; \
+	touch $(TILE_REPORTS)/runtimes.csv; sed -i '/^9_gds,/d' $(TILE_REPORTS)/runtimes.csv; \
+	echo "9_gds,$$(( $$(date +%s) - start ))" >> $(TILE_REPORTS)/runtimes.csv; \
+	tail -n 4 $(TILE)/logs/9_gds.log; exit $$status
+	mv $@.tmp $@
+
+# Abstract views come from the routed tile once it exists, else from the placed
+# one, so the chip can start early; each corner's Liberty is written in a session
+# of its own.
+TILE_ABSTRACT_DB = $(if $(wildcard $(TILE)/9_final.odb),$(TILE)/9_final.odb,$(TILE)/5_place.odb)
+
+$(TILE)/xcor_tile.lef: $(TILE_ABSTRACT_DB) flow/tile/abstract.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/abstract.tcl,10_abstract_lef,IN_DB=$< VIEW=lef OUT_VIEW=$@)
+
+$(TILE)/xcor_tile_%.lib: $(TILE_ABSTRACT_DB) flow/tile/abstract.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/abstract.tcl,10_abstract_$*,IN_DB=$< VIEW=lib CORNERS=$* OUT_VIEW=$@)
 
 tile-clean:
 	rm -rf $(TILE)
 
 -include flow/chip.mk
+
+# floorplan and scan target check
+CHECK := flow/common/check_targets.tcl
+CHECK_BUILD := build/targets
+CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
+CHECK_CHIP := $(or $(CHIP_BUILD),build/xcor_chip)
+
+.PHONY: tile-check chip-check check-selftest
+
+# the tile stages read their settings
+$(TILE)/2_floorplan.odb $(TILE)/5_place.odb $(TILE)/7_groute.odb: flow/tile/settings.tcl
+
+# check one level: placed database, targets, log name, and the global route when it is newer
+define check_level
+	@mkdir -p $(CHECK_BUILD)
+	@route=$(4); [ -f "$$route" ] && [ "$$route" -nt $(1) ] || route=; \
+	IN_DB=$(1) TARGETS=$(2) GROUTE_DB=$$route $(CHECK_OPENROAD) $(CHECK) | tee $(CHECK_BUILD)/$(3).log
+endef
+
+tile-check: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl flow/tile/settings.tcl
+	$(call check_level,$<,flow/tile/targets.tcl,tile_check,$(TILE)/7_groute.odb)
+
+# The chip check reads an existing chip placement and never starts the chip flow.
+chip-check: $(CHECK) flow/chip/targets.tcl
+	@[ -f $(CHECK_CHIP)/4_place.odb ] || { echo "chip-check: no chip placement at $(CHECK_CHIP)/4_place.odb"; exit 1; }
+	$(call check_level,$(CHECK_CHIP)/4_place.odb,flow/chip/targets.tcl,chip_check,$(CHECK_CHIP)/5_groute.odb)
+
+# run the check on a faulty input: name, database, targets, global route, the target it must fail
+define expect_violation
+	@echo "check-selftest: $(1)"
+	@log=$(CHECK_BUILD)/selftest_$(1).log; \
+	IN_DB=$(2) TARGETS=$(3) GROUTE_DB=$(4) $(CHECK_OPENROAD) $(CHECK) > $$log; status=$$?; \
+	grep '^FAIL $(5):' $$log | cut -c 1-160 | sed 's/^/  /'; \
+	if [ $$status -eq 0 ]; then echo "check-selftest: $(1) passed the check"; exit 1; fi; \
+	if ! grep -q '^FAIL $(5):' $$log || ! grep -q '^check: .* violated' $$log; then \
+		echo "check-selftest: $(1) did not fail on $(5)"; tail -n 3 $$log; exit 1; fi
+endef
+
+check-selftest: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl tests/cases/targets/tile_faults.tcl \
+		tests/cases/targets/tile_low_window.tcl
+	@mkdir -p $(CHECK_BUILD)
+	@echo "check-selftest: writing faulty copies of $<"
+	@IN_DB=$< OUT_DIR=$(CHECK_BUILD) $(CHECK_OPENROAD) tests/cases/targets/tile_faults.tcl > $(CHECK_BUILD)/selftest_faults.log
+	$(call expect_violation,sram_r0,$(CHECK_BUILD)/tile_sram_r0.odb,flow/tile/targets.tcl,,macros)
+	$(call expect_violation,pin_north,$(CHECK_BUILD)/tile_pin_north.odb,flow/tile/targets.tcl,,pins)
+	$(call expect_violation,chain_broken,$(CHECK_BUILD)/tile_chain_broken.odb,flow/tile/targets.tcl,,chains)
+	$(call expect_violation,chain_meta_end,$(CHECK_BUILD)/tile_chain_meta_end.odb,flow/tile/targets.tcl,,chains)
+	$(call expect_violation,halo_cell,$(CHECK_BUILD)/tile_halo_cell.odb,flow/tile/targets.tcl,,keep-outs)
+	$(call expect_violation,guide_topmetal1,$<,flow/tile/targets.tcl,$(CHECK_BUILD)/tile_guide_topmetal1.odb,routing)
+	$(call expect_violation,low_window,$<,tests/cases/targets/tile_low_window.tcl,,utilization)
+	@echo "check-selftest: the check failed on all 7 faulty inputs"

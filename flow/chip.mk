@@ -32,11 +32,12 @@ define chip_stage
 	echo "$(1),$$(( $$(date +%s) - start ))" >> $(CHIP_BUILD)/reports/runtimes.csv; exit $$status
 endef
 
-.PHONY: chip chip-synth chip-floorplan chip-pdn chip-place chip-groute chip-early chip-clean
+.PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean
 
 chip: chip-groute
 chip-synth: $(CHIP_BUILD)/1_synth.v
 chip-floorplan: $(CHIP_BUILD)/2_floorplan.odb
+chip-scan: $(CHIP_BUILD)/2_scan.odb
 chip-pdn: $(CHIP_BUILD)/3_pdn.odb
 chip-place: $(CHIP_BUILD)/4_place.odb
 chip-groute: $(CHIP_BUILD)/5_groute.odb
@@ -61,7 +62,12 @@ $(CHIP_BUILD)/2_floorplan.odb: $(CHIP_BUILD)/1_synth.v flow/chip/floorplan.tcl f
 	$(call chip_stage,2_floorplan,$(CHIP_ENV) $(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/2_floorplan.log flow/chip/floorplan.tcl > /dev/null)
 	@grep -E '^(top:|die |pads:|band utilization:)' $(CHIP_BUILD)/logs/2_floorplan.log
 
-$(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/2_floorplan.odb flow/chip/pdn.tcl $(CHIP_DEPENDS)
+# Scan flops are swapped in here and stitched with the tiles' chains later
+$(CHIP_BUILD)/2_scan.odb: $(CHIP_BUILD)/2_floorplan.odb flow/chip/scan.tcl flow/common/scan_chains.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,2_scan,$(CHIP_ENV) $(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/2_scan.log flow/chip/scan.tcl > /dev/null)
+	@grep -E '^(scan:|count_removed:)' $(CHIP_BUILD)/logs/2_scan.log
+
+$(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/2_scan.odb flow/chip/pdn.tcl $(CHIP_DEPENDS)
 	$(call chip_stage,3_pdn,$(CHIP_ENV) $(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/3_pdn.log flow/chip/pdn.tcl > /dev/null)
 
 $(CHIP_BUILD)/4_place.odb: $(CHIP_BUILD)/3_pdn.odb flow/chip/place.tcl $(CHIP_DEPENDS)

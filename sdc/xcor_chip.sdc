@@ -66,3 +66,9 @@ set_false_path -hold -from [get_clocks spi_sck] -to [get_clocks clk_core]
 set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks spi_sck]
 # Core-to-SPI crossings are synchronized or held, so they have no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks spi_sck]
+
+# Scan outputs
+# Outside shift the scan outputs show the last flop of each chain and nothing on the board
+# samples them; they are held to settle at the pin within one core cycle.
+set_output_delay -clock clk_core -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]

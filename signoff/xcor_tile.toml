@@ -4,8 +4,8 @@ design = "designs/xcor_tile.json"
 
 [files]
 synth = "build/xcor_tile/1_synth.v"
-odb = "build/xcor_tile/6_final.odb"
-gds = "build/xcor_tile/6_final.gds"
+odb = "build/xcor_tile/9_final.odb"
+gds = "build/xcor_tile/9_final.gds"
 
 [[mode]]
 name = "func"

@@ -34,6 +34,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "top: %.0f um2 of cells, %.0f um2 of SRAM after synthesis" $synth_cell_area $sram_area]
 
+# Add the growth of the scan flop swap, which the next stage makes
+set scan_growth 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^sg13g2_df} [$master getName]]} continue
+    set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    set scan_growth [expr {$scan_growth + [um [$twin getWidth]] * [um [$twin getHeight]] \
+        - [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "top: %.0f um2 more for the scan flops" $scan_growth]
+set synth_cell_area [expr {$synth_cell_area + $scan_growth}]
+
 # Size the band for the placed top
 # Placement adds buffers and resizes cells: the first placement of this netlist grew the
 # cell area by 6.9 %, so 7 % is allowed. The core is square, so the band width w solves

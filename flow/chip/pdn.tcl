@@ -2,7 +2,7 @@
 
 source flow/chip/setup.tcl
 
-load_chip_stage $build/2_floorplan.odb
+load_chip_stage $build/2_scan.odb
 
 # Join supply pins
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

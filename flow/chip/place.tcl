@@ -2,9 +2,10 @@
 
 source flow/chip/setup.tcl
 
+source flow/common/scan_chains.tcl
+
 load_chip_stage $build/3_pdn.odb
 read_constraints $::env(CHIP_SDC)
-check_constraints
 
 # Leave the board nets between port and pad alone
 set block [ord::get_db_block]
@@ -29,6 +30,41 @@ repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+
+# Stitch the top segments of the eight chains by location
+# Chain k runs from its scan_in pad through a band segment into chain k mod 2 of
+# tile k/2, and from that tile's scan_out to the scan_out pad. The segments are
+# cut by height, south first, so each ends beside its own tile.
+set chains {}
+for {set chain 0} {$chain < 8} {incr chain} {
+    set tile [$block findInst u_tile[expr {$chain / 2}]]
+    set tile_in [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+    set tile_out [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set in_net [[[$block findInst u_pad_scan_in_$chain] findITerm p2c] getNet]
+    $tile_in disconnect
+    set segment_net [odb::dbNet_create $block scan_segment_$chain]
+    $tile_in connect $segment_net
+    lappend chains [list $in_net $segment_net "scan_in\[$chain\] -> u_tile[expr {$chain / 2}]/scan_in\[[expr {$chain % 2}]\]"]
+
+    # Drive the scan_out pad from the tile in place of its tie
+    set pad_net [[[$block findInst u_pad_scan_out_$chain] findITerm c2p] getNet]
+    foreach iterm [$pad_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tie [$iterm getInst]
+            $iterm disconnect
+            if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+                odb::dbInst_destroy $tie
+            }
+        }
+    }
+    $tile_out disconnect
+    $tile_out connect $pad_net
+}
+set report [stitch_chains_on $chains *.meta_reg 60.0]
+set handle [open $::env(REPORTS)/4_scan_chains.txt w]
+puts $handle [join $report "\n"]
+close $handle
+check_constraints
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

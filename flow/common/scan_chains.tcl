@@ -3,7 +3,12 @@
 # replace every flop by its scan twin (sg13g2_dfrbp_1 -> sg13g2_sdfrbp_1), keeping its name
 proc swap_scan_flops {enable_port} {
   set block [ord::get_db_block]
-  set enable_net [[$block findBTerm $enable_port] getNet]
+  return [swap_scan_flops_on [[$block findBTerm $enable_port] getNet]]
+}
+
+# the same, with the scan enable taken from a net (at the chip, behind its pad)
+proc swap_scan_flops_on {enable_net} {
+  set block [ord::get_db_block]
   set swapped 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -35,6 +40,18 @@ proc inst_center {inst} {
 # A synchronizer's first stage goes right before its second, so no chain ends on it.
 proc stitch_chains {port_pairs first_stage_pattern strip_um} {
   set block [ord::get_db_block]
+  set net_pairs {}
+  foreach pair $port_pairs {
+    lassign $pair in_port out_port
+    lappend net_pairs [list [[$block findBTerm $in_port] getNet] [[$block findBTerm $out_port] getNet] "$in_port -> $out_port"]
+  }
+  return [stitch_chains_on $net_pairs $first_stage_pattern $strip_um]
+}
+
+# the same between nets: each entry is {input net, output net, label}
+proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
+  set block [ord::get_db_block]
+  set port_pairs $net_pairs
   set dbu [$block getDbUnitsPerMicron]
   set strip [expr {int($strip_um * $dbu)}]
 
@@ -61,7 +78,7 @@ proc stitch_chains {port_pairs first_stage_pattern strip_um} {
   set size [expr {int(ceil([llength $flops] / double($count)))}]
   set report {}
   for {set chain 0} {$chain < $count} {incr chain} {
-    lassign [lindex $port_pairs $chain] in_port out_port
+    lassign [lindex $port_pairs $chain] in_net out_net label
     set group {}
     foreach flop [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {
       lassign $flop x y inst
@@ -72,7 +89,7 @@ proc stitch_chains {port_pairs first_stage_pattern strip_um} {
     set group [lsort -integer -index 0 $group]
 
     # chain from the input port
-    set previous [[$block findBTerm $in_port] getNet]
+    set previous $in_net
     set length 0
     foreach entry $group {
       set inst [lindex $entry 2]
@@ -88,8 +105,7 @@ proc stitch_chains {port_pairs first_stage_pattern strip_um} {
       incr length
     }
 
-    # replace the output port's tie with a buffer from the last flop
-    set out_net [[$block findBTerm $out_port] getNet]
+    # replace the output's tie with a buffer from the last flop
     foreach iterm [$out_net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -107,8 +123,8 @@ proc stitch_chains {port_pairs first_stage_pattern strip_um} {
     lassign [inst_center [lindex $group end 2]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend report "$in_port -> $out_port: $length flops"
-    puts "scan: chain $in_port -> $out_port, $length flops"
+    lappend report "$label: $length flops"
+    puts "scan: chain $label, $length flops"
   }
   return $report
 }

@@ -14,6 +14,21 @@ if {$::env(VIEW) eq "lef"} {
 load_stage $::env(IN_DB)
 set ::TIMING_MODE flow
 set ::TIMING_VIEW 1
-read_constraints $::env(SDC)
-estimate_parasitics -placement
+
+# A routed tile is timed with its tree and extracted wiring, a placed one on estimates.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  set ::clock_tree_built 1
+  read_constraints $::env(SDC)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  puts "abstract: routed tile, propagated clock, extracted parasitics"
+} else {
+  read_constraints $::env(SDC)
+  estimate_parasitics -placement
+  puts "abstract: placed tile, ideal clock, placement estimates"
+}
 write_timing_model -library_name xcor_tile_$::env(CORNERS) -cell_name $::env(DESIGN) $::env(OUT_VIEW)

@@ -1,5 +1,6 @@
 # Tile floorplan
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/tile/settings.tcl
 
 # load netlist
 read_lefs
@@ -33,8 +34,7 @@ foreach inst [$block getInsts] {
 }
 if {[llength $srams] != 2} { error "expected two SRAMs, found [llength $srams]" }
 
-# size the core: scan twins, then 15% for repair and the clock tree, at 56%
-set utilization 0.56
+# size the core: scan twins, then 15% for repair and the clock tree, at the planned utilization
 set growth 1.15
 set placed_area [expr {($cell_area + $scan_area) * $growth}]
 set core_area [expr {($placed_area + $sram_area) / $utilization}]
@@ -98,7 +98,6 @@ foreach sram $srams {
 }
 
 # keep cells off the SRAM edges
-set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Thin out the cells along the SRAM pin edges: about 150 Metal2 pins per bank

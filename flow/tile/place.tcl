@@ -1,10 +1,15 @@
 # Tile placement
 source $::env(FLOW_DIR)/common/platform.tcl
+source $::env(FLOW_DIR)/tile/settings.tcl
 source $::env(FLOW_DIR)/common/scan_chains.tcl
 
 load_stage $::env(IN_DB)
+
+# Leave the scan enable free, so that repair buffers it: under the functional case
+# analysis it is a constant and keeps its fanout of every flop.
+set ::TIMING_MODE flow
 read_constraints $::env(SDC)
-set_routing_layers -signal Metal2-Metal5
+set_routing_layers -signal $signal_layers
 
 # place globally, timing-driven with GPL_TIMING_DRIVEN=1
 set timing_driven [expr {[env_or GPL_TIMING_DRIVEN 0] ? "-timing_driven" : ""}]
