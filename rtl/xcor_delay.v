@@ -148,16 +148,23 @@ module xcor_delay (
 
   // Count samples per word phase
   // Receiver j of a bank starts its words at phase 2j+1, so base j is the sample
-  // count less the base latency and that phase.
+  // count less the base latency and that phase. The word that an even sample
+  // completes is the sample count over 16 less one, kept in a counter of its
+  // own because every window slot compares with it.
   reg [8:0] sample_count;
+  reg [4:0] write_word;
   reg [8:0] base [0:7];
   wire [71:0] base_bus;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= 9'd0;
+      write_word   <= 5'd31;
     end else if (in_valid) begin
       sample_count <= sample_count + 9'd1;
+      if (sample_count[3:0] == 4'd15) begin
+        write_word <= write_word + 5'd1;
+      end
     end
   end
 
@@ -180,28 +187,31 @@ module xcor_delay (
   reg [5:0] valid_pipe;
   reg [5:0] sweep_pipe;
   reg [5:0] frame_pipe;
-  reg [3:0] set_pipe;
+  reg [4:0] set_pipe;
   reg [4:0] count1;
   reg [4:0] count2;
   reg [4:0] count3;
+  reg [4:0] count4;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= 6'd0;
       sweep_pipe <= 6'd0;
       frame_pipe <= 6'd0;
-      set_pipe   <= 4'd0;
+      set_pipe   <= 5'd0;
       count1     <= 5'd0;
       count2     <= 5'd0;
       count3     <= 5'd0;
+      count4     <= 5'd0;
     end else begin
       valid_pipe <= {valid_pipe[4:0], in_valid & in_running};
       sweep_pipe <= {sweep_pipe[4:0], in_sweep_start};
       frame_pipe <= {frame_pipe[4:0], in_frame_start};
-      set_pipe   <= {set_pipe[2:0], sample_set};
+      set_pipe   <= {set_pipe[3:0], sample_set};
       count1     <= sample_count[4:0];
       count2     <= count1;
       count3     <= count2;
+      count4     <= count3;
     end
   end
 
@@ -219,15 +229,16 @@ module xcor_delay (
         .scan_en      (scan_en),
         .in_valid     (in_valid),
         .in_bits      (in_sample[bank * 8 +: 8]),
-        .sample_count (sample_count),
+        .sample_phase (sample_count[3:0]),
+        .write_word   (write_word),
         .base         (base_bus),
         .delay_set0   (delay_set0[bank * 72 +: 72]),
         .delay_set1   (delay_set1[bank * 72 +: 72]),
         .live         (live),
         .clear        (clear),
-        .tap_count    (count3),
-        .tap_set      (set_pipe[2]),
-        .window_set   (set_pipe[3]),
+        .tap_count    (count4),
+        .tap_set      (set_pipe[3]),
+        .window_set   (set_pipe[4]),
         .tap_i        (tap_i[bank * 8 +: 8]),
         .tap_q        (tap_q[bank * 8 +: 8])
       );

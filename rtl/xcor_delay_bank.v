@@ -6,7 +6,8 @@ module xcor_delay_bank (
   input         scan_en,
   input         in_valid,
   input  [7:0]  in_bits,
-  input  [8:0]  sample_count,
+  input  [3:0]  sample_phase,
+  input  [4:0]  write_word,
   input  [71:0] base,
   input  [71:0] delay_set0,
   input  [71:0] delay_set1,
@@ -51,12 +52,14 @@ module xcor_delay_bank (
   // word they ask for was completed at least nine samples earlier.
   wire [2:0] write_rx;
   wire       write_now;
+  wire [7:0] write_next;
   reg        write_en;
   reg  [7:0] write_addr;
   reg  [15:0] write_data;
 
-  assign write_rx  = sample_count[3:1];
-  assign write_now = in_valid & ~sample_count[0];
+  assign write_rx   = sample_phase[3:1];
+  assign write_now  = in_valid & ~sample_phase[0];
+  assign write_next = {8{~sample_phase[0]}} & (8'd1 << write_rx);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,7 +69,7 @@ module xcor_delay_bank (
     end else begin
       write_en <= write_now;
       if (write_now) begin
-        write_addr <= {write_rx, sample_count[8:4] - 5'd1};
+        write_addr <= {write_rx, write_word};
         write_data <= {in_bits[write_rx], history[write_rx]};
       end
     end
@@ -77,6 +80,7 @@ module xcor_delay_bank (
   wire [15:0] request;
   wire [15:0] grant;
   wire [79:0] fetch_word;
+  wire [15:0] overwrite;
   wire [15:0] word_even [0:15];
   wire [15:0] word_odd [0:15];
   wire [15:0] read_data;
@@ -98,11 +102,14 @@ module xcor_delay_bank (
         .base       (base[(slot % 8) * 9 +: 9]),
         .delay      ((slot < 8) ? delay_set0[(slot % 8) * 9 +: 9] : delay_set1[(slot % 8) * 9 +: 9]),
         .grant      (grant[slot]),
+        .write_next (write_next[slot % 8]),
+        .write_word (write_word),
         .land       (land & (land_slot == SLOT)),
         .land_odd   (land_odd),
         .land_data  (read_data),
         .request    (request[slot]),
         .fetch_word (fetch_word[slot * 5 +: 5]),
+        .overwrite  (overwrite[slot]),
         .word_even  (word_even[slot]),
         .word_odd   (word_odd[slot])
       );
@@ -110,9 +117,11 @@ module xcor_delay_bank (
   endgenerate
 
   // Grant one read per cycle
-  // Round robin grants a request within 16 cycles. A window word must land
-  // within 20 cycles of its request, which holds while at most 3 samples enter
-  // in any 4 core cycles (16 samples then take at least 21 cycles).
+  // Round robin grants a request within 16 cycles. A window word must be
+  // granted within 20 cycles of its request, which holds while at most 3
+  // samples enter in any 4 core cycles (16 samples then take at least 21
+  // cycles). The taps read the word that it replaces for the last time two
+  // or more cycles before the new word appears in the window.
   xcor_delay_arbiter u_arbiter (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -120,41 +129,41 @@ module xcor_delay_bank (
     .grant   (grant)
   );
 
-  reg [7:0] grant_addr;
-  reg [3:0] grant_slot;
-  integer   index;
-
-  always @* begin
-    grant_addr = 8'd0;
-    grant_slot = 4'd0;
-    for (index = 0; index < 16; index = index + 1) begin
-      grant_addr = grant_addr | ({8{grant[index]}} & {index[2:0], fetch_word[index * 5 +: 5]});
-      grant_slot = grant_slot | ({4{grant[index]}} & index[3:0]);
-    end
-  end
-
-  // Issue the read
+  reg [15:0] granted;
   reg        read_en;
-  reg  [7:0] read_addr;
-  reg  [3:0] read_slot;
-  wire       read_fire;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_en   <= 1'b0;
-      read_addr <= 8'd0;
-      read_slot <= 4'd0;
+      granted <= 16'd0;
+      read_en <= 1'b0;
     end else begin
-      read_en   <= grant != 16'd0;
-      read_addr <= grant_addr;
-      read_slot <= grant_slot;
+      granted <= grant;
+      read_en <= request != 16'd0;
+    end
+  end
+
+  // Address the word claimed by the granted slot
+  // The address drives the macro straight from the grant register and the
+  // slot tags, so a word still lands three cycles after its grant.
+  reg  [7:0] read_addr;
+  reg  [3:0] read_slot;
+  wire       read_fire;
+  integer    index;
+
+  always @* begin
+    read_addr = 8'd0;
+    read_slot = 4'd0;
+    for (index = 0; index < 16; index = index + 1) begin
+      read_addr = read_addr | ({8{granted[index]}} & {index[2:0], fetch_word[index * 5 +: 5]});
+      read_slot = read_slot | ({4{granted[index]}} & index[3:0]);
     end
   end
 
   // Drop a read that meets a write to the same word
-  // Only the first window of a new delay near 480 can ask for a word in the
-  // cycle it is overwritten, and the slot replaces that word before the mark.
-  assign read_fire = read_en & ~(write_en & (write_addr == read_addr));
+  // The macro has no conflict handling. Only the first window of a new delay
+  // near 480 can ask for a word in the cycle it is overwritten, and the slot
+  // replaces that word before the mark.
+  assign read_fire = read_en & ~(write_en & (overwrite != 16'd0));
 
   xcor_sram_256x16 u_sram (
     .clk     (clk),

@@ -9,11 +9,14 @@ module xcor_delay_slot (
   input  [8:0]  base,
   input  [8:0]  delay,
   input         grant,
+  input         write_next,
+  input  [4:0]  write_word,
   input         land,
   input         land_odd,
   input  [15:0] land_data,
   output        request,
   output [4:0]  fetch_word,
+  output        overwrite,
   output [15:0] word_even,
   output [15:0] word_odd
 );
@@ -48,19 +51,52 @@ module xcor_delay_slot (
   wire       miss_odd;
   wire       fetch_odd;
 
-  assign miss_even  = ~valid_even | (tag_even != need_even);
-  assign miss_odd   = ~valid_odd | (tag_odd != need_odd);
-  assign fetch_odd  = (miss_even & miss_odd) ? low_odd : miss_odd;
-  assign request    = live & (miss_even | miss_odd);
-  assign fetch_word = fetch_odd ? {need_odd, 1'b1} : {need_even, 1'b0};
+  assign miss_even = ~valid_even | (tag_even != need_even);
+  assign miss_odd  = ~valid_odd | (tag_odd != need_odd);
+  assign fetch_odd = (miss_even & miss_odd) ? low_odd : miss_odd;
+
+  // Register the request
+  // The arbiter sees the request a cycle late. A grant takes one missing word,
+  // so only a second missing word keeps the request up.
+  reg requested;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      requested <= 1'b0;
+    end else if (grant) begin
+      requested <= live & miss_even & miss_odd;
+    end else begin
+      requested <= live & (miss_even | miss_odd);
+    end
+  end
+
+  assign request = requested;
 
   // Claim the word at the grant
   // Tags change at the grant and data three cycles later, so a word in flight
-  // is never asked for twice.
+  // is never asked for twice. The bank reads the claimed tag in the next
+  // cycle, so a tag follows the grant even while the slot is cleared.
+  reg claim_odd;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tag_even   <= 4'd0;
-      tag_odd    <= 4'd0;
+      claim_odd <= 1'b0;
+      tag_even  <= 4'd0;
+      tag_odd   <= 4'd0;
+    end else if (grant) begin
+      claim_odd <= fetch_odd;
+      if (fetch_odd) begin
+        tag_odd <= need_odd;
+      end else begin
+        tag_even <= need_even;
+      end
+    end
+  end
+
+  assign fetch_word = claim_odd ? {tag_odd, 1'b1} : {tag_even, 1'b0};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       valid_even <= 1'b0;
       valid_odd  <= 1'b0;
     end else if (clear) begin
@@ -68,14 +104,27 @@ module xcor_delay_slot (
       valid_odd  <= 1'b0;
     end else if (grant) begin
       if (fetch_odd) begin
-        tag_odd   <= need_odd;
         valid_odd <= 1'b1;
       end else begin
-        tag_even   <= need_even;
         valid_even <= 1'b1;
       end
     end
   end
+
+  // Flag a claim of the word that a sample in this cycle completes
+  // Only the word holding the sample is compared. The word after it could
+  // meet its overwrite only with a delay above 486.
+  reg overwritten;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overwritten <= 1'b0;
+    end else begin
+      overwritten <= grant & write_next & (fetch_odd == low_odd) & ({need_odd, low_odd} == write_word);
+    end
+  end
+
+  assign overwrite = overwritten;
 
   // Hold the window words
   wire       even_clk;

@@ -33,16 +33,10 @@ module xcor_delay_tap #(
     end
   end
 
-  // Take four bits and the next one
-  // Only bit 0 of the following word can be needed, for a sample in the last
-  // four places of its word.
+  // Take the word of the sample and the first bit of the next word
   reg  [15:0] low;
   reg         high;
-  wire [3:0]  low_start;
-  wire        last_group;
-  wire [4:0]  shifted;
-  reg  [4:0]  near;
-  reg  [1:0]  fine;
+  wire [15:0] following;
 
   always @* begin
     case ({window_set, place[4]})
@@ -65,19 +59,7 @@ module xcor_delay_tap #(
     endcase
   end
 
-  assign low_start  = {place[3:2], 2'b00};
-  assign last_group = place[3:2] == 2'b11;
-  assign shifted    = {last_group ? high : low[low_start + 4'd4], low[low_start +: 4]};
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      near <= 5'd0;
-      fine <= 2'd0;
-    end else begin
-      near <= shifted;
-      fine <= place[1:0];
-    end
-  end
+  assign following = {high, low[15:1]};
 
   // Pick I and Q
   reg sample_i;
@@ -88,8 +70,8 @@ module xcor_delay_tap #(
       sample_i <= 1'b0;
       sample_q <= 1'b0;
     end else begin
-      sample_i <= near[{1'b0, fine}];
-      sample_q <= near[fine + 3'd1];
+      sample_i <= low[place[3:0]];
+      sample_q <= following[place[3:0]];
     end
   end
 
