@@ -206,3 +206,5 @@ check-selftest: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl tests/cases/t
 	$(call expect_violation,guide_topmetal1,$<,flow/tile/targets.tcl,$(CHECK_BUILD)/tile_guide_topmetal1.odb,routing)
 	$(call expect_violation,low_window,$<,tests/cases/targets/tile_low_window.tcl,,utilization)
 	@echo "check-selftest: the check failed on all 7 faulty inputs"
+
+include flow/ci.mk

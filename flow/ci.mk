@@ -21,6 +21,6 @@ ci-chip-function:
 ci-tile-flow: tile-place tile-check check-selftest
 	$(SIGNOFF) signoff/xcor_tile.toml --early $(TILE)/5_place.odb --out $(CI_OUT)/tile_early
 
-# Chip constraints on the synthesized netlist
-ci-chip-flow: chip-synth
+# Chip constraints on the synthesized netlist, with the tile's views from its placement
+ci-chip-flow: chip-synth $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib)
 	$(SIGNOFF) signoff/xcor_chip.toml --early build/xcor_chip/1_synth.v --out $(CI_OUT)/chip_early
