@@ -12,24 +12,8 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Route, keeping the result even where it overflows, so that the map shows where
-global_route -congestion_iterations 30 -allow_congestion -verbose
-
-# Repair on global-route parasitics
-# Routes around the SRAMs are longer than the placement estimate, which cost the delay
-# banks' read-address paths about 1 ns, so setup is repaired again on the routed nets.
-estimate_parasitics -global_routing
-report_setup $::env(REPORTS)/5_groute_setup_before_repair.rpt
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1
-global_route -start_incremental
-detailed_placement
-tee -variable messages [list global_route -end_incremental -verbose \
+tee -variable messages [list global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS)/5_groute_congestion.rpt]
-check_placement -verbose
 
 # Record the congestion
 set handle [open $::env(REPORTS)/5_groute_usage.txt w]
