@@ -301,9 +301,9 @@ These lengths are estimates until scan insertion reports them.
 Floorplan
 =========
 
-The die is square, about 2.65 mm on a side, with ``sg13g2_Corner`` cells of
-180 x 180 um and I/O cells of 80 x 180 um. Each side holds
-(2,650 - 2 x 180) / 80 = 28 pad slots. Inputs use ``sg13g2_IOPadIn`` and
+The die is square, 3,181 um on a side at the first placement, with
+``sg13g2_Corner`` cells of 180 x 180 um, I/O cells of 80 x 180 um and
+70 x 70 um bond pads. Inputs use ``sg13g2_IOPadIn`` and
 outputs ``sg13g2_IOPadOut16mA``.
 
 =====  ======================================================  =======  =============================
@@ -323,10 +323,10 @@ core current. The chip's IR-drop analysis confirms the number of core supply
 pads.
 
 The four tiles stand in one column against the east side of the core,
-``u_tile0`` at the south, each 1,600 x 525 um with 30 um channels between
-them, in orientations alternating R0 and MX. Every tile signal pin except
+``u_tile0`` at the south, each 1,758.24 x 525.42 um with 30 um channels
+between them, in orientations alternating R0 and MX. Every tile signal pin except
 ``scan_out`` is on the west edge, centred, facing the band. The top logic
-fills a band 540 um wide on the west side, laid out along the data flow from
+fills a band 722 um wide on the west side, laid out along the data flow from
 south to north:
 
 * the capture flops and the FIFO at the south-west corner beside ``clk_sample``,
@@ -373,57 +373,65 @@ cells. The chip is filled to the density rules of the PDK.
 Sizes and margins
 =================
 
-The cell counts are estimates until the first synthesis counts them. Flop
-areas use the scan flop ``sg13g2_sdfrbp_1`` (69 um2), because every flop
-becomes a scan flop.
+The first syntheses replaced the estimates with counts. The figures below are
+from run release_1 (runs/release_1.rst) unless stated. Flop areas use the scan
+flops, because every flop becomes a scan flop.
 
-=============================================================  ======  ===========
-Tile part (estimate)                                           Flops   Other cells
-=============================================================  ======  ===========
-128 cells: 256 prescalers of 10 bits, agreement, operands      2,816   7,700
-spread sweep mux and its pipeline                              500     2,600
-input registers, sweep adder, bank control, readout            200     700
-buffers and hold repair (about 15%)                                    2,000
-total, about 16,500 cells                                      3,500   13,000
-=============================================================  ======  ===========
+==========================  =================================  =================================
+Item                        Plan estimate                      Measured
+==========================  =================================  =================================
+tile cells                  about 16,500                       14,922 synthesized, 17,634 placed
+tile flops                  about 3,500                        3,945
+tile cell area              0.37 mm2                           0.38 mm2 placed, 0.42 mm2 after
+                                                               the clock tree
+tile SRAM area              2 x 49,489 um2 = 0.099 mm2         the same
+tile outline                1,600 x 525 um at 56 %             1,758.24 x 525.42 um, 57.2 %
+                                                               after the clock tree
+top cells                   about 17,500                       29,127 synthesized, 34,668 placed
+top flops                   about 4,400                        8,246
+top SRAM area               4 x 28,127 um2 = 0.113 mm2         4 x 419.95 x 136.97 um = 0.230 mm2
+                                                               (two-port banks)
+band                        540 um at about 60 %               722 x 2,476 um, 59.9 % placed
+chip as placed              about 84,000 cells, 12 SRAMs       105,204 cells, 12 SRAMs
+core                        about 2.2 x 2.2 mm                 2,481 um square
+die                         about 2.65 mm                      3,181 um square
+==========================  =================================  =================================
+
+The outline of the tile follows from its synthesized area, the growth of the
+scan swap and an allowance of 15 % for repair and the clock tree, at 56 %. The
+band follows from the top's synthesized area, its scan growth and a 7 %
+placement allowance, at 60 %, and the core is square. The die adds 350 um on
+each side: 70 um of seal-ring offset, the 70 um bond pads, the 180 um I/O cells
+and 30 um for the core ring.
+
+``PRESCALE_BITS`` is 10, its floor: each further bit adds about 1,325 cells a
+tile, and the placed total is already above 84,000. The top is larger than
+planned because the delay unit keeps two four-word windows a receiver (one for
+each delay set) in 17,800 cells, and the crossbar keeps every select three
+times (pending, next, active).
 
 ====================  ==============================================================
 Item                  Derivation
 ====================  ==============================================================
-tile cell area        3,500 x 69 um2 + 13,000 x 10 um2 = 0.37 mm2 (estimate)
-tile SRAM area        2 x 416.64 x 118.78 um = 2 x 49,488 um2 = 0.099 mm2
-tile outline          (0.37 + 0.099) / 0.56 = 0.84 mm2 at 56% utilization,
-                      1,600 x 525 um
-top cells             about 17,500 cells with about 4,400 flops (estimate)
-top cell area         4,400 x 69 um2 + 13,100 x 13 um2 = 0.47 mm2 (estimate, the
-                      crossbar is mux-heavy)
-top SRAM area         4 x 236.8 x 118.78 um = 4 x 28,127 um2 = 0.113 mm2
-band                  0.583 mm2 at 60% needs 0.97 mm2, 445 um over the 2,190 um
-                      core height. The SRAM column (236.8 + 2 x 10 um of halo =
-                      257 um) must stay in the west half, which makes the band
-                      540 um wide (1.18 mm2). The top is then 49% used at the estimate and
-                      reaches 60% at 0.71 mm2.
-chip as placed        4 x 16,500 + 17,500 = 83,500, about 84,000 cells, 12 SRAMs
-core                  height 4 x 525 + 3 x 30 = 2,190 um, width
-                      540 + 30 + 1,600 = 2,170 um, 2.2 x 2.2 mm
-die                   2,200 + 2 x 180 (I/O cells) + 2 x 45 (core ring and
-                      spacing) = 2,650 um
 R to C latency        5 cycles, 37.5 ns, equal for every receiver and tap
-delay history         B + 480 = 520 samples, within 512 + 16 = 528
-SRAM schedule         16 accesses per 21.3 core cycles, 5.3 spare, a refill of 32
-                      words in 128 cycles
+delay history         B + 480 = 520 samples, within the 512 samples of the SRAM
+                      plus the word that is being written
+SRAM schedule         one read per tracked position per 16 samples on port A, 16
+                      reads per 21.3 core cycles at most, and the writes on port B
 load point lead       160 cycles against 128 needed
 prescaler floor       513 values per sweep, 10 bits
 integrator            (2^23 - 1) x 512 = 4,294,966,784 < 2^32
 readout per frame     1.31 ms, one frame from 342 sweeps
-SRAM read register    about 1.4 ns of slack at the slow corner
-scan chains           about 1,750 + 550 = 2,300 flops, 92 us per load (estimate)
+SRAM read register    1.33 ns of slack at the slow corner in the placed tile
+scan chains           tile: 1,973 and 1,972 flops; chip: eight top segments of
+                      1,029 to 1,037 flops, so chain k holds about 3,000 flops
+                      and a load takes about 120 us at 25 MHz
 ====================  ==============================================================
 
 Utilization is the placed standard-cell area (fill, decap and tap cells
-excluded) plus the SRAM area over the core area, measured by the project's
-script at both levels. The outlines are fixed at RTL freeze from the measured
-areas.
+excluded) plus the SRAM area over the core area (over the band at the chip),
+measured by the project's script at both levels. The outlines are fixed at RTL
+freeze from the measured areas.
 
 
 Tile port budgets

@@ -1,7 +1,7 @@
 chip_place_1: the top logic did not fit the planned band
 ========================================================
 
-The first floorplan of the real top (commit 8b05160's RTL) found the top 1.6
+The first floorplan of the real top (commit 8b05160's RTL with the flow later committed as 09f057a) found the top 1.6
 times the plan's estimate, with the delay banks now two-port macros:
 
 ===========================  ===============  ==================

@@ -16,7 +16,7 @@ die                          3,105 um       3,175 um
 band                         646 um         721 um
 band utilization (placed)    60.3 %         59.9 %
 setup WNS, slow, func        -11.792 ns     +0.955 ns
-setup WNS after global route -11.792 ns     +0.216 ns
+setup WNS, global route      -11.792 ns     +0.216 ns
 global-route overflow        0              0
 removed cells                0              0
 ===========================  =============  =============

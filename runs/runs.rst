@@ -1,0 +1,26 @@
+Runs
+====
+
+One row a run that decided something. Slack is setup at the slow corner in
+``func`` unless stated; hold is the worst hold slack; area is utilization by the
+project's definition (the band's at the chip). Each run has its record beside
+this file.
+
+=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+Run                Level  Commit     Stage         WNS (ns)   TNS    Hold (ns)     Overflow  DRC    Area
+=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+tile_place_1       tile   4f1b2ac    placement     -1.07      --     --            --        --     --
+tile_groute_1      tile   4f1b2ac    global route  +1.319     0      --            0         --     52.2 %
+delay_schedule_1   chip   --         model         --         --     --            --        --     --
+chip_place_1       chip   8b05160    global route  -11.792    -11.8  -0.496 (*)    0         --     60.3 %
+tile_cts_1         tile   a0c2c4b    clock tree    +0.947     0      +0.064 fast   --        --     57.1 %
+chip_mutants_1     chip   64ad193    mutants       --         --     --            --        --     --
+chip_place_2       chip   a0c2c4b    global route  +0.216     0      --            0         --     59.9 %
+release_1 tile     tile   c68844e    global route  +1.051     0      +0.044        0         --     57.2 %
+release_1 chip     chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
+=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+
+(*) with ideal clocks, before a clock tree.
+
+DRC counts come with detailed routing, which no recorded run has reached
+through the committed flow yet.
