@@ -566,6 +566,16 @@ def read_all_tiles(case, run, frame, picks):
         case.tile(run, frame, tile, word, count)
 
 
+# Register blocks by name, as (first address, words)
+BLOCKS = {"delay": (0x0100, 32), "row": (0x0200, 64), "col": (0x0300, 32)}
+
+
+def read_blocks(case, *names):
+    for name in names:
+        addr, count = BLOCKS[name]
+        case.read(addr, count)
+
+
 # Scenarios
 
 def workload():
@@ -698,6 +708,9 @@ def spi():
     case.pause(8 * US)
     case.status()
     case.read(0x0001)
+
+    # Read back every delay and select register
+    read_blocks(case, "delay", "row", "col")
     return case
 
 
@@ -756,6 +769,7 @@ def resets():
     case.tile(again, 1, 0, 120, 4)
     case.tile(again, 1, 3, 16, 4)
     case.status()
+    read_blocks(case, "delay", "row", "col")
     return case
 
 
@@ -803,7 +817,7 @@ def delay_change():
     case.status()
     read_all_tiles(case, run, 2, ((0, 112, 8), (1, 176, 8), (2, 200, 8), (3, 176, 8)))
     case.status()
-    case.read(0x0108, 2)
+    read_blocks(case, "delay")
     return case
 
 
@@ -835,8 +849,7 @@ def select_change():
     case.status()
     case.tile(run, 3, 0, 224, 16)
     case.tile(run, 3, 0, 96, 16)
-    case.read(0x0200, 8)
-    case.read(0x0300, 8)
+    read_blocks(case, "row", "col")
     return case
 
 
@@ -860,6 +873,7 @@ def short_frames():
             read_all_tiles(case, run, 1, picks[check % 2])
             case.status()
             check += 1
+    read_blocks(case, "delay")
     return case
 
 
@@ -929,6 +943,7 @@ def sample_reset():
     case.status()
     read_all_tiles(case, run, 2, ((1, 200, 4), (3, 40, 4)))
     case.status()
+    read_blocks(case, "delay")
     return case
 
 

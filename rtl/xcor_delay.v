@@ -34,9 +34,11 @@ module xcor_delay (
   assign delay_write  = reg_wr & delay_select;
   assign write_value  = (reg_wdata[8:0] > DELAY_MAX) ? DELAY_MAX : reg_wdata[8:0];
 
+  // Keep the gates open during reset, so that every gated register sees a clock
+  // edge while rst_n is low, whatever state it started in.
   xcor_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (delay_write),
+    .enable      (delay_write | ~rst_n),
     .test_enable (scan_en),
     .gclk        (pending_clk)
   );
@@ -103,14 +105,14 @@ module xcor_delay (
 
   xcor_clock_gate u_set0_gate (
     .clk         (clk),
-    .enable      (config_load & active_set),
+    .enable      ((config_load & active_set) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (set0_clk)
   );
 
   xcor_clock_gate u_set1_gate (
     .clk         (clk),
-    .enable      (config_load & ~active_set),
+    .enable      ((config_load & ~active_set) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (set1_clk)
   );

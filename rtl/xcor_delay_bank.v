@@ -25,7 +25,7 @@ module xcor_delay_bank (
 
   xcor_clock_gate u_history_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (in_valid | ~rst_n),
     .test_enable (scan_en),
     .gclk        (history_clk)
   );

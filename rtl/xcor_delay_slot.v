@@ -134,14 +134,14 @@ module xcor_delay_slot (
 
   xcor_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (land & ~land_odd),
+    .enable      ((land & ~land_odd) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (even_clk)
   );
 
   xcor_clock_gate u_odd_gate (
     .clk         (clk),
-    .enable      (land & land_odd),
+    .enable      ((land & land_odd) | ~rst_n),
     .test_enable (scan_en),
     .gclk        (odd_clk)
   );

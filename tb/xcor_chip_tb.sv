@@ -28,9 +28,9 @@ module xcor_chip_tb;
   logic [31:0] sample_in = 32'd0;
   logic        clk_sample = 1'b0;
   logic        clk_core = 1'b0;
-  logic        rst_n = 1'b0;
+  logic        rst_n = 1'b1;
   logic        spi_sck = 1'b0;
-  logic        spi_cs_n = 1'b1;
+  logic        spi_cs_n = 1'b0;
   logic        spi_mosi = 1'b0;
   wire         spi_miso;
   logic        test_mode = 1'b0;
@@ -157,6 +157,15 @@ module xcor_chip_tb;
       sample_in = state;
     end
   endtask
+
+  // Give rst_n and spi_cs_n an edge at the start
+  // An asynchronous reset acts on its edge in simulation, so a pin that starts
+  // asserted would leave flops of a stopped clock at their random start.
+  initial begin
+    #1;
+    rst_n = 1'b0;
+    spi_cs_n = 1'b1;
+  end
 
   // rst_n pulses of the case
   task automatic drive_resets();
