@@ -55,7 +55,7 @@ The open items stand in signoff/pending where the sign-off command judges them.
 ## Test command
 
 ```
-make ci
+make ci THREADS=8
 ```
 
 `make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
