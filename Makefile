@@ -46,7 +46,7 @@ define count_removed
 endef
 
 .PHONY: all cells tile tile-ci tile-synth tile-floorplan tile-scan tile-pdn tile-place tile-cts tile-groute \
-	tile-route tile-final tile-gds tile-abstract tile-clean
+	tile-route tile-hold tile-final tile-gds tile-abstract tile-clean
 
 all: tile
 
@@ -68,6 +68,7 @@ tile-place: $(TILE)/5_place.odb
 tile-cts: $(TILE)/6_cts.odb
 tile-groute: $(TILE)/7_groute.odb
 tile-route: $(TILE)/8_route.odb
+tile-hold: $(TILE)/8_hold.odb
 tile-final: $(TILE)/9_final.odb
 tile-gds: $(TILE)/9_final.gds
 tile-abstract: $(TILE)/xcor_tile.lef $(TILE)/xcor_tile_slow.lib $(TILE)/xcor_tile_fast.lib
@@ -120,7 +121,16 @@ $(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/route.tcl,8_route,IN_DB=$< OUT_DB=$@)
 	$(call count_removed,$@,8_route)
 
-$(TILE)/9_final.odb: $(TILE)/8_route.odb flow/tile/final.tcl flow/tile/timing.tcl $(TILE_COMMON)
+# Hold is repaired again on the routed tile's extracted wiring.
+$(TILE)/8_route.spef: $(TILE)/8_route.odb flow/tile/extract.tcl flow/common/platform.tcl
+	$(call tile_stage,flow/tile/extract.tcl,8_extract,IN_DB=$< OUT_SPEF=$@)
+
+$(TILE)/8_hold.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/hold.tcl flow/tile/port_diodes.tcl \
+		flow/tile/antenna_rounds.tcl $(TILE_COMMON)
+	$(call tile_stage,flow/tile/hold.tcl,8_hold,IN_DB=$< SPEF=$(TILE)/8_route.spef OUT_DB=$@ CORNERS="slow fast")
+	$(call count_removed,$@,8_hold)
+
+$(TILE)/9_final.odb: $(TILE)/8_hold.odb flow/tile/final.tcl flow/tile/timing.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/final.tcl,9_final,IN_DB=$< OUT_DB=$@)
 	$(call count_removed,$@,9_final)
 	$(call tile_timing,9_final,$@,extraction)

@@ -32,7 +32,8 @@ define chip_stage
 	echo "$(1),$$(( $$(date +%s) - start ))" >> $(CHIP_BUILD)/reports/runtimes.csv; exit $$status
 endef
 
-.PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean
+.PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
+	chip-cts chip-repair chip-route-global chip-route chip-fill
 
 chip: chip-groute
 chip-synth: $(CHIP_BUILD)/1_synth.v
@@ -41,6 +42,11 @@ chip-scan: $(CHIP_BUILD)/2_scan.odb
 chip-pdn: $(CHIP_BUILD)/3_pdn.odb
 chip-place: $(CHIP_BUILD)/4_place.odb
 chip-groute: $(CHIP_BUILD)/5_groute.odb
+chip-cts: $(CHIP_BUILD)/6_cts.odb
+chip-repair: $(CHIP_BUILD)/7_repair.odb
+chip-route-global: $(CHIP_BUILD)/8_groute.odb
+chip-route: $(CHIP_BUILD)/9_route.odb
+chip-fill: $(CHIP_BUILD)/10_fill.odb
 
 # Keep the pads out of mapping too, so that no input pad serves as a buffer
 $(CHIP_BUILD)/dont_use.txt: $(CHIP_CELLS)/dont_use.txt $(CHIP_PAD_LIB)
@@ -82,6 +88,47 @@ $(CHIP_BUILD)/5_groute.odb: $(CHIP_BUILD)/4_place.odb flow/chip/groute.tcl flow/
 		$(CHIP_BUILD)/reports/5_groute_congestion.png
 	@grep -E '^(overflow:|timing:|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/5_groute.log
 
+# Time a checkpoint in func at each corner, one session a corner: stage, database, parasitics
+define chip_timing
+	@for corner in slow fast; do \
+		$(CHIP_ENV) CORNERS=$$corner STAGE=$(1) IN_DB=$(2) PARASITICS=$(3) $(CHIP_OPENROAD) \
+			-log $(CHIP_BUILD)/logs/$(1)_timing_$$corner.log flow/chip/timing.tcl > /dev/null || exit 1; \
+		grep -E '^timing $(1) ' $(CHIP_BUILD)/logs/$(1)_timing_$$corner.log; \
+	done
+endef
+
+# The tree is built from the placed database; the pre-tree global route above only
+# measures congestion.
+$(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/4_place.odb flow/chip/cts.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,6_cts,$(CHIP_ENV) APPROVED=$(CHIP_CELLS)/approved.txt \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/6_cts.log flow/chip/cts.tcl > /dev/null)
+	@grep -E '^(clock tree:|band utilization:|count_removed:)|CTS-003[36]' $(CHIP_BUILD)/logs/6_cts.log
+	$(call chip_timing,6_cts,$@,placement)
+
+# Setup and hold are repaired with both corners loaded.
+$(CHIP_BUILD)/7_repair.odb: $(CHIP_BUILD)/6_cts.odb flow/chip/repair.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,7_repair,$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/7_repair.log flow/chip/repair.tcl > /dev/null)
+	@grep -E '^(timing:|worst slack|band utilization:|count_removed:)|RSZ-00(59|60|62|64)' $(CHIP_BUILD)/logs/7_repair.log
+	$(call chip_timing,7_repair,$@,placement)
+
+$(CHIP_BUILD)/8_groute.odb: $(CHIP_BUILD)/7_repair.odb flow/chip/route_global.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,8_groute,$(CHIP_ENV) \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/8_groute.log flow/chip/route_global.tcl > /dev/null)
+	@grep -E '^(antenna:|overflow:|timing:|worst slack|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/8_groute.log
+	$(call chip_timing,8_groute,$@,global_routing)
+
+$(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,9_route,$(CHIP_ENV) \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_route.log flow/chip/route.tcl > /dev/null)
+	@grep -E '^(antenna:|route:|count_removed:)' $(CHIP_BUILD)/logs/9_route.log
+	$(call chip_timing,9_route,$@,extraction)
+
+$(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_route.odb flow/chip/fill.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,10_fill,$(CHIP_ENV) \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/10_fill.log flow/chip/fill.tcl > /dev/null)
+	@grep -E '^count_removed:' $(CHIP_BUILD)/logs/10_fill.log
+
 # Constraints and taps on the placed database, before the clock tree
 # Sign-off reads the tile at every corner, so all three views are made first.
 CHIP_EARLY ?= build/signoff_chip_early
@@ -90,5 +137,5 @@ chip-early: $(CHIP_BUILD)/4_place.odb $(foreach corner,slow typ fast,$(CHIP_TILE
 	signoff run signoff/xcor_chip.toml --early $< --out $(CHIP_EARLY) -j $(CHIP_THREADS)
 
 chip-clean:
-	rm -rf $(CHIP_BUILD)/*.v $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/dont_use.txt $(CHIP_BUILD)/logs \
+	rm -rf $(CHIP_BUILD)/*.v $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/*.guide $(CHIP_BUILD)/dont_use.txt $(CHIP_BUILD)/logs \
 		$(CHIP_BUILD)/reports $(CHIP_BUILD)/removed_cells.csv

@@ -28,6 +28,20 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# Keep every synchronizer's stages joined by a bare wire
+# Timing-driven placement buffered the net between the two stages of a sample-to-core
+# synchronizer, and the stitcher then found no second stage for the first. The nets are
+# freed while the chains are stitched, which joins them.
+set sync_nets {}
+foreach inst [$block getInsts] {
+    if {[string match *.meta_reg [$inst getName]]} {
+        lappend sync_nets [[$inst findITerm Q] getNet]
+    }
+}
+foreach net $sync_nets {
+    $net setDoNotTouch 1
+}
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
@@ -60,7 +74,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
     $tile_out disconnect
     $tile_out connect $pad_net
 }
+foreach net $sync_nets {
+    $net setDoNotTouch 0
+}
 set report [stitch_chains_on $chains *.meta_reg 60.0]
+foreach net $sync_nets {
+    $net setDoNotTouch 1
+}
 set handle [open $::env(REPORTS)/4_scan_chains.txt w]
 puts $handle [join $report "\n"]
 close $handle

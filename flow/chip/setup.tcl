@@ -5,9 +5,14 @@ source flow/common/platform.tcl
 set build $::env(CHIP_BUILD)
 file mkdir $::env(REPORTS)
 
-# Read the pad cells' timing, which the shared setup leaves out
+# Read the pad cells' timing at each corner, which the shared setup leaves out
+array set pad_corner {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
 proc read_pad_libs {} {
-    read_liberty $::platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+    set corners [env_or CORNERS slow]
+    foreach corner $corners {
+        set corner_args [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        read_liberty {*}$corner_args $::platform_dir/lib/sg13g2_io_$::pad_corner($corner).lib
+    }
 }
 
 # Load a checkpoint with every view

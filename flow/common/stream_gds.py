@@ -68,6 +68,8 @@ if missing:
     errors += 1
 print(f"stream: {len(used)} via types in the wiring, {len(streamed)} streamed")
 
-result.write(out)
+options = pya.SaveLayoutOptions()
+options.format = "GDS2"
+result.write(out, options)
 print(f"stream: wrote {out} with {errors} errors")
 sys.exit(1 if errors else 0)

@@ -3,7 +3,6 @@ source $::env(FLOW_DIR)/common/platform.tcl
 
 load_stage $::env(IN_DB)
 set_routing_layers -signal Metal2-Metal5
-set_thread_count 4
 
 # route on the global guides
 set drc_report $::env(REPORTS)/8_route_drc.rpt
@@ -42,7 +41,18 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   puts "antenna: round $round, $diodes diodes"
   global_connect
+
+  # Lock the routed cells while the diodes are legalized, so that only the diodes move
+  # and no existing wiring loses its pin.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match gate_diode_${round}_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
   global_route -end_incremental
   detailed_route -output_drc $drc_report -verbose 1
 }

@@ -8,7 +8,12 @@ read_constraints $::env(SDC)
 
 # parasitics from the stage's wiring
 set source $::env(PARASITICS)
-if {$source eq "extraction"} {
+# Read the stage's own SPEF where it has one: extraction within this session left
+# the clock tree's latency about 0.3 ns short of the written SPEF's at the slow corner.
+set spef [file rootname $::env(IN_DB)].spef
+if {$source eq "extraction" && [file exists $spef]} {
+  read_spef $spef
+} elseif {$source eq "extraction"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 } else {

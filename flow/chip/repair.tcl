@@ -1,0 +1,36 @@
+# Chip timing repair after the clock tree
+
+source flow/chip/setup.tcl
+
+load_chip_stage $build/6_cts.odb
+
+# Read the constraints again with the tree built
+set ::clock_tree_built 1
+read_constraints $::env(CHIP_SDC)
+set_propagated_clock [all_clocks]
+check_constraints
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair setup, then hold at both corners
+# Hold is repaired with 50 ps over the constraints' uncertainty, which global routing
+# and the router's detours eat into.
+repair_timing -setup -repair_tns 100 -setup_margin 0.2 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize
+# Hold buffers on the sample inputs are placed beside their pads, below the core, where
+# the default reach of 500 sites and 100 rows finds no row for some of them.
+detailed_placement -max_displacement {2000 500}
+optimize_mirroring
+check_placement -verbose
+
+# Report
+estimate_parasitics -placement
+report_setup $::env(REPORTS)/7_repair_setup.rpt
+report_worst_slack -min -digits 3
+report_band_utilization $::env(REPORTS)/7_repair_band.txt
+
+write_db $build/7_repair.odb
+count_removed $build/7_repair.odb repair
