@@ -18,9 +18,10 @@ chip_mutants_1     chip   64ad193    mutants       --         --     --         
 chip_place_2       chip   a0c2c4b    global route  +0.216     0      --            0         --     59.9 %
 release_1 tile     tile   c68844e    global route  +1.051     0      +0.044        0         --     57.2 %
 release_1 chip     chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
+tile_signoff_1     tile   97db8dc+   sign-off      +1.142     0      -0.021 fast   0         0      57.2 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
 
-DRC counts come with detailed routing, which no recorded run has reached
-through the committed flow yet.
+(+) with the routing stages' edits that were committed afterwards in 0f977e4.
+DRC is the sign-off deck's marker count.

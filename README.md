@@ -19,7 +19,9 @@ is in doc/design_review.rst, and the run records are in runs/.
 ## Status
 
 The design is not signed off. Both levels are placed and globally routed at
-full size, the tile also through its clock tree. The table gives each target
+full size. The tile has also been routed to GDS and judged by a whole sign-off
+run, which passed 27 checks (DRC and LVS among them) and missed hold by 21 ps,
+two output loads and the port buffers (runs/tile_signoff_1.rst). The table gives each target
 with its latest measured figure; runs/runs.rst lists the runs, and each run has
 its record there.
 
@@ -40,16 +42,17 @@ its record there.
 | global-route overflow | 0 (design review, findings 8 and 9) | tile 0, chip 0 | release_1 | c68844e, 835f0f4 |
 | removed cells, every stage | 0 | 0 at every stage of both levels | release_1 | c68844e |
 | sample inputs, SPI, `spi_miso` into 10 pF | 4.5 / 1.0 ns, 18 ns, 20 ns | in the SDC; sign-off timing not yet run | -- | -- |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | not measured yet | -- | -- |
-| DRC, LVS, antennas | clean | not run yet | -- | -- |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % fed over its TopMetal1 pins; chip not measured | tile_signoff_1 | 97db8dc+ |
+| DRC, LVS, antennas | clean | tile: 0 DRC markers, LVS and antennas clean; chip not routed yet | tile_signoff_1 | 97db8dc+ |
 | benches | pass at both levels | tile 9 runs, chip 8 runs pass | signoff bench | 8b21dd2 |
 | mutants | 85 % of 30, 70 % of 20 | tile passes; chip 25 of 30 over all modules (pending: the five survivors change nothing at the pins) and 17 of 20 in control logic | chip_mut4 | 02c2836 |
 
 Closed: the specification, the reference model, the full-size RTL of both
 levels, both benches, the constraints by mode, and the flow of both levels
 through placement and global route with scan, power grid and the target check.
-Open: the chip's clock tree, detailed routing and GDS at both levels, sign-off
-timing, IR drop, DRC and LVS, the cell count above the estimate, and RTL freeze.
+Open: the chip's clock tree (first run -1.90 ns at the slow corner), its
+routing, GDS and sign-off, the tile's remaining sign-off misses, the cell count
+above the estimate, and RTL freeze.
 The open items stand in signoff/pending where the sign-off command judges them.
 
 ## Test command
