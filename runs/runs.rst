@@ -19,6 +19,7 @@ chip_place_2       chip   a0c2c4b    global route  +0.216     0      --         
 release_1 tile     tile   c68844e    global route  +1.051     0      +0.044        0         --     57.2 %
 release_1 chip     chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
 tile_signoff_1     tile   97db8dc+   sign-off      +1.142     0      -0.021 fast   0         0      57.2 %
+tile_signoff_2     tile   0f977e4    sign-off      +0.909     0      +0.085        0         0      57.5 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

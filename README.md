@@ -19,9 +19,10 @@ is in doc/design_review.rst, and the run records are in runs/.
 ## Status
 
 The design is not signed off. Both levels are placed and globally routed at
-full size. The tile has also been routed to GDS and judged by a whole sign-off
-run, which passed 27 checks (DRC and LVS among them) and missed hold by 21 ps,
-two output loads and the port buffers (runs/tile_signoff_1.rst). The table gives each target
+full size. The tile has also been routed to GDS. Its latest whole sign-off run
+passed 29 checks (timing, DRC, LVS, IR drop and the rest) and misses only the
+record of its figures, because its database was not yet built by make in one
+pass (runs/tile_signoff_2.rst). The table gives each target
 with its latest measured figure; runs/runs.rst lists the runs, and each run has
 its record there.
 
@@ -30,7 +31,7 @@ its record there.
 | core clock | 133 MHz (7.5 ns) | met at placement at both levels (below) | release_1 | c68844e |
 | placed setup slack, slow corner, `func`, scan flops, 5 % OCV, uncertainty | at least -0.375 ns | tile +1.142 ns, chip +1.150 ns | release_1 | c68844e |
 | setup after global route | -- | tile +1.051 ns, chip +0.814 ns | release_1 | c68844e, 835f0f4 |
-| hold, slow and fast | not negative | tile +0.131 / +0.064 ns after its clock tree (placement parasitics); chip not yet through a tree | release_1 | c68844e |
+| hold, slow and fast | not negative | tile +0.085 ns over all corners at sign-off; chip not yet closed after its tree | tile_signoff_2 | 0f977e4 |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | signoff bench | 8b21dd2 |
 | R to C latency | 5 cycles, equal for every receiver and tap | 5 by construction; checked indirectly by the model comparisons of both benches, no own check yet | -- | -- |
 | cells as placed | about 84,000 | 105,204 (4 x 17,634 + 34,668) with `PRESCALE_BITS` = 10, its floor | release_1 | c68844e |
@@ -42,8 +43,8 @@ its record there.
 | global-route overflow | 0 (design review, findings 8 and 9) | tile 0, chip 0 | release_1 | c68844e, 835f0f4 |
 | removed cells, every stage | 0 | 0 at every stage of both levels | release_1 | c68844e |
 | sample inputs, SPI, `spi_miso` into 10 pF | 4.5 / 1.0 ns, 18 ns, 20 ns | in the SDC; sign-off timing not yet run | -- | -- |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % fed over its TopMetal1 pins; chip not measured | tile_signoff_1 | 97db8dc+ |
-| DRC, LVS, antennas | clean | tile: 0 DRC markers, LVS and antennas clean; chip not routed yet | tile_signoff_1 | 97db8dc+ |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % fed over its TopMetal1 pins; chip not measured | tile_signoff_2 | 0f977e4 |
+| DRC, LVS, antennas | clean | tile: 0 DRC markers, LVS and antennas clean; chip not routed yet | tile_signoff_2 | 0f977e4 |
 | benches | pass at both levels | tile 9 runs, chip 8 runs pass | signoff bench | 8b21dd2 |
 | mutants | 85 % of 30, 70 % of 20 | tile passes; chip 25 of 30 over all modules (pending: the five survivors change nothing at the pins) and 17 of 20 in control logic | chip_mut4 | 02c2836 |
 
@@ -51,7 +52,7 @@ Closed: the specification, the reference model, the full-size RTL of both
 levels, both benches, the constraints by mode, and the flow of both levels
 through placement and global route with scan, power grid and the target check.
 Open: the chip's clock tree (first run -1.90 ns at the slow corner), its
-routing, GDS and sign-off, the tile's remaining sign-off misses, the cell count
+routing, GDS and sign-off, the tile's sign-off record from a one-pass make build, the cell count
 above the estimate, and RTL freeze.
 The open items stand in signoff/pending where the sign-off command judges them.
 
