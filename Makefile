@@ -71,7 +71,7 @@ tile-route: $(TILE)/8_route.odb
 tile-hold: $(TILE)/8_hold.odb
 tile-final: $(TILE)/9_final.odb
 tile-gds: $(TILE)/9_final.gds
-tile-abstract: $(TILE)/xcor_tile.lef $(TILE)/xcor_tile_slow.lib $(TILE)/xcor_tile_fast.lib
+tile-abstract: $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib)
 
 $(TILE)/1_synth.v: flow/common/synth.tcl $(TILE_RTL) $(CELLS)/dont_use.txt
 	@mkdir -p $(TILE)/logs $(TILE_REPORTS)
@@ -117,7 +117,7 @@ $(TILE)/7_groute.odb: $(TILE)/6_cts.odb flow/tile/groute.tcl flow/common/layout_
 	$(call tile_stage,flow/tile/groute.tcl,7_groute,IN_DB=$< OUT_DB=$@ CORNERS="slow fast")
 	$(call count_removed,$@,7_groute)
 
-$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl $(TILE_COMMON)
+$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl flow/tile/antenna_rounds.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/route.tcl,8_route,IN_DB=$< OUT_DB=$@)
 	$(call count_removed,$@,8_route)
 
@@ -125,8 +125,7 @@ $(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl $(TILE_COMMON)
 $(TILE)/8_route.spef: $(TILE)/8_route.odb flow/tile/extract.tcl flow/common/platform.tcl
 	$(call tile_stage,flow/tile/extract.tcl,8_extract,IN_DB=$< OUT_SPEF=$@)
 
-$(TILE)/8_hold.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/hold.tcl flow/tile/port_diodes.tcl \
-		flow/tile/antenna_rounds.tcl $(TILE_COMMON)
+$(TILE)/8_hold.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/hold.tcl flow/tile/antenna_rounds.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/hold.tcl,8_hold,IN_DB=$< SPEF=$(TILE)/8_route.spef OUT_DB=$@ CORNERS="slow fast")
 	$(call count_removed,$@,8_hold)
 

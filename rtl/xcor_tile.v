@@ -52,6 +52,12 @@ module xcor_tile #(
   reg       sweeping;
   reg       first_sweep;
   reg       frame_bank;
+  wire      frame_swap;
+
+  // Swap banks only when frame_start ends a complete frame
+  // The first frame_start of a run follows a gap after the stop sweep, so the
+  // idle bank keeps the last complete frame through the new run's frame 0.
+  assign frame_swap = frame_start & sweeping & (sweep_count == 9'd511);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,7 +75,7 @@ module xcor_tile #(
         if (sweep_count == 9'd511)
           sweeping <= 1'b0;
       end
-      if (frame_start)
+      if (frame_swap)
         frame_bank <= ~frame_bank;
     end
   end
@@ -82,9 +88,9 @@ module xcor_tile #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flip_timer   <= 5'd0;
-      readout_bank <= 1'b0;
+      readout_bank <= 1'b1;
     end else begin
-      if (frame_start)
+      if (frame_swap)
         flip_timer <= 5'd16;
       else if (flip_timer != 5'd0)
         flip_timer <= flip_timer - 5'd1;

@@ -26,10 +26,6 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# buffer every port that still meets logic
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
-source $::env(FLOW_DIR)/tile/port_diodes.tcl
-
 # keep the nets with antenna diodes as routed
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set protected 0

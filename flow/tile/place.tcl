@@ -21,6 +21,9 @@ set handle [open $::env(REPORTS)/5_scan_chains.txt w]
 puts $handle [join $chains "\n"]
 close $handle
 
+# buffer every port, so that each port pin meets one buffer
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # spread tie cells and repair slew, capacitance and fanout
 repair_tie_fanout -separation 5.0 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5.0 sg13g2_tiehi/L_HI
