@@ -217,3 +217,4 @@ check-selftest: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl tests/cases/t
 	@echo "check-selftest: the check failed on all 7 faulty inputs"
 
 include flow/ci.mk
+include flow/sim.mk
