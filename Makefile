@@ -219,3 +219,4 @@ check-selftest: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl tests/cases/t
 include flow/ci.mk
 include flow/sim.mk
 include flow/scan.mk
+include flow/sta.mk
