@@ -2,7 +2,8 @@
 
 # A diode beside the violating gate alone moved the violation to the next gate of
 # the same long net after rerouting, so each violating net gets a diode beside
-# every gate, and is routed again from new guides.
+# every gate, and is routed again from new guides. Each diode goes to its pin,
+# not to the cell's corner, since an SRAM's corner lies hundreds of microns away.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -26,7 +27,7 @@ for {set round 1} {$round <= 3} {incr round} {
       if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
       set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
       [$diode findITerm A] connect $net
-      set box [[$iterm getInst] getBBox]
+      set box [$iterm getBBox]
       $diode setLocation [$box xMin] [$box yMin]
       $diode setPlacementStatus PLACED
       incr diodes
