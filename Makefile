@@ -220,3 +220,4 @@ include flow/ci.mk
 include flow/sim.mk
 include flow/scan.mk
 include flow/sta.mk
+include flow/bench.mk

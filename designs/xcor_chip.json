@@ -67,7 +67,10 @@
       "+test=delay_change",
       "+test=select_change",
       "+test=short_frames",
-      "+test=swap_readout"
+      "+test=swap_readout",
+      "+test=restart",
+      "+test=overflow +core_ns=12",
+      "+test=late_fetch +core_ns=25"
     ]
   },
   "spec": "doc/interface.rst",

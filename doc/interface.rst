@@ -128,14 +128,13 @@ read 0. No read has a side effect.
 =======  =================  ================================================================
 Bits     Field              Meaning
 =======  =================  ================================================================
-15:0     ``FRAME_COUNT``    Frame marks that have passed R since reset, wrapping at 2^16
+15:0     ``FRAME_COUNT``    Bank swaps since reset, wrapping at 2^16
 16       ``RUNNING``        The frame timer is not in IDLE
 17       ``CHANGED``        A ``DELAY``, ``ROW_SEL`` or ``COL_SEL`` write took effect at the
                             start of the frame in the readout bank
 18       ``FIRST``          The frame in the readout bank is frame 0 of a run
 19       ``OVERFLOW``       A sample was dropped at a full FIFO. Sticky until reset.
-20       ``VALID``          The frame in the readout bank began with a running mark and has
-                            ended
+20       ``VALID``          The readout bank holds a complete frame
 31:21    \-                 0
 =======  =================  ================================================================
 
@@ -266,11 +265,14 @@ which is why a changed frame is flagged. Frame 0 counts nothing before M0.
 STATUS
 ------
 
-When a frame mark passes R (R cycle t), ``STATUS`` changes in cycle t+1.
-``FRAME_COUNT`` increments, and ``CHANGED``, ``FIRST`` and ``VALID`` take the
-flags of the frame that the previous mark began, which is now in the readout
-bank. The first mark after reset sets all three to 0. The tiles flip their
-readout bank 18 core cycles after the mark passes R (``U_f`` + 16 below).
+Every frame mark except the frame 0 mark of a run ends a complete frame and
+swaps the banks. When such a mark passes R (R cycle t), ``STATUS`` changes in
+cycle t+1. ``FRAME_COUNT`` increments, ``CHANGED`` and ``FIRST`` take the flags
+of the frame that has just ended, and ``VALID`` is set. The tiles flip their
+readout bank 18 core cycles after the mark passes R (``U_f`` + 16 below). The
+frame 0 mark of a run swaps nothing, and ``STATUS`` keeps its value. After
+reset, ``FRAME_COUNT``, ``CHANGED``, ``FIRST`` and ``VALID`` therefore stay 0
+until frame 1's mark brings frame 0.
 
 Stop and restart
 ----------------
@@ -281,12 +283,14 @@ frame mark. If it is 0, that mark becomes the stop mark. It is issued with
 ends the last frame and begins a frame that is never completed. The timer
 runs that one sweep of 512 cycles, enters IDLE and holds the sample domain
 (capture register and FIFO) in reset. The last frame is in the readout bank
-from 18 cycles after the stop mark passes R, with ``VALID`` = 1, and stays
-there until the next run's frame 0 mark.
+from 18 cycles after the stop mark passes R, and ``STATUS`` describes it with
+``VALID`` = 1.
 
-A new ``CTRL.RUN`` = 1 starts FILL again from n = 0. Its frame 0 mark puts the
-never-completed frame into the readout bank (``VALID`` = 0) until frame 1's
-mark, which brings frame 0 with ``FIRST`` = 1. To read a short frame
+A new ``CTRL.RUN`` = 1 starts FILL again from n = 0. The last frame of the
+stopped run and its ``STATUS`` stay as they are through the stop sweep, IDLE,
+FILL and the whole of the new run's frame 0, because the new frame 0 mark swaps
+nothing. Frame 1's mark brings frame 0 of the new run with ``FIRST`` = 1. The
+frame that the stop mark began is never readable. To read a short frame
 completely, you stop the timer after it.
 
 
@@ -339,9 +343,16 @@ next ``frame_start`` arrives. The tile does not need ``FRAME_LEN``. For a
 frame of sweeps n0 to n0+FL-1, integrator word a is the sum of the frame's
 captures of prescaler a, which is the agreements of port cycles
 U_n0 - 512 + 2a to U_(n0+FL) - 513 + 2a. The first sweep of a frame writes its
-captures without reading, and later sweeps read, add and write. The two banks
-swap at every ``frame_start``, and the last writes of a frame, in the first
-cycles of the next frame, still go to the finished frame's bank.
+captures without reading, and later sweeps read, add and write.
+
+A frame is written to the write bank and read from the readout bank, and the
+two always differ. A ``frame_start`` that comes exactly 512 port cycles after
+the previous ``sweep_start`` ends a complete frame and swaps the banks. The
+last writes of that frame, in the first cycles of the next frame, still go to
+its bank. A ``frame_start`` after a gap (the first of a run, after reset or
+after the stop sweep) begins its frame in the current write bank without a
+swap, so the readout bank keeps the last complete frame. Reset makes bank 0
+the write bank and bank 1 the readout bank.
 
 Readout
 -------
@@ -352,17 +363,18 @@ until the next request's word replaces it at u'+6. Every request is served
 with this latency, because host reads use the integrator's read slots on the
 other macro or the read slots that a first sweep leaves free.
 
-Let U_f be the port cycle that carries ``frame_start`` of frame f+1, the cycle
-in which frame f ends. A request with u >= U_f + 16 reads frame f. A request
-with u < U_f + 16 reads the bank that was the readout bank before (frame f-1),
-except that words a < 8 requested in U_f to U_f + 15 may already hold frame
-f+1's first capture (the order is free for those).
+Let U_f be the port cycle that carries the ``frame_start`` that ends frame f
+and swaps the banks. A request with u >= U_f + 16 reads frame f. A request
+with u < U_f + 16 reads the bank that was the readout bank before, which holds
+the complete frame before frame f. The exception is words a < 8 requested in
+U_f to U_f + 15, which may already hold frame f+1's first capture (the order
+is free for those).
 
 While ``rst_n`` is low the tile ignores its inputs, and it clears the
-prescalers, the sweep state, the bank bits and ``rd_data`` (to 0). It does not
-clear the SRAMs, and read data are undefined until two ``frame_start`` have
-passed. A request in the first cycle after ``rst_n`` is released is served
-normally.
+prescalers, the sweep state and ``rd_data`` (to 0) and resets the bank bits.
+It does not clear the SRAMs, and read data are undefined until 16 cycles after
+the first swap. A request in the first cycle after ``rst_n`` is released is
+served normally.
 
 
 Reading a frame
@@ -447,7 +459,8 @@ Read cut off by ``spi_cs_n``               No effect.
 ``rst_n`` released inside a transaction    The whole transaction has no effect. Its ``spi_miso`` bits carry no
                                            meaning.
 ``rst_n`` asserted in mid-traffic          Every domain stops at once. The frame in progress and the readout
-                                           are lost, and read data stay undefined until two frame marks.
+                                           are lost, and read data stay undefined until frame 1's mark of the
+                                           next run.
 Write to a read-only or unmapped address   Ignored. Unmapped addresses read 0, also within a burst.
 ``FRAME_LEN`` written 0                    Stored and read back as 1. So is 0x00800000 (bits 31:23 ignored).
 ``FRAME_LEN`` = 1                          Every sweep is a frame, the load point is in every sweep and the
@@ -468,6 +481,8 @@ First frame after reset or restart         Every tap holds a sample of the run, 
 ``CTRL.RUN`` 0 and back to 1 in one frame  No stop. ``RUN`` is looked at only at frame boundaries.
 ``CTRL.RUN`` = 1 during the stop sweep     The sweep ends, IDLE lasts one cycle and resets the sample domain,
                                            and FILL follows.
+Host read after a stop, up to frame 1's    The stopped run's last frame, with its ``STATUS``, as in Stop and
+mark of the next run                       restart.
 ``sample_in`` while the timer is in IDLE   Ignored. No word enters the FIFO.
 FIFO full                                  The word is dropped and ``OVERFLOW`` is set until reset.
 ``rd_en`` at the tile while in reset       Ignored. A request in the first cycle after release is served.

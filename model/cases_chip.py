@@ -223,6 +223,12 @@ class Case:
     def status(self):
         return self.read(0x0002, 1, expected="status")
 
+    def status_bits(self, value, mask):
+        """STATUS read compared only in mask, for runs that the plan does not time."""
+        item = self.read(0x0002, 1, expected="fixed", mask=mask)
+        item["values"] = [value]
+        return item
+
     def tile(self, run, frame, tile, addr, count, figure=None):
         item = self.read(TILE_BASE + 256 * tile + addr, count, expected="tile")
         item.update(run=run, frame=frame, tile=tile, word=addr, figure=figure)
@@ -338,8 +344,12 @@ class Case:
         marks.sort(key=lambda m: m[0])
         return marks
 
+    def swap_list(self, epoch):
+        """The frame marks of an epoch that swap the banks: all but each run's frame 0 mark."""
+        return [m for m in self.mark_list(epoch) if m[2] > 0]
+
     def status_at(self, epoch, when):
-        marks = self.mark_list(epoch)
+        marks = self.swap_list(epoch)
         runs = []
         for run in self.epoch_runs(epoch):
             completed = len(run.marks()) - 1
@@ -360,6 +370,7 @@ class Case:
             if not (run.stopped or run.cancelled is not None or run.cut is not None):
                 raise PlanError("%s: %s is never stopped" % (self.name, run.label))
         marks = [m for e in range(self.epoch + 1) for m in self.mark_list(e)]
+        swaps = [m[0] for e in range(self.epoch + 1) for m in self.swap_list(e)]
         loads = [t for r in self.runs for t in r.loads()]
         edges = [t for r in self.runs for t in r.transitions()]
 
@@ -388,8 +399,8 @@ class Case:
                         away(when, [m[0] for m in marks], "CTRL write")
             if item["kind"] == "read" and item["expected"] in ("status", "tile"):
                 for when in item["fetch"]:
-                    away(when, [m[0] for m in marks], "fetch of 0x%04x" % item["addr"])
-                    away(when + FETCH_WINDOW, [m[0] for m in marks], "fetch of 0x%04x" % item["addr"])
+                    away(when, swaps, "fetch of 0x%04x" % item["addr"])
+                    away(when + FETCH_WINDOW, swaps, "fetch of 0x%04x" % item["addr"])
                     if item["expected"] == "status":
                         away(when, edges, "STATUS fetch")
                         away(when + FETCH_WINDOW, edges, "STATUS fetch")
@@ -411,7 +422,7 @@ class Case:
                 item["values"][k] = value
             elif item["expected"] in ("tile", "span"):
                 run = item["run"]
-                marks = self.mark_list(item["epoch"])
+                marks = self.swap_list(item["epoch"])
                 wanted = [m for m in marks if m[1] is run and m[2] == item["frame"] + 1]
                 if not wanted:
                     raise PlanError("%s: %s frame %d is never completed" % (self.name, run.label, item["frame"]))
@@ -947,7 +958,100 @@ def sample_reset():
     return case
 
 
-SCENARIOS = [workload, spi, resets, delay_change, select_change, short_frames, swap_readout, sample_reset]
+def restart():
+    case = Case("restart", 0x2E57A27E)
+    case.write(0x0003, 2)
+    first = case.start_run([2] * 3, "first")
+
+    # Hold a write to a read-only address over the load point of frame 1
+    case.at_mark(first, 0)
+    case.write(0x0002, FULL, complete_at=first.load(1))
+
+    # Frame 2 takes a delay change, so the stopped run ends with CHANGED set
+    case.at_mark(first, 1)
+    case.status()
+    case.write(0x0107, 200)
+    case.at_mark(first, 2)
+    case.status()
+    case.stop_run(first)
+
+    # Last frame during the stop sweep and in IDLE
+    case.at_mark(first, 3)
+    case.status()
+    case.tile(first, 2, 0, 0, 3)
+    case.after_idle(first)
+    case.status()
+    case.tile(first, 2, 3, 250, 6)
+    case.write(0x0003, 6)
+
+    # Restart, whose frame 0 leaves the first run's last frame and STATUS as they were
+    second = case.start_run([6, 6], "second")
+    case.pause(1 * US)
+    case.status()
+    case.go(second.mark(0) - 3 * US)
+    case.tile(first, 2, 1, 16, 4)
+    case.status()
+    case.tile(first, 2, 2, 4, 4)
+    case.status()
+
+    # Frame 1's mark brings frame 0 of the restart, flagged FIRST
+    case.at_mark(second, 1)
+    case.status()
+    case.tile(second, 0, 0, 0, 4)
+    case.tile(second, 0, 3, 200, 3)
+    case.status()
+    case.stop_run(second)
+    case.after_idle(second)
+    case.status()
+    case.tile(second, 1, 2, 100, 4)
+    case.status()
+    return case
+
+
+def overflow():
+    case = Case("overflow", 0x0F10F10F)
+    flags = chip.STATUS_RUNNING | chip.STATUS_OVERFLOW
+
+    # Run with clk_core slower than clk_sample (+core_ns=12), so the FIFO fills and drops words
+    case.status_bits(0, flags)
+    case.write(0x0003, 1)
+    case.write(0x0001, 1)
+    case.pause(20 * US)
+    case.status_bits(flags, flags)
+
+    # OVERFLOW stays set through the stop and is cleared by reset only
+    case.write(0x0001, 0)
+    case.pause(30 * US)
+    case.status_bits(chip.STATUS_OVERFLOW, flags)
+    case.pause(1 * US)
+    release = case.t
+    case.reset(release - 300 * NS, release)
+    case.pause(1 * US)
+    case.status()
+    case.read(0x0001)
+    return case
+
+
+def late_fetch():
+    case = Case("late_fetch", 0x1A7EF37C)
+
+    # Run with clk_core at 25 ns (+core_ns=25), so a tile word takes longer than word 0's 8 spi_sck periods
+    # Later words of a burst have 32 periods and arrive.
+    item = case.read(0xFFFF, 2, expected="fixed")
+    item["values"] = [0, chip.ID_VALUE]
+
+    # Leave ID in the core's read register, fetched at the last edge for the word after this one
+    item = case.read(0xFFFE, 1, expected="fixed")
+    item["values"] = [0]
+
+    # Send zeros for an unfinished tile word, never the stale ID
+    item = case.read(TILE_BASE + 256 * 2 + 17, 1, expected="fixed")
+    item["values"] = [0]
+    return case
+
+
+SCENARIOS = [workload, spi, resets, delay_change, select_change, short_frames, swap_readout, sample_reset,
+             restart, overflow, late_fetch]
 
 
 def main(argv):

@@ -103,7 +103,7 @@ class Interpreter:
                 frame = self.requests[index]["frame"]
                 if frame is not None:
                     self.requests[index]["window"] = (self.model.frames[frame]["end_cycle"]
-                                                      - self.model.frame_starts[frame])
+                                                      - self.model.frames[frame]["start_cycle"])
             else:
                 keep.append(request)
         self.pending = keep
@@ -508,13 +508,20 @@ def stop_restart():
     program.valid(stop, V_OFF)
     program.stop(stop + SWEEP)
 
-    # Restart with one-sweep frames
+    # Restart with one-sweep frames, reading the last complete frame through frame 0
     restart = stop + SWEEP + 700
     program.valid(restart, V_THREE_IN_FOUR, 3)
     program.data(restart, D_MOSTLY_COMMON)
     program.sweeps(restart, 1)
     program.data(restart + 2 * SWEEP, D_RANDOM)
-    program.end(restart + 4 * SWEEP + 20)
+
+    # Stop again with the data still valid, and restart one cycle after the stop sweep
+    stop = restart + 3 * SWEEP
+    program.stop(stop + SWEEP)
+    restart = stop + SWEEP + 1
+    program.valid(restart, V_RANDOM, 11)
+    program.sweeps(restart, 2)
+    program.end(restart + 5 * SWEEP + 20)
     return program
 
 

@@ -274,22 +274,20 @@ class Run:
         return out
 
 
-# STATUS after each frame mark since reset
+# STATUS after each bank swap since reset
 
 def status_marks(runs):
-    """Expected STATUS fields after every frame mark since reset.
+    """Expected STATUS fields after every frame mark that swaps the banks since reset.
 
     runs is a list of (frames_completed, changed flags per frame) in order.
-    Each entry is (count, value, mask) with RUNNING and OVERFLOW left out.
-    After a frame 0 mark the readout bank holds no completed frame (VALID 0)
-    and its CHANGED and FIRST bits are not compared.
+    Each entry is (count, value, mask), with RUNNING left out and OVERFLOW
+    expected clear.  A run's frame 0 mark swaps nothing and leaves STATUS as it
+    was, so a run adds one entry for every frame it completes.
     """
     marks = []
     count = 0
     field_mask = 0xFFFFFFFF & ~STATUS_RUNNING
     for completed, changed in runs:
-        count += 1
-        marks.append((count, count & 0xFFFF, field_mask & ~(STATUS_CHANGED | STATUS_FIRST)))
         for f in range(completed):
             count += 1
             value = count & 0xFFFF

@@ -75,6 +75,7 @@ class TileModel:
         self.frames = []
         self.frame_starts = []
         self.first_sweeps = []
+        self.swaps = []
 
     def reset(self):
         self.cycle += 1
@@ -94,9 +95,15 @@ class TileModel:
                 raise ValueError("sweep_start %d cycles after the last one at cycle %d"
                                  % (u - self.sweep_cycle, u))
             if frame_start:
-                if self.words is not None:
-                    finished = {"words": list(self.words), "end_cycle": u}
+                # Swap banks only at the end of a complete frame
+                # A frame_start after a gap starts a frame in the write bank, and
+                # the frame that was there is never read.
+                swap = self.sweep_cycle is not None and u - self.sweep_cycle == SWEEP_CYCLES
+                if swap:
+                    finished = {"words": list(self.words), "start_cycle": self.frame_starts[-1],
+                                "end_cycle": u}
                     self.frames.append(finished)
+                    self.swaps.append((u, len(self.frames) - 1, len(self.frame_starts)))
                 self.words = [0] * WORDS
                 self.frame_starts.append(u)
                 self.first_sweeps.append([None] * WORDS)
@@ -130,29 +137,31 @@ class TileModel:
                     counts[addr] += 1
         return finished
 
+    def readout_swap(self, u):
+        """Index in swaps of the last swap that has settled by port cycle u, or None."""
+        settled = [k for k, swap in enumerate(self.swaps) if swap[0] + BANK_SETTLE <= u]
+        return settled[-1] if settled else None
+
     def readout_frame(self, u):
         """Index in frames of the frame a request at port cycle u reads, or None."""
-        settled = [k for k, start in enumerate(self.frame_starts) if start + BANK_SETTLE <= u]
-        if not settled or settled[-1] < 1 or settled[-1] > len(self.frames):
-            return None
-        return settled[-1] - 1
+        swap = self.readout_swap(u)
+        return None if swap is None else self.swaps[swap][1]
 
     def readout_choices(self, u, addr):
         """Words a request at port cycle u may return, or None if undefined.
 
         Call it once the model has been stepped past port cycle u + 15.
         """
-        frame = self.readout_frame(u)
-        if frame is None:
+        swap = self.readout_swap(u)
+        if swap is None:
             return None
-        choices = [self.frames[frame]["words"][addr]]
+        choices = [self.frames[self.swaps[swap][1]]["words"][addr]]
 
-        # Early words of a new frame may already be in the bank being read
-        newest = frame + 2
-        if addr < 8 and newest < len(self.frame_starts):
-            start = self.frame_starts[newest]
+        # Early words of the frame begun at the next swap may already be in the bank being read
+        if addr < 8 and swap + 1 < len(self.swaps):
+            start, _, begun = self.swaps[swap + 1]
             if start <= u < start + BANK_SETTLE:
-                first = self.first_sweeps[newest][addr]
+                first = self.first_sweeps[begun][addr]
                 if first is None:
                     return None
                 if first != choices[0]:
@@ -246,6 +255,33 @@ def selftest():
     failures += _check("readout after settling", model.readout(2064, 20), 1024)
     failures += _check("early word may be new", model.readout_choices(2050, 3), [512 + 6, 512])
     failures += _check("early word order free", model.readout(2050, 3), None)
+
+    # Keep the last complete frame readable through a restart's frame 0
+    model = TileModel(fold=0)
+    marks = {0: (1, 1), 512: (1, 1), 1024: (1, 1), 2000: (1, 1), 2512: (1, 1), 3024: (1, 1)}
+    frames = []
+    for u in range(3100):
+        sweep, frame = marks.get(u, (0, 0))
+        done = model.step(0, 0, 0, 1 if u < 300 or u >= 2000 else 0, sweep, frame)
+        if done:
+            frames.append(done)
+    failures += _check("stop sweep frame never completes", [f["end_cycle"] for f in frames], [512, 1024, 2512, 3024])
+    failures += _check("restart frame 0 starts no swap", [s[0] for s in model.swaps], [512, 1024, 2512, 3024])
+    last = frames[1]["words"]
+    failures += _check("last frame during the stop sweep", model.readout(1100, 20), last[20])
+    failures += _check("last frame in frame 0 of the restart", model.readout(2100, 20), last[20])
+    failures += _check("last frame before frame 1 settles", model.readout(2527, 20), last[20])
+    failures += _check("restart frame 0 after frame 1 settles", model.readout(2528, 20), frames[2]["words"][20])
+    failures += _check("restart frame 0 window", frames[2]["start_cycle"], 2000)
+    failures += _check("early word at frame 1 of the restart", model.readout_choices(2512, 2), [296, 512])
+    failures += _check("no early word at frame 0 of the restart", model.readout_choices(2000, 2), [last[2]])
+
+    # Start no swap one cycle after a sweep would have ended
+    model = TileModel(fold=0)
+    marks = {0: (1, 1), 512: (1, 1), 1025: (1, 1), 1537: (1, 1)}
+    frames = _run(model, 1600, valid=1, marks=marks)
+    failures += _check("late frame_start starts no swap", [s[0] for s in model.swaps], [512, 1537])
+    failures += _check("late frame_start keeps frame 0", model.readout(1100, 7), frames[0]["words"][7])
 
     # Count from reset before the first sweep
     model = TileModel(fold=0)

@@ -210,34 +210,42 @@ module xcor_frame_timer (
     end
   end
 
-  // Update STATUS as the frame mark passes R
-  // The delay pipeline is far shorter than a sweep, so the flags latched at the
-  // core input still belong to the mark that arrives at R.
+  // Update STATUS as a frame mark that swaps the banks passes R
+  // A run's frame 0 mark follows a gap, so the tiles keep their readout bank and
+  // STATUS keeps describing it. The delay pipeline is far shorter than a sweep,
+  // so the flags latched at the core input still belong to the mark at R.
   reg [15:0] frame_count;
   reg        frame_changed;
   reg        frame_first;
-  reg        frame_ran;
   reg        status_changed;
   reg        status_first;
   reg        status_valid;
 
+  wire       swap_mark;
+
+  assign swap_mark = r_frame_start & ~first_frame;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_changed <= 1'b0;
+      frame_first   <= 1'b0;
+    end else if (r_frame_start) begin
+      frame_changed <= mark_changed;
+      frame_first   <= first_frame;
+    end
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count    <= 16'd0;
-      frame_changed  <= 1'b0;
-      frame_first    <= 1'b0;
-      frame_ran      <= 1'b0;
       status_changed <= 1'b0;
       status_first   <= 1'b0;
       status_valid   <= 1'b0;
-    end else if (r_frame_start) begin
+    end else if (swap_mark) begin
       frame_count    <= frame_count + 16'd1;
       status_changed <= frame_changed;
       status_first   <= frame_first;
-      status_valid   <= frame_ran;
-      frame_changed  <= mark_changed;
-      frame_first    <= first_frame;
-      frame_ran      <= mark_running;
+      status_valid   <= 1'b1;
     end
   end
 

@@ -118,6 +118,9 @@ module xcor_chip_tb;
   initial begin
     period_ns = 7.5;
     void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Slow the core when a run asks for it (FIFO overflow, late fetches)
+    void'($value$plusargs("core_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
       clk_core = ~clk_core;
@@ -517,6 +520,9 @@ module xcor_chip_tb;
       checked_words[r] = 0;
       for (int c = 0; c < MAX_CANDIDATES; c++) alive[r][c] = 1'b1;
     end
+
+    // Wait for the clock process to take its period
+    #0;
     $display("test %s: %0.1f us, core clock %0.3f ns, %0d model rows", test, us(end_ps), period_ns, rows);
     loaded = 1'b1;
 
