@@ -3,19 +3,22 @@
 CI_OUT := build/ci
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: ci ci-function ci-tile-function ci-chip-function ci-tile-flow ci-chip-flow
+.PHONY: ci ci-function ci-tile-function ci-chip-function ci-own ci-tile-flow ci-chip-flow ci-latency
 
-ci: ci-function ci-tile-flow ci-chip-flow
-	@echo "ci: 7 passed, 0 failed"
+ci: ci-function ci-own ci-tile-flow ci-chip-flow ci-latency
+	@echo "ci: 8 passed, 0 failed"
 
 ci-function: ci-tile-function ci-chip-function
 
-# Bench and mutants on the RTL, at both levels
+# Bench, coverage and mutants on the RTL, at both levels
 ci-tile-function:
-	$(SIGNOFF) signoff/xcor_tile.toml --only lock,design,bench,mutants --out $(CI_OUT)/tile_function
+	$(SIGNOFF) signoff/xcor_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 
 ci-chip-function:
-	$(SIGNOFF) signoff/xcor_chip.toml --only lock,design,bench,mutants --out $(CI_OUT)/chip_function
+	$(SIGNOFF) signoff/xcor_chip.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/chip_function
+
+# Own benches and checks that need no layout, each with its faulty input
+ci-own: unit unit-selftest bench-selftest
 
 # Tile flow through placement, its targets and its constraints before routing
 ci-tile-flow: tile-place tile-check check-selftest
@@ -24,3 +27,7 @@ ci-tile-flow: tile-place tile-check check-selftest
 # Chip constraints on the synthesized netlist, with the tile's views from its placement
 ci-chip-flow: chip-synth $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib)
 	$(SIGNOFF) signoff/xcor_chip.toml --early build/xcor_chip/1_synth.v --out $(CI_OUT)/chip_early
+
+# Reader-to-count latency on both synthesized netlists
+ci-latency: chip-synth tile-synth
+	$(MAKE) --no-print-directory latency-check latency-selftest LATENCY_TILE_NETLIST=$(TILE)/1_synth.v
