@@ -221,3 +221,4 @@ include flow/sim.mk
 include flow/scan.mk
 include flow/sta.mk
 include flow/bench.mk
+include flow/links.mk

@@ -3,6 +3,9 @@
 # Tester clock
 # The tester drives clk_core, clk_sample and spi_sck with one 25 MHz waveform, so a single
 # clock on the three pins times every register against every other.
+# The three pins may differ by up to 1 ns, which one clock cannot show. Each scan link
+# from one clock tree to another therefore passes a retiming flop on the falling edge of
+# the launching clock, and the links are checked with that skew apart from these constraints.
 create_clock -name shift_clock -period 40.0 [get_ports {clk_core clk_sample spi_sck}]
 set_clock_uncertainty -setup 1.0 [get_clocks shift_clock]
 set_clock_uncertainty -hold 0.05 [get_clocks shift_clock]

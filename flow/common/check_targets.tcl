@@ -273,7 +273,8 @@ foreach column $macro_columns {
 }
 
 # Follow a scan path from a net through buffers, inverters and pads to the next
-# scan inputs of flops and partitions and to scan output ports.
+# scan inputs of flops and partitions and to scan output ports. A flop without a scan
+# input is a retiming flop between clocks and takes the chain at its D.
 proc scan_successors {start} {
   set found {}
   set nets [list $start]
@@ -292,6 +293,10 @@ proc scan_successors {start} {
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD" && [$master findMTerm Q] ne "NULL"} {
+        lappend found [list flop $inst]
+        continue
+      }
+      if {$pin eq "D" && [$master findMTerm SCD] eq "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
         lappend found [list flop $inst]
         continue
       }

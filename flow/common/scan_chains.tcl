@@ -35,9 +35,124 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Trace a clock pin back through buffers, inverters, clock gates and pads to its port
+# Returns the port, the net nearest the port that cells can join, and 1 if the clock
+# arrives inverted; an untraceable pin gives its own net's name.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return [list "" NULL 0] }
+  if {[dict exists $::scan_clock_sources [$net getId]]} { return [dict get $::scan_clock_sources [$net getId]] }
+  set start $net
+  set found [list [$start getName] $start 0]
+  set root NULL
+  set inversions 0
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      if {$root eq "NULL"} { set root $net }
+      set found [list [[lindex $bterms 0] getName] $root [expr {$inversions % 2}]]
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[string match PAD* [$master getType]] && $root eq "NULL"} { set root $net }
+    set inputs {}
+    foreach other [$inst getITerms] {
+      if {$other eq $driver || [[$other getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
+      if {[$other getIoType] in {INPUT INOUT} && [$other getNet] ne "NULL"} { lappend inputs $other }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL" && $clock_pin in $inputs} {
+      set inputs [list $clock_pin]
+    }
+    if {[llength $inputs] != 1} break
+    if {[string match sg13g2_inv_* [$master getName]]} { incr inversions }
+    set net [[lindex $inputs 0] getNet]
+  }
+  dict set ::scan_clock_sources [$start getId] $found
+  return $found
+}
+set scan_clock_sources [dict create]
+
+# the clock that captures a net's scan load: a flop's or a partition's, or none at a port
+proc capture_clock {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "CLOCK" || [string equal -nocase [[$pin getMTerm] getName] clk]} {
+          return [lindex [clock_source $pin] 0]
+        }
+      }
+    } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] in {D SCD}} {
+      return [lindex [clock_source [$inst findITerm CLK]] 0]
+    }
+  }
+  return ""
+}
+
+# the period of the clock on each port, where constraints are loaded
+proc port_clock_periods {} {
+  set periods [dict create]
+  if {[catch {all_clocks} clocks]} { return $periods }
+  foreach clock $clocks {
+    foreach source [get_property $clock sources] {
+      dict set periods [get_full_name $source] [get_property $clock period]
+    }
+  }
+  return $periods
+}
+
+# Insert a retiming flop behind a link from one clock to another
+# The flop takes the launching clock's falling edge, from one inverter per clock at its
+# root, so the link holds for half a shift period whatever skew the tester puts between
+# the clock pins. Its reset is tied off, because it only serves the shift path.
+proc insert_retiming_flop {data_net launch_inst label} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  lassign [clock_source [$launch_inst findITerm CLK]] port root inverted
+  set clock_net $root
+  if {!$inverted} {
+    set inverter [$block findInst scan_retiming_inverter_$port]
+    if {$inverter eq "NULL"} {
+      set inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_2] scan_retiming_inverter_$port]
+      [$inverter findITerm A] connect $root
+      [$inverter findITerm Y] connect [odb::dbNet_create $block scan_retiming_clock_$port]
+      lappend ::scan_retiming_inverters $inverter
+    }
+    set clock_net [[$inverter findITerm Y] getNet]
+  }
+  set index [llength $::scan_retiming_flops]
+  set flop [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] scan_retiming_$index]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_retiming_tie_$index]
+  set output [odb::dbNet_create $block scan_retiming_output_$index]
+  [$flop findITerm D] connect $data_net
+  [$flop findITerm CLK] connect $clock_net
+  [$tie findITerm L_HI] connect [odb::dbNet_create $block scan_retiming_reset_$index]
+  [$flop findITerm RESET_B] connect [[$tie findITerm L_HI] getNet]
+  [$flop findITerm Q] connect $output
+  lassign [inst_center $launch_inst] x y
+  foreach inst [list $flop $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  lappend ::scan_retiming_flops $flop
+  set edge [expr {$inverted ? "rising" : "falling"}]
+  puts "scan: chain $label, [$flop getName] on the $edge edge of $port after [$launch_inst getName]"
+  return $output
+}
+
 # Stitch one chain per {scan_in scan_out} port pair by location: the flops are split
 # by height into equal groups, and each group is walked west to east in upright strips.
 # A synchronizer's first stage goes right before its second, so no chain ends on it.
+# Where the flops have several clocks, each chain takes its flops clock by clock, with
+# the clock that captures its output last, and a retiming flop at each change of clock.
 proc stitch_chains {port_pairs first_stage_pattern strip_um} {
   set block [ord::get_db_block]
   set net_pairs {}
@@ -55,11 +170,16 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
   set dbu [$block getDbUnitsPerMicron]
   set strip [expr {int($strip_um * $dbu)}]
 
-  # collect scan flops, holding first stages aside
+  # collect scan flops and their clocks, holding first stages aside
   set flops {}
   set first_stages {}
+  set clocks [dict create]
+  set ::scan_clock_sources [dict create]
+  set ::scan_retiming_flops {}
+  set ::scan_retiming_inverters {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    dict set clocks [$inst getName] [lindex [clock_source [$inst findITerm CLK]] 0]
     if {[string match $first_stage_pattern [$inst getName]]} {
       set successor ""
       foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
@@ -88,21 +208,63 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
     set group [lsort -integer -index 1 $group]
     set group [lsort -integer -index 0 $group]
 
-    # chain from the input port
+    # Order by clock, the output's clock last and the slower clocks first
+    # The retiming flops' outputs are still timed into the scan inputs in functional mode,
+    # and a slow clock's falling edge leaves them the wider window to a faster clock.
+    set output_clock [capture_clock $out_net]
+    set group_clocks [lsort -unique [lmap entry $group {dict get $clocks [[lindex $entry 2] getName]}]]
+    if {[llength $group_clocks] > 1} {
+      set periods [port_clock_periods]
+      set ranked {}
+      foreach clock [lsearch -all -inline -not -exact $group_clocks $output_clock] {
+        lappend ranked [list $clock [expr {[dict exists $periods $clock] ? [dict get $periods $clock] : 0.0}]]
+      }
+      set order [lmap entry [lsort -real -decreasing -index 1 $ranked] {lindex $entry 0}]
+      if {$output_clock in $group_clocks} { lappend order $output_clock }
+      set ordered {}
+      foreach clock $order {
+        set members {}
+        foreach entry $group {
+          if {[dict get $clocks [[lindex $entry 2] getName]] eq $clock} { lappend members $entry }
+        }
+        # walk each clock toward the next, so the last one ends where the plain walk does
+        if {([llength $order] - [llength $ordered]) % 2 == 0} { set members [lreverse $members] }
+        lappend ordered $members
+      }
+      set group [concat {*}$ordered]
+    }
+
+    # chain from the input port, retiming at each change of clock
     set previous $in_net
+    set previous_inst ""
+    set previous_clock ""
     set length 0
+    set retimed 0
     foreach entry $group {
       set inst [lindex $entry 2]
+      set chain_insts {}
       if {[dict exists $first_stages [$inst getName]]} {
-        foreach first [dict get $first_stages [$inst getName]] {
-          [$first findITerm SCD] connect $previous
-          set previous [[$first findITerm Q] getNet]
-          incr length
-        }
+        set chain_insts [dict get $first_stages [$inst getName]]
       }
-      [$inst findITerm SCD] connect $previous
-      set previous [[$inst findITerm Q] getNet]
+      lappend chain_insts $inst
+      foreach member $chain_insts {
+        set clock [dict get $clocks [$member getName]]
+        if {$previous_clock ne "" && $clock ne $previous_clock} {
+          set previous [insert_retiming_flop $previous $previous_inst $label]
+          incr length
+          incr retimed
+        }
+        [$member findITerm SCD] connect $previous
+        set previous [[$member findITerm Q] getNet]
+        set previous_inst $member
+        set previous_clock $clock
+        incr length
+      }
+    }
+    if {$output_clock ne "" && $previous_clock ne "" && $output_clock ne $previous_clock} {
+      set previous [insert_retiming_flop $previous $previous_inst $label]
       incr length
+      incr retimed
     }
 
     # replace the output's tie with a buffer from the last flop
@@ -123,8 +285,26 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
     lassign [inst_center [lindex $group end 2]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    lappend report "$label: $length flops"
-    puts "scan: chain $label, $length flops"
+    set retiming [expr {$retimed ? ", $retimed of them retiming" : ""}]
+    lappend report "$label: $length flops$retiming"
+    puts "scan: chain $label, $length flops$retiming"
+  }
+
+  # place each clock inverter amid its retiming flops
+  foreach inverter $::scan_retiming_inverters {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+      if {[$iterm getInst] eq $inverter} continue
+      lassign [inst_center [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $inverter setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $inverter setPlacementStatus PLACED
+  }
+  if {[llength $::scan_retiming_flops]} {
+    puts "scan: [llength $::scan_retiming_flops] retiming flops, [llength $::scan_retiming_inverters] clock inverters"
   }
   return $report
 }
