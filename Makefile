@@ -85,7 +85,7 @@ $(TILE)/1_synth.v: flow/common/synth.tcl $(TILE_RTL) $(CELLS)/dont_use.txt
 	echo "1_synth,$$(( $$(date +%s) - start ))" >> $(TILE_REPORTS)/runtimes.csv; exit $$status
 	$(call count_removed,$@,1_synth)
 
-$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/tile/floorplan.tcl $(TILE_COMMON)
+$(TILE)/2_floorplan.odb: $(TILE)/1_synth.v flow/tile/floorplan.tcl flow/tile/outline.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/floorplan.tcl,2_floorplan,NETLIST=$< OUT_DB=$@)
 	$(call count_removed,$@,2_floorplan)
 

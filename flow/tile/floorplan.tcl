@@ -51,6 +51,11 @@ set margin_y 3.78
 set margin_x 4.8
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+puts [format "floorplan: estimate %.2f x %.2f um" $core_width $core_height]
+
+# The outline is frozen from the routed tile's measured area, and replaces the estimate.
+source $::env(FLOW_DIR)/tile/outline.tcl
+set core_height [expr {$core_rows * $row_height}]
 if {[info exists ::env(CORE_WIDTH)]} { set core_width $::env(CORE_WIDTH) }
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]

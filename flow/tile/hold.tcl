@@ -26,7 +26,13 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# keep the nets with antenna diodes as routed
+# The register outputs to rd_data carry long wires to the pins, over the Liberty's
+# capacitance limit once extracted, so electrical limits are repaired here too,
+# on every net, those with antenna diodes included. The capacitance margin is
+# 35 %, because a net that is routed again after a resized pin grew from 218 to
+# 276 fF against the limit of 300.
+repair_design -cap_margin 35 -slew_margin 20 -max_utilization 70 -verbose
+# keep the nets with antenna diodes as routed during hold repair
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set protected 0
 foreach inst [$block getInsts] {
@@ -39,9 +45,6 @@ foreach inst [$block getInsts] {
 }
 puts "hold: $protected nets with diodes kept"
 
-# The register outputs to rd_data carry long wires to the pins, over the Liberty's
-# capacitance limit once extracted, so electrical limits are repaired here too.
-repair_design -cap_margin 20 -slew_margin 20 -max_utilization 70 -verbose
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.1] -max_utilization 70 -verbose
 
 # legalize the new buffers alone, with every routed cell locked
