@@ -126,6 +126,67 @@ way.
      - chip ``test=delay_change``: every receiver 0 to 480 and back in
        consecutive frames, at every word offset, against the model
 
+A second review of the plan worked four more cases. Each was turned into a
+test or a timing check and run on the design as it stood. Cases 11 and 13 failed
+and were fixed, case 12 passed its check, and case 14 was already handled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - The stop mark makes the last frame readable, but the next run's frame 0
+       mark swaps the banks again. For the whole of frame 0 you read the
+       stop sweep's partial frame, and frame 0 overwrites the last complete
+       frame.
+     - serious
+     - A tile swaps its banks only at a ``frame_start`` that comes exactly 512
+       cycles after the previous ``sweep_start``. The first mark of a run
+       starts a frame in the write bank without a swap, and ``STATUS`` changes
+       only at marks that swap.
+     - tile ``test=stop_restart`` and chip ``test=restart``. Both fail on the
+       previous RTL (``make bench-selftest``).
+   * - 12
+     - ``spi_cs_n`` rises 0 ns after the edge that samples a word's last bit.
+       Its asynchronous clear of the bit counter can reach the holding
+       register's enable before that edge has passed through the ``spi_sck``
+       tree. Sign-off normally disables clear-to-output arcs.
+     - moderate
+     - None needed on the layout that was checked. The check is part of sign-off
+       (``make clear-arcs``), because hold repair in the flow runs with these
+       arcs disabled.
+     - ``make clear-arcs``: with preset and clear arcs enabled, the worst hold
+       from ``spi_cs_n`` to the holding and request flops was +0.183 ns at the
+       fast corner on the previous chip build. The final figure is in
+       ``runs/``.
+   * - 13
+     - Scan links from ``spi_sck`` and ``clk_sample`` flops into ``clk_core``
+       flops go from a small clock tree to a large one, so they depend on
+       hold buffers and on equal waveforms at the three clock pins.
+     - serious
+     - The tester's clock pins may differ by up to 1 ns in ``shift``. Each top
+       segment takes its flops clock by clock, with ``clk_core`` last, and
+       every change of clock gets a flop on the falling edge of the launching
+       clock, which gives about 19 ns of hold margin.
+     - ``make scan-links``: before the fix, 77 of 123 links missed hold at the
+       slow corner with no skew at all (worst -1.849 ns). After it, the worst
+       was +18.797 ns with 1 ns of skew either way.
+   * - 14
+     - ``rst_n`` is released inside a write burst. The core sees ``spi_cs_n``
+       high one cycle before the request toggle of the last word, stops
+       ignoring requests and writes that word.
+     - moderate
+     - Already handled. After the transaction flag falls, the core waits four
+       cycles before it serves requests and tracks the toggle meanwhile.
+     - ``make unit``: the toggle arrives up to two cycles after the flag, around
+       the release. A copy that serves requests at once fails
+       (``make unit-selftest``).
+
 The review recomputed the following and left them unchanged: the fold mapping
 (exactly 496 baselines, each cell with the lane bits it needs), the five-cycle
 latency from R to C, the 10-bit prescaler floor, the read-add-write schedule of

@@ -61,7 +61,7 @@ two-flop synchronizer or a Gray-coded pointer and is constrained with
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift``, both are 1 and the tester drives all three clock pins with one
 25 MHz clock. The shift constraints time the three clocks as one, with 1.0 ns
-setup uncertainty everywhere.
+setup uncertainty everywhere. The pins may differ by up to 1 ns (see Test).
 
 
 Data path and latency
@@ -287,10 +287,21 @@ through a segment of the top logic in the band, then through chain k mod 2 of
 tile k/2 (tile pins ``scan_in[1:0]`` on the west edge, ``scan_out[1:0]`` on
 the east edge) and leaves at ``scan_out[k]`` (east). No chain ends on the first
 stage of a synchronizer. Latches outside clock gates are not approved, and
-there are no lockup latches. A link between two clock trees is ordered with the
-later clock first and fixed with hold buffers. Clock gates take ``scan_en`` on
-their test enable. The scan ports exist in the RTL with outputs tied low, and
-the chains are stitched in the flow.
+there are no lockup latches. Clock gates take ``scan_en`` on their test enable.
+The scan ports exist in the RTL with outputs tied low, and the chains are
+stitched in the flow.
+
+The three clock pins may differ by up to 1 ns in ``shift``, either way. The
+``spi_sck`` and ``clk_sample`` trees are small and the ``clk_core`` tree spans
+the four tiles, so a link from either into ``clk_core`` cannot be ordered with
+the later clock first, and hold buffers would cover only the skew that they
+were sized for. Each top segment therefore takes its flops clock by clock, the
+slower clocks first and ``clk_core`` last, and every change of clock gets a
+retiming flop (``sg13g2_dfrbpq_1``, reset tied inactive) on the falling edge of
+the launching clock, behind one ``sg13g2_inv_2`` a clock. A link then has about
+half of the 40 ns period as hold margin, and the retiming flop adds no shift
+cycle. ``make scan-links`` checks every such link with the 1 ns skew applied
+both ways.
 
 A tile has about 3,500 flops (see Sizes and margins), and each tile chain holds
 about 1,750 of them. The top's 4,400 flops give segments of about 550. A chain
