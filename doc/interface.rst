@@ -51,7 +51,8 @@ Pin timing                    Mode    Value at the pins
 ============================  ======  ===================================================
 
 In ``func``, ``test_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and
-all three clock pins carry one 25 MHz clock.
+all three clock pins carry one 25 MHz clock, whose edges may differ between the
+pins by up to 1 ns.
 
 
 Tile ports
