@@ -222,3 +222,4 @@ include flow/scan.mk
 include flow/sta.mk
 include flow/bench.mk
 include flow/links.mk
+include flow/release.mk

@@ -1,0 +1,78 @@
+# Sign-off of both levels, and the hand-off views
+
+SIGNOFF_OUT := build/signoff
+HANDOFF := build/handoff
+TILE_STAGES := 1_synth,2_floorplan,3_scan,4_pdn,5_place,6_cts,7_groute,8_route,8_hold,9_final
+CHIP_STAGES ?= 1_synth,2_floorplan,2_scan,3_pdn,4_place,6_cts,7_repair,8_groute,9_route,6_final
+CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
+CHECK_REMOVED = python3 flow/common/check_removed.py
+
+.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff
+
+# removed-cell counts of every stage at both levels
+removed-check:
+	$(CHECK_REMOVED) --level xcor_tile $(TILE_REPORTS)/removed_cells.csv $(TILE_STAGES) \
+		--level xcor_chip $(or $(CHIP_BUILD),build/xcor_chip)/reports/removed_cells.csv $(CHIP_STAGES)
+
+removed-selftest: tests/cases/removed/tile_bad.csv
+	@echo "removed-selftest: two removed cells and a missing stage"
+	@if $(CHECK_REMOVED) --level xcor_tile $< 1_synth,5_place,8_hold > $(CHECK_BUILD)/removed_selftest.log; then \
+		echo "removed-selftest: the check passed the faulty counts"; exit 1; fi
+	@grep -q 'FAIL xcor_tile 5_place' $(CHECK_BUILD)/removed_selftest.log && grep -q 'FAIL xcor_tile 8_hold: no count' $(CHECK_BUILD)/removed_selftest.log \
+		|| { echo "removed-selftest: wrong failures"; cat $(CHECK_BUILD)/removed_selftest.log; exit 1; }
+	@echo "removed-selftest: the check failed on both faults"
+
+# the sign-off command at each level
+signoff-tile:
+	signoff run -j $(THREADS) signoff/xcor_tile.toml --out $(SIGNOFF_OUT)/xcor_tile
+
+signoff-chip:
+	signoff run -j $(THREADS) signoff/xcor_chip.toml --out $(SIGNOFF_OUT)/xcor_chip
+
+# the project's own checks on the final databases, each with its self-test
+SIGNOFF_SCRIPTS := tile-check chip-check check-selftest removed-check removed-selftest \
+	scan-shift-tile scan-shift-chip scan-shift-selftest fourstate-tile fourstate-chip fourstate-selftest \
+	flat-timing flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest \
+	latency-check latency-selftest ir-sum ir-sum-selftest unit unit-selftest bench-selftest
+SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL).spef CHIP_DB=$(CHIP_FINAL).odb \
+	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
+	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
+
+# Build every level to GDS, run the command at both levels and every own check.
+# Each step runs even when an earlier one failed, and the summary lists them all.
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@for step in tile signoff-tile chip-final signoff-chip $(SIGNOFF_SCRIPTS); do \
+		echo "signoff: $$step"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step $(SIGNOFF_SCRIPT_VARIABLES) > $(SIGNOFF_OUT)/$$step.log 2>&1; status=$$?; \
+		tail -n 2 $(SIGNOFF_OUT)/$$step.log | sed 's/^/  /'; \
+		printf "%-22s %-4s %6d s\n" $$step $$([ $$status -eq 0 ] && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
+			>> $(SIGNOFF_OUT)/summary.txt; \
+	done
+	@cat $(SIGNOFF_OUT)/summary.txt
+	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
+	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
+
+# hand-off views of both levels
+handoff: tile
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/xcor_tile $(HANDOFF)/xcor_chip $(HANDOFF)/cells
+	cp $(TILE)/9_final.gds $(HANDOFF)/xcor_tile/xcor_tile.gds
+	cp $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib) $(HANDOFF)/xcor_tile/
+	cp $(TILE)/9_final.v $(HANDOFF)/xcor_tile/xcor_tile.v
+	cp $(TILE)/9_final.spef $(HANDOFF)/xcor_tile/xcor_tile.spef
+	cp $(TILE_REPORTS)/removed_cells.csv $(HANDOFF)/xcor_tile/removed_cells.csv
+	for mode in func shift; do \
+		$(TILE_ENV) IN_DB=$(TILE)/9_final.odb MODE=$$mode SDC_FILES=$(TILE_SDC) OUT_SDC=$(HANDOFF)/xcor_tile/xcor_tile_$$mode.sdc \
+			$(OPENROAD) flow/common/write_mode_sdc.tcl > $(HANDOFF)/xcor_tile/sdc_$$mode.log || exit 1; \
+	done
+	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/removed.txt $(CELLS)/cell_list.csv $(HANDOFF)/cells/
+	@[ -f $(CHIP_FINAL).odb ] || { echo "handoff: no chip database at $(CHIP_FINAL).odb"; exit 1; }
+	cp $(CHIP_FINAL).gds $(HANDOFF)/xcor_chip/xcor_chip.gds
+	cp $(CHIP_FINAL).v $(HANDOFF)/xcor_chip/xcor_chip.v
+	cp $(CHIP_FINAL).spef $(HANDOFF)/xcor_chip/xcor_chip.spef
+	cp $(or $(CHIP_BUILD),build/xcor_chip)/reports/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
+	cp sdc/xcor_chip.sdc $(HANDOFF)/xcor_chip/xcor_chip_func.sdc
+	cp sdc/xcor_chip_shift.sdc $(HANDOFF)/xcor_chip/xcor_chip_shift.sdc
+	IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv $(OPENROAD) flow/common/pad_order.tcl
+	@echo "handoff: views in $(HANDOFF)"
