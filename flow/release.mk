@@ -7,7 +7,7 @@ CHIP_STAGES ?= 1_synth,2_floorplan,2_scan,3_pdn,4_place,6_cts,7_repair,8_groute,
 CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
 CHECK_REMOVED = python3 flow/common/check_removed.py
 
-.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff
+.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff images
 
 # removed-cell counts of every stage at both levels
 removed-check:
@@ -76,3 +76,11 @@ handoff: tile
 	cp sdc/xcor_chip_shift.sdc $(HANDOFF)/xcor_chip/xcor_chip_shift.sdc
 	IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv $(OPENROAD) flow/common/pad_order.tcl
 	@echo "handoff: views in $(HANDOFF)"
+
+# layout pictures from the GDS of each level
+LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+images: $(TILE)/9_final.gds
+	$(PYTHON_EXE) flow/common/gds_image.py $(TILE)/9_final.gds $(TILE)/xcor_tile.png --width 1200 --tech $(LYP)
+	@[ -f $(CHIP_FINAL).gds ] || { echo "images: no chip GDS at $(CHIP_FINAL).gds"; exit 1; }
+	$(PYTHON_EXE) flow/common/gds_image.py $(CHIP_FINAL).gds $(or $(CHIP_BUILD),build/xcor_chip)/xcor_chip.png --width 1200 --tech $(LYP)

@@ -18,7 +18,7 @@ Check        tile_signoff_1       tile_signoff_2
 slack        hold -0.021 ns       42 of 42 items pass
 electrical   2 loads, 53 ports    19 of 19 items pass
 lvs          pass                 pass
-drc          0 markers            DRC_RESULT
+drc          0 markers            0 markers
 record       no row               no row
 ===========  ===================  ===================
 
