@@ -20,6 +20,10 @@ release_1 tile     tile   c68844e    global route  +1.051     0      +0.044     
 release_1 chip     chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
 tile_signoff_1     tile   97db8dc+   sign-off      +1.142     0      -0.021 fast   0         0      57.2 %
 tile_signoff_2     tile   0f977e4    sign-off      +0.909     0      +0.085        0         0      57.5 %
+tile_signoff_3     tile   47c4561    sign-off      +0.637     0      +0.091        0         0      57.4 %
+review_cases_1     chip   dbb1279    checks        --         --     --            --        --     --
+tile_signoff_4     tile   8308207    sign-off      +0.415     0      +0.091        0         0      56.1 %
+chip_place_3       chip   437f965    placement     +0.996     0      --            --        --     59.9 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

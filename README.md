@@ -10,7 +10,7 @@ at 133 MHz. The chip (`xcor_chip`) holds the pad ring, the top logic with four
 256x16 SRAMs, and four instances of one hardened tile (`xcor_tile`, 16x8 cells
 and two 256x32 SRAMs each).
 
-![xcor_chip after global route: pad ring, band with the four delay SRAMs, four tiles](runs/chip_groute_1.png)
+![xcor_tile in its frozen outline: cell array, integrator SRAM pair at the east edge](runs/tile_signoff_4.png)
 
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
@@ -18,43 +18,40 @@ is in doc/design_review.rst, and the run records are in runs/.
 
 ## Status
 
-The design is not signed off. Both levels are placed and globally routed at
-full size. The tile has also been routed to GDS. Its latest whole sign-off run
-passed 29 checks (timing, DRC, LVS, IR drop and the rest) and misses only the
-record of its figures, because its database was not yet built by make in one
-pass (runs/tile_signoff_2.rst). The table gives each target
-with its latest measured figure; runs/runs.rst lists the runs, and each run has
-its record there.
+The design is not signed off. The RTL is frozen at 437f965 with the tile
+outline (runs/rtl_freeze.rst). The tile is routed to GDS in its frozen outline
+and passes every check of its sign-off run except the record of its figures,
+which a second run writes (runs/tile_signoff_4.rst). The chip is placed with
+the frozen RTL and tile; its clock tree, routing, GDS and sign-off are open.
+The table gives each target with its latest measured figure; runs/runs.rst
+lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | met at placement at both levels (below) | release_1 | c68844e |
-| placed setup slack, slow corner, `func`, scan flops, 5 % OCV, uncertainty | at least -0.375 ns | tile +1.142 ns, chip +1.150 ns | release_1 | c68844e |
-| setup after global route | -- | tile +1.051 ns, chip +0.814 ns | release_1 | c68844e, 835f0f4 |
-| hold, slow and fast | not negative | tile +0.085 ns over all corners at sign-off; chip not yet closed after its tree | tile_signoff_2 | 0f977e4 |
-| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | signoff bench | 8b21dd2 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 by construction; checked indirectly by the model comparisons of both benches, no own check yet | -- | -- |
-| cells as placed | about 84,000 | 105,204 (4 x 17,634 + 34,668) with `PRESCALE_BITS` = 10, its floor | release_1 | c68844e |
-| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | release_1 | c68844e |
-| tile utilization | 56 % | 57.2 % after clock tree and global route | release_1 | c68844e |
-| band utilization | about 60 % | 59.9 % placed | release_1 | c68844e |
-| channels between tiles | at most 30 um | 30 um | release_1 | c68844e |
-| die | square | 3,181 um square | release_1 | c68844e |
-| global-route overflow | 0 (design review, findings 8 and 9) | tile 0, chip 0 | release_1 | c68844e, 835f0f4 |
-| removed cells, every stage | 0 | 0 at every stage of both levels | release_1 | c68844e |
-| sample inputs, SPI, `spi_miso` into 10 pF | 4.5 / 1.0 ns, 18 ns, 20 ns | in the SDC; sign-off timing not yet run | -- | -- |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % fed over its TopMetal1 pins; chip not measured | tile_signoff_2 | 0f977e4 |
-| DRC, LVS, antennas | clean | tile: 0 DRC markers, LVS and antennas clean; chip not routed yet | tile_signoff_2 | 0f977e4 |
-| benches | pass at both levels | tile 9 runs, chip 8 runs pass | signoff bench | 8b21dd2 |
-| mutants | 85 % of 30, 70 % of 20 | tile passes; chip 25 of 30 over all modules (pending: the five survivors change nothing at the pins) and 17 of 20 in control logic | chip_mut4 | 02c2836 |
+| core clock | 133 MHz (7.5 ns) | tile met at sign-off; chip met at placement | tile_signoff_4, chip_place_3 | 8308207, 437f965 |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns at sign-off; chip +0.996 ns placed | tile_signoff_4, chip_place_3 | 8308207 |
+| hold, slow and fast | not negative | tile +0.091 ns at sign-off; chip not yet closed | tile_signoff_4 | 8308207 |
+| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | rtl_freeze | 437f965 |
+| cells as placed | about 84,000 | 111,331 (4 x 19,161 + 34,687) with `PRESCALE_BITS` = 10, its floor | tile_signoff_4, chip_place_3 | 8308207 |
+| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | chip_place_3 | 437f965 |
+| tile utilization | 56 % | 56.1 % routed | tile_signoff_4 | 8308207 |
+| band utilization | about 60 % | 59.9 % placed | chip_place_3 | 437f965 |
+| channels between tiles | at most 30 um | 30 um | chip_place_3 | 437f965 |
+| die | square | 3,215 um square | chip_place_3 | 437f965 |
+| removed cells, every stage | 0 | 0 at every stage of the tile and of the chip through placement | tile_signoff_4, chip_place_3 | 8308207 |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS) fed over its TopMetal1 pins; chip not measured | tile_signoff_4 | 8308207 |
+| DRC, LVS, antennas | clean | tile clean; chip not routed yet | tile_signoff_4 | 8308207 |
+| benches | pass at both levels | tile 9 runs, chip 11 runs pass | rtl_freeze | 437f965 |
+| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
+| mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
+| scan chains | 8 chains, shift through every chain | tile's 2 chains (1,973 and 1,972 flops) shift correctly; chip chains not yet simulated on the frozen design | tile_signoff_4 | 8308207 |
 
-Closed: the specification, the reference model, the full-size RTL of both
-levels, both benches, the constraints by mode, and the flow of both levels
-through placement and global route with scan, power grid and the target check.
-Open: the chip's clock tree (first run -1.90 ns at the slow corner), its
-routing, GDS and sign-off, the tile's sign-off record from a one-pass make build, the cell count
-above the estimate, and RTL freeze.
-The open items stand in signoff/pending where the sign-off command judges them.
+Open: the chip's clock tree, routing, fill, GDS and sign-off, the own checks
+that need the routed chip (flat timing, the clear-arc check, the scan links,
+the chip's shift and four-state simulations, the IR sum), and the cell count
+above the estimate. The open items stand in signoff/pending where the sign-off
+command judges them.
 
 ## Test command
 
@@ -62,14 +59,35 @@ The open items stand in signoff/pending where the sign-off command judges them.
 make ci THREADS=8
 ```
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels,
-the tile flow through placement with its target check and the check's self-test,
-and `signoff run --early` on the placed tile and on the synthesized chip. It is
-what `.ci/run` calls, with eight threads a tool. It takes about 20 minutes, most of it in the chip's mutants.
+`make ci` is what `.ci/run` calls, with eight threads a tool. It runs:
 
-Other targets: `make tile` (tile through global route and its abstract views),
-`make chip` (chip through global route), `make tile-check`, `make chip-check`,
-`make chip-early`, `make cells` (the generated cell list).
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels;
+- the register unit bench and the bench self-test on faulty copies (`make unit unit-selftest bench-selftest`);
+- the tile flow through placement, its target check and the check's self-test;
+- `signoff run --early` on the placed tile and on the synthesized chip;
+- the reader-to-count latency check and its self-test on both synthesized netlists.
+
+## Other targets
+
+| Target | Result |
+|---|---|
+| `make tile` | tile to GDS, with its LEF and slow, typical and fast Liberty (one session a corner) |
+| `make chip-place`, `chip-cts` and later chip stages | chip through each stage |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and every own check with its self-test; `build/signoff/summary.txt` lists each step |
+| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC by mode, cell list, pad order and removed-cell counts in `build/handoff` |
+| `make scan-shift-tile`, `scan-shift-chip` | shift simulation through every chain |
+| `make fourstate-tile`, `fourstate-chip` | four-state simulation (Icarus): no output or tile control pin unknown after reset |
+| `make flat-timing` | chip and tile netlists with their parasitics in one session per corner and mode |
+| `make clear-arcs` | hold from `spi_cs_n` through the cleared SPI state, with preset and clear arcs enabled |
+| `make scan-links` | shift hold at every scan link between clocks, with 1 ns between the clock pins |
+| `make latency-check` | R to C at exactly five register stages for every receiver and tap |
+| `make ir-sum` | each rail's worst drop over the tile and the chip, against 3 % |
+| `make removed-check` | 0 removed cells at every stage of both levels |
+| `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers |
+| `make images` | layout pictures from the GDS of each level |
+
+Every own check has a target of the same name with `-selftest`, which runs it on
+a faulty input from `tests/cases/` and requires the failure.
 
 ## Tools
 
@@ -78,7 +96,9 @@ Other targets: `make tile` (tile through global route and its abstract views),
 | `signoff` | sign-off of both levels (only SIGNOFF PASS is signed off) |
 | Yosys (with read_slang) | synthesis |
 | OpenROAD | floorplan, scan, power grid, placement, clock tree, routing, timing |
-| Verilator | testbenches (through `signoff`) |
+| Verilator | testbenches (through `signoff`), unit bench, gate-level shift simulation |
+| Icarus Verilog | four-state simulation |
+| OpenSTA (`sta`) | flat timing and the clear-arc check |
 | KLayout | GDS streaming and layout pictures |
 | Python 3 | cell list, removed-cell count, reference model, case generators |
 | GNU make | the flow |
