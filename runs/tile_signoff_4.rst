@@ -14,7 +14,13 @@ and placement, so those stages were marked up to date rather than rebuilt.
 
 ``signoff run -j 8 signoff/xcor_tile.toml --out build/signoff/xcor_tile``
 (23 minutes) passed 29 checks, and only ``record`` stayed open. A second
-whole run with ``--record`` wrote the tile's row in runs/signoff.csv.
+whole run with ``--record`` wrote the tile's row in runs/signoff.csv, and its
+``record`` check then asked for the pending row to go. With the row removed, a
+third whole run ended::
+
+    SIGNOFF PASS xcor_tile: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The tile is signed off at its level.
 
 =====================================  ==============  ==============
 Figure                                 tile_signoff_3  tile_signoff_4

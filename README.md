@@ -20,8 +20,8 @@ is in doc/design_review.rst, and the run records are in runs/.
 
 The design is not signed off. The RTL is frozen at 437f965 with the tile
 outline (runs/rtl_freeze.rst). The tile is routed to GDS in its frozen outline
-and passes every check of its sign-off run except the record of its figures,
-which a second run writes (runs/tile_signoff_4.rst). The chip is placed with
+and signed off at its level: `SIGNOFF PASS xcor_tile`, 30 checks
+(runs/tile_signoff_4.rst). The chip is placed with
 the frozen RTL and tile; its clock tree, routing, GDS and sign-off are open.
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
