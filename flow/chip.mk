@@ -7,6 +7,7 @@ CHIP_SRAM_VIEWS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHIP_TILE_VIEWS ?= build/xcor_tile
 CHIP_CELLS ?= build/cells
 CHIP_SDC ?= sdc/xcor_chip.sdc
+CHIP_SHIFT_SDC ?= sdc/xcor_chip_shift.sdc
 CHIP_SRAM ?= RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # The tile is a black box here, timed by its own Liberty.
@@ -19,7 +20,7 @@ CHIP_BLACKBOX_LIBS ?= $(CHIP_SRAM_VIEWS)/lib/$(CHIP_SRAM)_slow_1p08V_125C.lib $(
 CHIP_ENV = CHIP_BUILD=$(CHIP_BUILD) REPORTS=$(CHIP_BUILD)/reports THREADS=$(CHIP_THREADS) CORNERS=slow \
 	MACROS=$(CHIP_SRAM) DONT_USE=$(CHIP_BUILD)/dont_use.txt CELL_REMOVED=$(CHIP_CELLS)/removed.txt \
 	EXTRA_LEFS="$(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef $(CHIP_TILE_VIEWS)/xcor_tile.lef" \
-	EXTRA_LIBS=$(CHIP_TILE_VIEWS)/xcor_tile_CORNER.lib CHIP_SDC=$(CHIP_SDC) TMPDIR=/tmp
+	EXTRA_LIBS=$(CHIP_TILE_VIEWS)/xcor_tile_CORNER.lib CHIP_SDC=$(CHIP_SDC) CHIP_SHIFT_SDC=$(CHIP_SHIFT_SDC) TMPDIR=/tmp
 CHIP_OPENROAD = openroad -no_init -no_splash -threads $(CHIP_THREADS) -exit
 CHIP_DEPENDS = flow/chip/setup.tcl flow/common/platform.tcl $(CHIP_SDC)
 
@@ -33,7 +34,7 @@ define chip_stage
 endef
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
-	chip-cts chip-repair chip-route-global chip-route chip-fill
+	chip-cts chip-repair chip-route-global chip-route chip-fill chip-final chip-gds
 
 chip: chip-groute
 chip-synth: $(CHIP_BUILD)/1_synth.v
@@ -47,6 +48,8 @@ chip-repair: $(CHIP_BUILD)/7_repair.odb
 chip-route-global: $(CHIP_BUILD)/8_groute.odb
 chip-route: $(CHIP_BUILD)/9_route.odb
 chip-fill: $(CHIP_BUILD)/10_fill.odb
+chip-final: $(CHIP_BUILD)/6_final.odb
+chip-gds: $(CHIP_BUILD)/6_final.gds
 
 # Keep the pads out of mapping too, so that no input pad serves as a buffer
 $(CHIP_BUILD)/dont_use.txt: $(CHIP_CELLS)/dont_use.txt $(CHIP_PAD_LIB)
@@ -88,13 +91,14 @@ $(CHIP_BUILD)/5_groute.odb: $(CHIP_BUILD)/4_place.odb flow/chip/groute.tcl flow/
 		$(CHIP_BUILD)/reports/5_groute_congestion.png
 	@grep -E '^(overflow:|timing:|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/5_groute.log
 
-# Time a checkpoint in func at each corner, one session a corner: stage, database, parasitics
+# Time a checkpoint in func and shift at each corner, one session a corner: stage, database, parasitics
 define chip_timing
-	@for corner in slow fast; do \
-		$(CHIP_ENV) CORNERS=$$corner STAGE=$(1) IN_DB=$(2) PARASITICS=$(3) $(CHIP_OPENROAD) \
-			-log $(CHIP_BUILD)/logs/$(1)_timing_$$corner.log flow/chip/timing.tcl > /dev/null || exit 1; \
-		grep -E '^timing $(1) ' $(CHIP_BUILD)/logs/$(1)_timing_$$corner.log; \
-	done
+	@for mode in func shift; do for corner in slow fast; do \
+		log=$(CHIP_BUILD)/logs/$(1)_timing_$${mode}_$${corner}.log; \
+		$(CHIP_ENV) MODE=$$mode CORNERS=$$corner STAGE=$(1) IN_DB=$(2) PARASITICS=$(3) $(CHIP_OPENROAD) \
+			-log $$log flow/chip/timing.tcl > /dev/null || exit 1; \
+		grep -E '^timing $(1) ' $$log; \
+	done; done
 endef
 
 # The tree is built from the placed database; the pre-tree global route above only
@@ -105,17 +109,26 @@ $(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/4_place.odb flow/chip/cts.tcl flow/chip/t
 	@grep -E '^(clock tree:|band utilization:|count_removed:)|CTS-003[36]' $(CHIP_BUILD)/logs/6_cts.log
 	$(call chip_timing,6_cts,$@,placement)
 
-# Setup and hold are repaired with both corners loaded.
-$(CHIP_BUILD)/7_repair.odb: $(CHIP_BUILD)/6_cts.odb flow/chip/repair.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+# Setup and hold are repaired with both corners loaded, in func and then hold in shift.
+$(CHIP_BUILD)/7_repair.odb: $(CHIP_BUILD)/6_cts.odb flow/chip/repair.tcl flow/chip/repair_shift.tcl flow/chip/timing.tcl \
+		$(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
 	$(call chip_stage,7_repair,$(CHIP_ENV) CORNERS="slow fast" \
-		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/7_repair.log flow/chip/repair.tcl > /dev/null)
-	@grep -E '^(timing:|worst slack|band utilization:|count_removed:)|RSZ-00(59|60|62|64)' $(CHIP_BUILD)/logs/7_repair.log
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/7_repair.log flow/chip/repair.tcl > /dev/null && \
+		$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/7_repair_shift.log flow/chip/repair_shift.tcl > /dev/null)
+	@grep -E '^(worst slack|RSZ-00(32|59|60|62|64))' $(CHIP_BUILD)/logs/7_repair.log
+	@grep -E '^(worst slack|band utilization:|count_removed:)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/7_repair_shift.log
 	$(call chip_timing,7_repair,$@,placement)
 
-$(CHIP_BUILD)/8_groute.odb: $(CHIP_BUILD)/7_repair.odb flow/chip/route_global.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
-	$(call chip_stage,8_groute,$(CHIP_ENV) \
-		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/8_groute.log flow/chip/route_global.tcl > /dev/null)
-	@grep -E '^(antenna:|overflow:|timing:|worst slack|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/8_groute.log
+# Hold is repaired on the global route in func and then in shift, with both corners loaded.
+$(CHIP_BUILD)/8_groute.odb: $(CHIP_BUILD)/7_repair.odb flow/chip/route_global.tcl flow/chip/route_global_shift.tcl \
+		flow/chip/timing.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
+	$(call chip_stage,8_groute,$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/8_groute.log flow/chip/route_global.tcl > /dev/null && \
+		$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/8_groute_shift.log flow/chip/route_global_shift.tcl > /dev/null)
+	@grep -E '^(antenna:|overflow:|timing:|worst slack)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/8_groute.log
+	@grep -E '^(overflow:|worst slack|band utilization:|count_removed:)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/8_groute_shift.log
 	$(call chip_timing,8_groute,$@,global_routing)
 
 $(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
@@ -129,6 +142,53 @@ $(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_route.odb flow/chip/fill.tcl $(CHIP_D
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/10_fill.log flow/chip/fill.tcl > /dev/null)
 	@grep -E '^count_removed:' $(CHIP_BUILD)/logs/10_fill.log
 
+# Write the final database, DEF, netlist and the SPEF from the platform's extraction rules
+$(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CHIP_BUILD)/6_final.spef &: \
+		$(CHIP_BUILD)/10_fill.odb flow/chip/final.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,6_final,$(CHIP_ENV) \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/6_final.log flow/chip/final.tcl > /dev/null)
+	@grep -E '^(band utilization:|count_removed:)' $(CHIP_BUILD)/logs/6_final.log
+	$(call chip_timing,6_final,$(CHIP_BUILD)/6_final.odb,spef)
+
+# Stream with the layouts of the cells, pads, SRAMs and tiles, then add the seal ring,
+# the kit's metal fill and the Activ and GatPoly fill
+CHIP_TILE_GDS ?= $(CHIP_TILE_VIEWS)/9_final.gds
+CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	KLAYOUT_HOME=$(CHIP_BUILD)/klayout klayout -n sg13g2 -zz
+CHIP_GDS_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+	$(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef \
+	$(CHIP_SRAM_VIEWS)/lef/$(CHIP_SRAM).lef $(CHIP_TILE_VIEWS)/xcor_tile.lef
+CHIP_GDS_CELLS = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
+	$(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_VIEWS)/gds/$(CHIP_SRAM).gds $(CHIP_TILE_GDS)
+CHIP_GDS_STEM = $(CHIP_BUILD)/6_final_gds
+
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/chip/stream_gds.py flow/chip/activ_fill.py $(CHIP_TILE_GDS)
+	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/klayout
+	@echo "chip: 6_gds"
+	@start=$$(date +%s); { \
+		klayout -b -r flow/chip/stream_gds.py -rd design=xcor_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
+			-rd tech=$(CHIP_PLATFORM)/sg13g2.lyt -rd map=$(CHIP_PLATFORM)/sg13g2.map \
+			-rd lefs="$(CHIP_GDS_LEFS)" -rd gds="$(CHIP_GDS_CELLS)" -rd out=$(CHIP_GDS_STEM)_streamed.gds && \
+		die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP_BUILD)/6_final.def) && \
+		echo "chip: seal ring around a die of $$die um" && \
+		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
+			-rd input=$(CHIP_GDS_STEM)_streamed.gds -rd output=$(CHIP_GDS_STEM)_sealed.gds && \
+		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_metal.gds \
+			-rd no_activ $(CHIP_GDS_STEM)_sealed.gds && \
+		klayout -b -r flow/chip/activ_fill.py -rd step=proxy -rd source=$(CHIP_GDS_STEM)_sealed.gds \
+			-rd out=$(CHIP_GDS_STEM)_proxy.gds && \
+		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_proxy_filled.gds \
+			-rd no_metal -rd no_topmetal $(CHIP_GDS_STEM)_proxy.gds && \
+		klayout -b -r flow/chip/activ_fill.py -rd step=merge -rd source=$(CHIP_GDS_STEM)_metal.gds \
+			-rd fill=$(CHIP_GDS_STEM)_proxy_filled.gds -rd out=$@.tmp; \
+	} > $(CHIP_BUILD)/logs/6_gds.log 2>&1; status=$$?; \
+	touch $(CHIP_BUILD)/reports/runtimes.csv; sed -i '/^6_gds,/d' $(CHIP_BUILD)/reports/runtimes.csv; \
+	echo "6_gds,$$(( $$(date +%s) - start ))" >> $(CHIP_BUILD)/reports/runtimes.csv; \
+	grep -E '^(stream|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
+	mv $@.tmp $@
+	rm -f $(CHIP_GDS_STEM)_*.gds
+
 # Constraints and taps on the placed database, before the clock tree
 # Sign-off reads the tile at every corner, so all three views are made first.
 CHIP_EARLY ?= build/signoff_chip_early
@@ -137,5 +197,6 @@ chip-early: $(CHIP_BUILD)/4_place.odb $(foreach corner,slow typ fast,$(CHIP_TILE
 	signoff run signoff/xcor_chip.toml --early $< --out $(CHIP_EARLY) -j $(CHIP_THREADS)
 
 chip-clean:
-	rm -rf $(CHIP_BUILD)/*.v $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/*.guide $(CHIP_BUILD)/dont_use.txt $(CHIP_BUILD)/logs \
+	rm -rf $(CHIP_BUILD)/*.v $(CHIP_BUILD)/*.odb $(CHIP_BUILD)/*.guide $(CHIP_BUILD)/*.spef $(CHIP_BUILD)/*.def \
+		$(CHIP_BUILD)/*.gds $(CHIP_BUILD)/dont_use.txt $(CHIP_BUILD)/logs $(CHIP_BUILD)/klayout \
 		$(CHIP_BUILD)/reports $(CHIP_BUILD)/removed_cells.csv

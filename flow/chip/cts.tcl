@@ -1,10 +1,12 @@
 # Chip clock tree
 
 source flow/chip/setup.tcl
+source /opt/signoff/sdc.tcl
 
 load_chip_stage $build/4_place.odb
 read_constraints $::env(CHIP_SDC)
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Take the tree's buffers from the approved list
 set handle [open $::env(APPROVED)]
@@ -12,90 +14,315 @@ set buffers [lsearch -all -inline -regexp [split [read $handle] "\n"] {^sg13g2_b
 close $handle
 puts "clock tree: buffers $buffers"
 
-# Take the SRAMs' clock pins off the tree
-# The tree builder puts every block on one macro tree. Balanced to the tiles' internal
-# insertion delay, that tree would clock the SRAMs about 1.3 ns before the flops that
-# feed them, so the SRAMs are hung on the register tree once it is built.
-set sram_pins {}
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
-    foreach pin {A_CLK B_CLK} {
-        set iterm [$inst findITerm $pin]
-        lappend sram_pins [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+# Read the tile's insertion delay from its Liberty
+# The mean of the rising clock-tree paths stands for the arrival at its registers.
+proc tile_insertion {lib} {
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+        set start [string first "timing_type : $type;" $text]
+        if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
+            stop "no $type in $lib"
+        }
+        lappend values $value
     }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
-puts "clock tree: [llength $sram_pins] SRAM clock pins set aside"
+set tile_lib [lsearch -inline [string map {CORNER slow} $::env(EXTRA_LIBS)] *xcor_tile*]
+set tile_insertion [tile_insertion $tile_lib]
+puts [format "clock tree: tile insertion delay %.3f ns at the slow corner" $tile_insertion]
+
+# Take the tiles' and the SRAMs' clock pins off the tree
+# The tree builder gives every block and clock gate one pin arrival, whatever lies
+# behind the pin, which left the tiles' registers 0.6 ns after the top's. These pins
+# are hung on the built tree where their registers meet the top's mean arrival. The
+# SRAMs sample their inputs about 0.7 ns after their clock at the slow corner
+# (negative setup, 0.85 ns hold), so they are clocked 0.6 ns ahead of the mean.
+set sram_lead 0.6
+set set_aside {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "xcor_tile"} {
+        set pins [list [$inst findITerm clk]]
+        set lead $tile_insertion
+    } elseif {[string match RM_IHPSG13_* $master]} {
+        set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+        set lead $sram_lead
+    } else {
+        continue
+    }
+    foreach pin $pins {
+        $pin disconnect
+    }
+    lappend set_aside [list $inst $pins $lead]
+}
+puts "clock tree: [llength $set_aside] macros set aside"
 
 # Build the tree
 # Liberty's fanout limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks
-# and the trunk gets a buffer every 100 um. The tiles are sinks with the Liberty's
-# clock-tree path as their insertion delay, which the builder balances against the
-# register tree.
+# and the trunk gets a buffer every 100 um.
 clock_tree_synthesis -buf_list $buffers -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 60 -distance_between_buffers 100 \
     -macro_clustering_size 4 -macro_clustering_max_diameter 400 -repair_clock_nets
+detailed_placement
 
-# Hang each SRAM's clock pins on the nearest leaf of its own tree with room for them
-# A leaf is a net below the old root, reached through buffers only, that has flops among
-# its loads and stays within the fanout limit of 8 with the pins added. Clock gates sit
-# on the macro tree, so their nets do not count.
-proc tree_leaves {root_name} {
-    set block [ord::get_db_block]
-    set leaves {}
-    set queue [list [$block findNet $root_name]]
+# Time the tree at the slow corner
+set ::clock_tree_built 1
+read_constraints $::env(CHIP_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the clock arrival at a pin, rise edge, midway between early and late
+proc pin_arrival {name} {
+    sta::worst_slack_cmd max
+    set vertex [lindex [[lindex [get_pins $name] 0] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise 1]
+    if {![dict exists $arrivals clk_core]} {
+        return ""
+    }
+    return [sta::time_sta_ui [lindex [dict get $arrivals clk_core] 1]]
+}
+
+# Find the driver of a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Collect the nets below a root that buffers alone reach
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
     while {[llength $queue]} {
         set net [lindex $queue 0]
         set queue [lrange $queue 1 end]
-        set registers 0
+        lappend nets $net
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] && ![$iterm isClocked]} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
                 set output [[$inst findITerm X] getNet]
                 if {$output ne "NULL"} {
                     lappend queue $output
                 }
-            } elseif {[$iterm isClocked] && [regexp {^sg13g2_s?df} $master]} {
-                incr registers
             }
         }
-        if {$registers} {
-            lappend leaves $net
-        }
     }
-    return $leaves
+    return $nets
 }
 
-set sram_leaves {}
-foreach {a_entry b_entry} $sram_pins {
-    lassign $a_entry a_pin root
-    set b_pin [lindex $b_entry 0]
-    set sram [$a_pin getInst]
-    lassign [$a_pin getAvgXY] found x y
-    set best NULL
-    set best_distance 1e30
-    foreach net [tree_leaves $root] {
-        if {[llength [$net getITerms]] + 2 > 9} continue
+# Find the registers that a clock gate clocks, through buffers
+proc gate_registers {gate} {
+    set registers {}
+    foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
         foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            lassign [[$iterm getInst] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
+            if {[$iterm isClocked] && [regexp {^sg13g2_s?df} [[[$iterm getInst] getMaster] getName]]} {
+                lappend registers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
             }
         }
     }
-    if {$best eq "NULL"} {
-        stop "no leaf of $root with room for [$sram getName]"
+    return $registers
+}
+
+# Measure each clock gate's insertion delay, from its pin to the mean of its registers
+# Gates whose registers lie more than 0.15 ns after the mean of the others are hung
+# again like the macros above, and the mean of the rest becomes the target.
+set arrivals [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [sta::time_sta_ui [lindex [dict values $corners] 0]]
+}
+set gates {}
+set gated [dict create]
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set gate_arrival [pin_arrival [$inst getName]/CLK]
+    set registers [lsearch -all -inline -not [lmap register [gate_registers $inst] {
+        expr {[dict exists $arrivals $register] ? $register : ""}}] {}]
+    if {$gate_arrival eq "" || ![llength $registers]} continue
+    set total 0.0
+    foreach register $registers {
+        set total [expr {$total + [dict get $arrivals $register]}]
+        dict set gated $register [$inst getName]
     }
-    $a_pin connect $best
-    $b_pin connect $best
-    lappend sram_leaves [$best getName]
-    puts [format "clock tree: [$sram getName] on [$best getName], driver %.0f um away" \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    lappend gates [list $inst $gate_arrival $registers [expr {$total / [llength $registers]}]]
+}
+set mean [mean_clock_arrival clk_core]
+foreach pass {1 2} {
+    set total 0.0
+    set count 0
+    set moved {}
+    foreach gate $gates {
+        lassign $gate inst gate_arrival registers registers_mean
+        if {$registers_mean - $mean >= 0.15} {
+            lappend moved $gate
+        }
+    }
+    set moved_names [lmap gate $moved {[lindex $gate 0] getName}]
+    dict for {register arrival} $arrivals {
+        if {[dict exists $gated $register] && [dict get $gated $register] in $moved_names} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    set mean [expr {$total / $count}]
+}
+puts [format "clock tree: mean register arrival %.3f ns without the gates that are moved" $mean]
+foreach gate $moved {
+    lassign $gate inst gate_arrival registers registers_mean
+    set insertion [expr {$registers_mean - $gate_arrival}]
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    lappend set_aside [list $inst [list $clock_pin] $insertion]
+    puts [format "clock tree: gate [$inst getName], %d registers at %.3f ns, insertion %.3f ns" \
+        [llength $registers] $registers_mean $insertion]
+}
+
+# Rank the tree nets from which a tap buffer would bring a set-aside instance's pins to
+# their target
+# The tap buffer stands beside the net's driver and drives the wire to the pins, so the
+# tree sees one more buffer input only. A net qualifies if it stays within the fanout
+# limit of 8. The arrival is estimated from the driver's arrival, the buffer and the
+# wire length, which orders the nets well enough for the timed trials below.
+proc rank_nets {nets pins target} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set ranked {}
+    foreach net $nets {
+        set driver [net_driver $net]
+        if {$driver eq "" || [llength [$net getITerms]] > 8} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+        if {$distance > 1000} continue
+        set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+        if {$arrival eq ""} continue
+        set estimate [expr {$arrival + 0.15 + 2e-4 * $distance + 2e-7 * $distance * $distance}]
+        lappend ranked [list [expr {abs($estimate - $target)}] $net $distance]
+    }
+    return [lsort -real -index 0 $ranked]
+}
+
+# Put a tap buffer on a tree net, beside its driver
+proc move_tap {tap net} {
+    [$tap findITerm A] connect $net
+    lassign [[net_driver $net] getAvgXY] found x y
+    $tap setLocation $x $y
+    $tap setPlacementStatus PLACED
+}
+
+# Hang the set-aside pins on tap buffers, checking each choice on the timed tree
+# Every round moves each unsettled tap to its next-ranked net and times the tree once.
+# A tap keeps the best net found, and is settled once within 40 ps of its target.
+set nets [tree_nets [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]]
+set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
+set trials {}
+set index 0
+foreach entry $set_aside {
+    lassign $entry inst pins lead
+    set target [expr {$mean - $lead}]
+    set tap [odb::dbInst_create $block $tap_master clock_tap_$index]
+    set tap_net [odb::dbNet_create $block clock_tap_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm X] connect $tap_net
+    foreach pin $pins {
+        $pin connect $tap_net
+    }
+    incr index
+    lappend trials [list $inst $tap $target [lrange [rank_nets $nets $pins $target] 0 5] {}]
+}
+for {set round 0} {$round < 6} {incr round} {
+    set open 0
+    foreach trial $trials {
+        lassign $trial inst tap target ranked best
+        if {[llength $best] && [lindex $best 0] < 0.04} continue
+        if {$round >= [llength $ranked]} continue
+        set net [lindex $ranked $round 1]
+        if {[llength [$net getITerms]] > 8} continue
+        move_tap $tap $net
+        incr open
+    }
+    if {!$open} break
+    estimate_parasitics -placement
+    set next {}
+    foreach trial $trials {
+        lassign $trial inst tap target ranked best
+        set net [[$tap findITerm A] getNet]
+        if {$net ne "NULL"} {
+            set pin [lindex [lsearch -all -inline -not [[[$tap findITerm X] getNet] getITerms] [$tap findITerm X]] 0]
+            set arrival [pin_arrival "[$inst getName]/[[$pin getMTerm] getName]"]
+            set miss [expr {abs($arrival - $target)}]
+            puts [format "clock tree: try [$inst getName] from [$net getName], %.3f ns for %.3f" $arrival $target]
+            if {![llength $best] || $miss < [lindex $best 0]} {
+                set best [list $miss $net $arrival]
+            }
+            if {$miss >= 0.04 || [lindex $best 1] ne $net} {
+                [$tap findITerm A] disconnect
+            }
+        }
+        lappend next [list $inst $tap $target $ranked $best]
+    }
+    set trials $next
+}
+foreach trial $trials {
+    lassign $trial inst tap target ranked best
+    if {![llength $best]} {
+        stop "no tree net for [$inst getName] within reach"
+    }
+    if {[[$tap findITerm A] getNet] eq "NULL"} {
+        move_tap $tap [lindex $best 1]
+    }
+    puts [format "clock tree: [$inst getName] from [[lindex $best 1] getName], %.3f ns for %.3f" \
+        [lindex $best 2] $target]
+}
+
+# Delay the taps that stay early with one more buffer at a time
+# A far macro can find no tree net late enough within reach of its pins.
+set ends [lmap trial $trials {list [lindex $trial 0] [lindex $trial 1] [lindex $trial 2]}]
+for {set round 0} {$round < 3} {incr round} {
+    set early 0
+    set next {}
+    set added {}
+    foreach entry $ends {
+        lassign $entry inst last target
+        set last_net [[$last findITerm X] getNet]
+        set pin [lindex [lsearch -all -inline -not [$last_net getITerms] [$last findITerm X]] 0]
+        if {[pin_arrival "[$inst getName]/[[$pin getMTerm] getName]"] > $target - 0.08} {
+            lappend next $entry
+            continue
+        }
+        set delay [odb::dbInst_create $block $tap_master [$last getName]_delay]
+        set delay_net [odb::dbNet_create $block [$last getName]_delay]
+        $delay_net setSigType CLOCK
+        foreach iterm [$last_net getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $delay_net
+            }
+        }
+        [$delay findITerm A] connect $last_net
+        [$delay findITerm X] connect $delay_net
+        lassign [$last getLocation] x y
+        $delay setLocation $x $y
+        $delay setPlacementStatus PLACED
+        lappend next [list $inst $delay $target]
+        lappend added $delay
+        incr early
+    }
+    set ends $next
+    if {!$early} break
+    estimate_parasitics -placement
+    foreach entry $ends {
+        lassign $entry inst last target
+        if {$last ni $added} continue
+        set pin [lindex [lsearch -all -inline -not [[[$last findITerm X] getNet] getITerms] [$last findITerm X]] 0]
+        puts [format "clock tree: [$inst getName] behind [$last getName], %.3f ns for %.3f" \
+            [pin_arrival "[$inst getName]/[[$pin getMTerm] getName]"] $target]
+    }
 }
 
 # Legalize the tree's buffers
@@ -103,10 +330,8 @@ detailed_placement
 check_placement -verbose
 
 # Report the tree at the slow corner
-set ::clock_tree_built 1
-read_constraints $::env(CHIP_SDC)
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [format "clock tree: mean register arrival %.3f ns" [mean_clock_arrival clk_core]]
 report_clock_skew -digits 3 > $::env(REPORTS)/6_cts_skew.rpt
 set clock_buffers 0
 foreach inst [$block getInsts] {

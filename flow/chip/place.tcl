@@ -42,8 +42,31 @@ foreach net $sync_nets {
     $net setDoNotTouch 1
 }
 
+# Hold the sample-domain reset synchronizer in the band's south strip during global placement
+# Pulled north by rst_n, it stretched the sample clock's tree over the height of the
+# band, which took that clock's latency to 2.2 to 2.8 ns at the slow corner and made the
+# sample inputs' hold repair string about ten buffers on each input. A placement region
+# for its three cells made the global placer diverge, so they are locked beside the
+# capture registers' strip and freed for legalization.
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set sample_reset {}
+foreach inst [$block getInsts] {
+    if {[string match u_resets.u_sample_reset.* [$inst getName]]} {
+        $inst setLocation [expr {[$core xMin] + 200 * $dbu}] [expr {[$core yMin] + 40 * $dbu}]
+        $inst setPlacementStatus LOCKED
+        lappend sample_reset $inst
+    }
+}
+if {[llength $sample_reset] < 2} {
+    stop "no sample reset synchronizer found"
+}
+
 # Place globally
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
+foreach inst $sample_reset {
+    $inst setPlacementStatus PLACED
+}
 
 # Stitch the top segments of the eight chains by location
 # Chain k runs from its scan_in pad through a band segment into chain k mod 2 of

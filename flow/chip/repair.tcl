@@ -19,18 +19,5 @@ report_worst_slack -min -digits 3
 repair_timing -setup -repair_tns 100 -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Legalize
-# Hold buffers on the sample inputs are placed beside their pads, below the core, where
-# the default reach of 500 sites and 100 rows finds no row for some of them.
-detailed_placement -max_displacement {2000 500}
-optimize_mirroring
-check_placement -verbose
-
-# Report
-estimate_parasitics -placement
-report_setup $::env(REPORTS)/7_repair_setup.rpt
-report_worst_slack -min -digits 3
-report_band_utilization $::env(REPORTS)/7_repair_band.txt
-
-write_db $build/7_repair.odb
-count_removed $build/7_repair.odb repair
+# Hand over to the shift repair, which legalizes
+write_db $build/7_repair_func.odb

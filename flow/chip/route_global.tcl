@@ -42,7 +42,7 @@ foreach tile [$block getInsts] {
 }
 puts "antenna: $diodes diodes beside the tiles' pins and the gates they drive"
 global_connect
-detailed_placement
+detailed_placement -max_displacement {2000 500}
 check_placement -verbose
 
 # Route signals up to TopMetal1
@@ -69,14 +69,25 @@ if {$overflow > 0} {
 # Antennas are repaired on the routed wires in the next stage
 # On the guides, repair_antennas ran single-threaded for 11 minutes on this design
 # without finishing its first check.
+
+# Repair hold again on the routed wires at both corners, and reroute what it changed
+# The margin covers the difference between this session's parasitics and those that the
+# single-corner timing sessions read back, up to 60 ps at the fast corner.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+# New hold buffers on the pads' inputs can fall below the core, beyond the default reach
+# of legalization.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.1 -verbose
+repair_timing -hold -hold_margin 0.08 -verbose
+detailed_placement -max_displacement {2000 500}
+global_route -end_incremental
 check_placement -verbose
 
-# Report
+# Report, and hand over to the shift repair
 estimate_parasitics -global_routing
 report_setup $::env(REPORTS)/8_groute_setup.rpt
 report_worst_slack -min -digits 3
-report_band_utilization $::env(REPORTS)/8_groute_band.txt
 
-write_db $build/8_groute.odb
-write_guides $build/8_groute.guide
-count_removed $build/8_groute.odb groute_tree
+write_db $build/8_groute_func.odb

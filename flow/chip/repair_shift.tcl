@@ -1,0 +1,33 @@
+# Chip hold repair in shift
+
+source flow/chip/setup.tcl
+
+load_chip_stage $build/7_repair_func.odb
+
+# Read the shift constraints with the tree built
+set ::clock_tree_built 1
+read_constraints $::env(CHIP_SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+
+# Repair hold at both corners
+# Shift times the three clock trees as one clock and the ports at the pins with no
+# hold allowance, so the scan links between trees, the tester's rst_n release and the
+# sample inputs need hold repair that the asynchronous clocks of func leave out.
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize
+# Hold buffers on the sample inputs are placed beside their pads, below the core, where
+# the default reach of 500 sites and 100 rows finds no row for some of them.
+detailed_placement -max_displacement {2000 500}
+optimize_mirroring
+check_placement -verbose
+
+# Report shift hold here and func in the stage's timing sessions
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_band_utilization $::env(REPORTS)/7_repair_band.txt
+
+write_db $build/7_repair.odb
+count_removed $build/7_repair.odb repair
