@@ -46,3 +46,14 @@ Own checks on this database (global-route parasitics, estimates):
   simulated on the frozen design.
 - ``make fourstate-chip`` failed on the same netlist for the same reason
   (Icarus: 29 names declared twice).
+
+Detailed route
+--------------
+
+``make chip-route`` then routed this database in eight threads. The router's
+violations went from 14,970 after the first pass to 2,651, 2,205, 50, 4 and 0,
+and detailed routing completed 37 minutes after the stage began, with 2.97 m
+of wire (Metal2 0.74 m, Metal3 1.03 m, Metal4 0.91 m, Metal5 0.27 m, TopMetal1
+0.03 m) and 339,794 vias. The stage's antenna check on the routed chip was
+still running when the session ended, so no routed timing, antenna count,
+fill or GDS of the chip exists yet.

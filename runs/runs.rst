@@ -24,6 +24,7 @@ tile_signoff_3     tile   47c4561    sign-off      +0.637     0      +0.091     
 review_cases_1     chip   dbb1279    checks        --         --     --            --        --     --
 tile_signoff_4     tile   8308207    sign-off      +0.415     0      +0.091        0         0      56.1 %
 chip_place_3       chip   437f965    placement     +0.996     0      --            --        --     59.9 %
+chip_groute_3      chip   7d097de    global route  +0.312     0      -0.007 fast   0         --     67.3 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

@@ -21,8 +21,11 @@ is in doc/design_review.rst, and the run records are in runs/.
 The design is not signed off. The RTL is frozen at 437f965 with the tile
 outline (runs/rtl_freeze.rst). The tile is routed to GDS in its frozen outline
 and signed off at its level: `SIGNOFF PASS xcor_tile`, 30 checks
-(runs/tile_signoff_4.rst). The chip is placed with
-the frozen RTL and tile; its clock tree, routing, GDS and sign-off are open.
+(runs/tile_signoff_4.rst). The chip, with the frozen RTL
+and tile, is through its clock tree and global route (overflow 0, setup +0.312
+ns, hold -0.007 ns at the fast corner) and its detailed route converged to 0
+router violations (runs/chip_groute_3.rst); its antenna repair, fill, GDS and
+sign-off are open.
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
 
@@ -30,7 +33,7 @@ lists the runs, and each run has its record there.
 |---|---|---|---|---|
 | core clock | 133 MHz (7.5 ns) | tile met at sign-off; chip met at placement | tile_signoff_4, chip_place_3 | 8308207, 437f965 |
 | setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns at sign-off; chip +0.996 ns placed | tile_signoff_4, chip_place_3 | 8308207 |
-| hold, slow and fast | not negative | tile +0.091 ns at sign-off; chip not yet closed | tile_signoff_4 | 8308207 |
+| hold, slow and fast | not negative | tile +0.091 ns at sign-off; chip -0.007 ns at the fast corner after global route | tile_signoff_4, chip_groute_3 | 8308207, 7d097de |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
 | R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | rtl_freeze | 437f965 |
 | cells as placed | about 84,000 | 111,331 (4 x 19,161 + 34,687) with `PRESCALE_BITS` = 10, its floor | tile_signoff_4, chip_place_3 | 8308207 |
@@ -41,17 +44,19 @@ lists the runs, and each run has its record there.
 | die | square | 3,215 um square | chip_place_3 | 437f965 |
 | removed cells, every stage | 0 | 0 at every stage of the tile and of the chip through placement | tile_signoff_4, chip_place_3 | 8308207 |
 | static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS) fed over its TopMetal1 pins; chip not measured | tile_signoff_4 | 8308207 |
-| DRC, LVS, antennas | clean | tile clean; chip not routed yet | tile_signoff_4 | 8308207 |
+| DRC, LVS, antennas | clean | tile clean; chip routed with 0 router violations, not yet checked | tile_signoff_4, chip_groute_3 | 8308207, 7d097de |
 | benches | pass at both levels | tile 9 runs, chip 11 runs pass | rtl_freeze | 437f965 |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
 | scan chains | 8 chains, shift through every chain | tile's 2 chains (1,973 and 1,972 flops) shift correctly; chip chains not yet simulated on the frozen design | tile_signoff_4 | 8308207 |
 
-Open: the chip's clock tree, routing, fill, GDS and sign-off, the own checks
+Open: the chip's antenna repair, fill, GDS and sign-off, the own checks
 that need the routed chip (flat timing, the clear-arc check, the scan links,
 the chip's shift and four-state simulations, the IR sum), and the cell count
-above the estimate. The open items stand in signoff/pending where the sign-off
-command judges them.
+above the estimate. The chip's shift and four-state simulations cannot read
+its netlist yet, because the clock tree names some buffers like their nets.
+The open items stand in signoff/pending where the sign-off command judges
+them.
 
 ## Test command
 
