@@ -73,5 +73,8 @@ set_output_delay -clock clk_core -min 0.0 [get_ports {scan_out[*]}]
 # In func the scan outputs carry no function. They show the last flop of each chain, and
 # the tester strobes them only in shift, which the shift constraints time. Their setup
 # check is dropped because the output pad alone takes most of a core cycle into the board
-# load, and the hold check stays.
-set_false_path -setup -to [get_ports {scan_out[*]}]
+# load, and the hold check stays. Before the chains are stitched (no scan_out buffers) the
+# ports are tied low and no path reaches them, so the exception is set only after.
+if {[llength [get_cells -quiet scan_out_buffer_*]] > 0} {
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}

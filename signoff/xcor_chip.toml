@@ -113,6 +113,12 @@ modes = ["shift"]
 output_ns = [0.0, 16.0]
 load_ff = 10000
 
+# In func the scan outputs see the same 10 pF board load as in shift.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+load_ff = 10000
+
 # The output pads drive the specification's 10 pF board load. That lies within the pad's
 # delay tables (up to 15 pF) but above its max_capacitance of 2.1 pF.
 [[timing.macro_pin]]
