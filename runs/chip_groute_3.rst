@@ -54,6 +54,7 @@ Detailed route
 violations went from 14,970 after the first pass to 2,651, 2,205, 50, 4 and 0,
 and detailed routing completed 37 minutes after the stage began, with 2.97 m
 of wire (Metal2 0.74 m, Metal3 1.03 m, Metal4 0.91 m, Metal5 0.27 m, TopMetal1
-0.03 m) and 339,794 vias. The stage's antenna check on the routed chip was
-still running when the session ended, so no routed timing, antenna count,
-fill or GDS of the chip exists yet.
+0.03 m) and 339,794 vias. The stage's first antenna check took 41 minutes
+and found 140 nets over the ratio; its first round of diodes was being routed
+when the session ended, so no routed timing, fill or GDS of the chip exists
+yet.
