@@ -34,7 +34,7 @@ define chip_stage
 endef
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
-	chip-cts chip-repair chip-route-global chip-route chip-fill chip-final chip-gds
+	chip-cts chip-repair chip-route-global chip-route chip-eco chip-fill chip-final chip-gds chip-gds-selftest
 
 chip: chip-groute
 chip-synth: $(CHIP_BUILD)/1_synth.v
@@ -47,6 +47,7 @@ chip-cts: $(CHIP_BUILD)/6_cts.odb
 chip-repair: $(CHIP_BUILD)/7_repair.odb
 chip-route-global: $(CHIP_BUILD)/8_groute.odb
 chip-route: $(CHIP_BUILD)/9_route.odb
+chip-eco: $(CHIP_BUILD)/9_eco.odb
 chip-fill: $(CHIP_BUILD)/10_fill.odb
 chip-final: $(CHIP_BUILD)/6_final.odb
 chip-gds: $(CHIP_BUILD)/6_final.gds
@@ -131,13 +132,22 @@ $(CHIP_BUILD)/8_groute.odb: $(CHIP_BUILD)/7_repair.odb flow/chip/route_global.tc
 	@grep -E '^(overflow:|worst slack|band utilization:|count_removed:)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/8_groute_shift.log
 	$(call chip_timing,8_groute,$@,global_routing)
 
-$(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/timing.tcl $(CHIP_DEPENDS)
+$(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/finish_route.tcl flow/chip/timing.tcl \
+		$(CHIP_DEPENDS)
 	$(call chip_stage,9_route,$(CHIP_ENV) \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_route.log flow/chip/route.tcl > /dev/null)
 	@grep -E '^(antenna:|route:|count_removed:)' $(CHIP_BUILD)/logs/9_route.log
-	$(call chip_timing,9_route,$@,extraction)
+	$(call chip_timing,9_route,$@,spef)
 
-$(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_route.odb flow/chip/fill.tcl $(CHIP_DEPENDS)
+# Slew, setup and hold are repaired once more on the extracted wiring, and the changed nets routed again.
+$(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/finish_route.tcl flow/chip/timing.tcl \
+		$(CHIP_DEPENDS)
+	$(call chip_stage,9_eco,$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco.log flow/chip/eco.tcl > /dev/null)
+	@grep -E '^(eco:|antenna:|route:|worst slack|count_removed:)|RSZ-00(32|40|59|60|62|64)' $(CHIP_BUILD)/logs/9_eco.log
+	$(call chip_timing,9_eco,$@,spef)
+
+$(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/fill.tcl $(CHIP_DEPENDS)
 	$(call chip_stage,10_fill,$(CHIP_ENV) \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/10_fill.log flow/chip/fill.tcl > /dev/null)
 	@grep -E '^count_removed:' $(CHIP_BUILD)/logs/10_fill.log
@@ -188,6 +198,17 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/chip/stream_gds.py flo
 	grep -E '^(stream|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
 	mv $@.tmp $@
 	rm -f $(CHIP_GDS_STEM)_*.gds
+
+# The Activ fill must stop on a layout without a seal ring
+chip-gds-selftest: flow/chip/activ_fill.py tests/cases/chip_gds/no_seal_ring.gds
+	@mkdir -p $(CHIP_BUILD)
+	@echo "chip-gds-selftest: Activ fill on a layout without a seal ring"
+	@if klayout -b -r flow/chip/activ_fill.py -rd step=proxy -rd source=tests/cases/chip_gds/no_seal_ring.gds \
+			-rd out=$(CHIP_BUILD)/selftest_proxy.gds > $(CHIP_BUILD)/selftest_activ_fill.log 2>&1; then \
+		echo "chip-gds-selftest: the fill passed a layout without a seal ring"; exit 1; fi
+	@grep -q 'ERROR: no seal ring' $(CHIP_BUILD)/selftest_activ_fill.log || \
+		{ echo "chip-gds-selftest: the fill failed for another reason"; tail -n 3 $(CHIP_BUILD)/selftest_activ_fill.log; exit 1; }
+	@echo "chip-gds-selftest: the fill stopped as it must"
 
 # Constraints and taps on the placed database, before the clock tree
 # Sign-off reads the tile at every corner, so all three views are made first.

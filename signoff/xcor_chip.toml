@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "xcor_tile"
 lef = "build/xcor_tile/xcor_tile.lef"
-gds = "build/xcor_tile/6_final.gds"
+gds = "build/xcor_tile/9_final.gds"
 lib = { slow = "build/xcor_tile/xcor_tile_slow.lib", typical = "build/xcor_tile/xcor_tile_typ.lib", fast = "build/xcor_tile/xcor_tile_fast.lib" }
 
 # Scan chains are stitched in the flow

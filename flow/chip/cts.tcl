@@ -208,6 +208,7 @@ proc rank_nets {nets pins target} {
 }
 
 # Put a tap buffer on a tree net, beside its driver
+# Its output net takes another name than the buffer, since Verilog readers reject both alike.
 proc move_tap {tap net} {
     [$tap findITerm A] connect $net
     lassign [[net_driver $net] getAvgXY] found x y
@@ -226,7 +227,7 @@ foreach entry $set_aside {
     lassign $entry inst pins lead
     set target [expr {$mean - $lead}]
     set tap [odb::dbInst_create $block $tap_master clock_tap_$index]
-    set tap_net [odb::dbNet_create $block clock_tap_$index]
+    set tap_net [odb::dbNet_create $block clock_tap_${index}_out]
     $tap_net setSigType CLOCK
     [$tap findITerm X] connect $tap_net
     foreach pin $pins {
@@ -296,7 +297,7 @@ for {set round 0} {$round < 3} {incr round} {
             continue
         }
         set delay [odb::dbInst_create $block $tap_master [$last getName]_delay]
-        set delay_net [odb::dbNet_create $block [$last getName]_delay]
+        set delay_net [odb::dbNet_create $block [$last getName]_delay_out]
         $delay_net setSigType CLOCK
         foreach iterm [$last_net getITerms] {
             if {[$iterm isInputSignal]} {

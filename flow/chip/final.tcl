@@ -18,6 +18,16 @@ if {[llength $unconnected]} {
     stop "unconnected supply pins: [lrange $unconnected 0 9]"
 }
 
+# Rename nets that share a name with an instance, which Verilog readers reject
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename [$net getName]_net
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed apart from their instances"
+
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 set fillers {}
 foreach inst [$block getInsts] {

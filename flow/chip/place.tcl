@@ -110,8 +110,12 @@ close $handle
 check_constraints
 
 # Repair slew, capacitance and fanout
+# The mode pins are freed for this, since the repair skips a net held by case analysis
+# and left scan_en's 8,400 loads and test_mode's reset muxes on their pads alone.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup with a margin
 # Global-route parasitics took 0.8 ns more than the placement estimates on the delay banks'

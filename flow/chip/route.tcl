@@ -2,82 +2,20 @@
 
 source flow/chip/setup.tcl
 
-load_chip_stage $build/8_groute.odb
+# Start from the global route, or from a routed database that still has antenna violations
+set start [env_or ROUTE_FROM $build/8_groute.odb]
+load_chip_stage $start
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 
 # Route on the global guides
+set stage 9_route
 set drc_report $::env(REPORTS)/9_route_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# Give each net that still breaks the antenna rule a diode beside every gate, and route it again
-# A diode beside the violating gate alone moved the violation to the next gate of the
-# same net after rerouting.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-set antenna_report $::env(REPORTS)/9_route_antennas.rpt
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-for {set round 1} {$round <= 2} {incr round} {
-    set antennas [check_antennas -report_file $antenna_report]
-    puts "antenna: $antennas violations before round $round"
-    if {$antennas == 0} break
-    set handle [open $antenna_report]
-    set violations [read $handle]
-    close $handle
-
-    # Add the diodes and free the nets' wiring
-    global_route -start_incremental
-    set prefix route_diode_${round}
-    set diodes 0
-    foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $violations] {
-        set net [$block findNet $name]
-        $net setDoNotTouch 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] eq $diode_master} continue
-            if {[[[$iterm getInst] getMaster] isBlock]} continue
-            set diode [odb::dbInst_create $block $diode_master ${prefix}_$diodes]
-            [$diode findITerm A] connect $net
-            set box [[$iterm getInst] getBBox]
-            $diode setLocation [$box xMin] [$box yMin]
-            $diode setPlacementStatus PLACED
-            incr diodes
-        }
-        odb::dbWire_destroy [$net getWire]
-    }
-    puts "antenna: round $round, $diodes diodes"
-    global_connect
-
-    # Lock the routed cells while the diodes are legalized, so that no wire loses its pin
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    global_route -end_incremental
+if {$start eq "$build/8_groute.odb"} {
     detailed_route -output_drc $drc_report -verbose 1
+} else {
+    puts "route: resuming from $start"
 }
 
-# Stop on router markers or antenna violations
-set markers 0
-if {[file exists $drc_report]} {
-    set handle [open $drc_report]
-    set markers [regexp -all -line {^\s*violation type} [read $handle]]
-    close $handle
-}
-set antennas [check_antennas -report_file $antenna_report]
-puts "route: $markers router markers, $antennas antenna violations"
-check_placement -verbose
-if {$markers || $antennas} {
-    write_db $build/9_route_error.odb
-    stop "routing left $markers markers and $antennas antenna violations"
-}
-
-write_db $build/9_route.odb
-count_removed $build/9_route.odb route
+# Repair antennas, check and write
+source flow/chip/finish_route.tcl

@@ -70,17 +70,19 @@ if {$overflow > 0} {
 # On the guides, repair_antennas ran single-threaded for 11 minutes on this design
 # without finishing its first check.
 
-# Repair hold again on the routed wires at both corners, and reroute what it changed
-# The margin covers the difference between this session's parasitics and those that the
-# single-corner timing sessions read back, up to 60 ps at the fast corner.
+# Repair slew, setup and hold again on the routed wires at both corners, and reroute what
+# they changed
+# The margins cover the difference between this session's parasitics and those that the
+# single-corner timing sessions read back, up to 0.4 ns of setup at the slow corner and
+# 75 ps of hold at the fast one. New hold buffers on the pads' inputs can fall below the
+# core, beyond the default reach of legalization.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-# New hold buffers on the pads' inputs can fall below the core, beyond the default reach
-# of legalization.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1 -verbose
-repair_timing -hold -hold_margin 0.08 -verbose
+repair_design
+repair_timing -setup -setup_margin 0.4 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental
 check_placement -verbose
