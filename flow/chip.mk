@@ -173,11 +173,11 @@ CHIP_GDS_CELLS = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg
 	$(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_VIEWS)/gds/$(CHIP_SRAM).gds $(CHIP_TILE_GDS)
 CHIP_GDS_STEM = $(CHIP_BUILD)/6_final_gds
 
-$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/chip/stream_gds.py flow/chip/activ_fill.py $(CHIP_TILE_GDS)
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py flow/chip/activ_fill.py $(CHIP_TILE_GDS)
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/klayout
 	@echo "chip: 6_gds"
 	@start=$$(date +%s); { \
-		klayout -b -r flow/chip/stream_gds.py -rd design=xcor_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
+		klayout -b -r flow/common/stream_gds.py -rd design=xcor_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
 			-rd tech=$(CHIP_PLATFORM)/sg13g2.lyt -rd map=$(CHIP_PLATFORM)/sg13g2.map \
 			-rd lefs="$(CHIP_GDS_LEFS)" -rd gds="$(CHIP_GDS_CELLS)" -rd out=$(CHIP_GDS_STEM)_streamed.gds && \
 		die=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP_BUILD)/6_final.def) && \

@@ -3,6 +3,7 @@
 # Run as: klayout -b -r stream_gds.py -rd design=TOP -rd in_def=DEF -rd tech=LYT -rd map=MAP
 #         -rd lefs="LEF ..." -rd gds="GDS ..." -rd out=GDS
 import os
+import re
 import sys
 
 import pya
@@ -43,7 +44,8 @@ top.copy_tree(layout.cell(design))
 
 # stop on an empty cell or an orphan
 for cell in result.each_cell():
-    if cell.is_empty() and not cell.name.startswith("RM_IHPSG13_1P_BITKIT"):
+    # The SRAM layouts hold empty bit-cell placeholders, in the one-port and the two-port macros alike.
+    if cell.is_empty() and not re.match(r"RM_IHPSG13_[12]P_BITKIT", cell.name):
         print(f"stream: ERROR: cell {cell.name} has no layout")
         errors += 1
     if cell.name != design and cell.parent_cells() == 0:
