@@ -223,3 +223,4 @@ include flow/sta.mk
 include flow/bench.mk
 include flow/links.mk
 include flow/release.mk
+include flow/antenna.mk
