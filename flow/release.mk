@@ -3,7 +3,7 @@
 SIGNOFF_OUT := build/signoff
 HANDOFF := build/handoff
 TILE_STAGES := 1_synth,2_floorplan,3_scan,4_pdn,5_place,6_cts,7_groute,8_route,8_hold,9_final
-CHIP_STAGES ?= 1_synth,2_floorplan,2_scan,3_pdn,4_place,6_cts,7_repair,8_groute,9_route,6_final
+CHIP_STAGES ?= synth,2_scan,place,cts,repair,groute_tree,9_route,9_eco,fill,final
 CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
 CHECK_REMOVED = python3 flow/common/check_removed.py
 
@@ -12,7 +12,7 @@ CHECK_REMOVED = python3 flow/common/check_removed.py
 # removed-cell counts of every stage at both levels
 removed-check:
 	$(CHECK_REMOVED) --level xcor_tile $(TILE_REPORTS)/removed_cells.csv $(TILE_STAGES) \
-		--level xcor_chip $(or $(CHIP_BUILD),build/xcor_chip)/reports/removed_cells.csv $(CHIP_STAGES)
+		--level xcor_chip $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv $(CHIP_STAGES)
 
 removed-selftest: tests/cases/removed/tile_bad.csv
 	@echo "removed-selftest: two removed cells and a missing stage"
@@ -33,7 +33,8 @@ signoff-chip:
 SIGNOFF_SCRIPTS := tile-check chip-check check-selftest removed-check removed-selftest \
 	scan-shift-tile scan-shift-chip scan-shift-selftest fourstate-tile fourstate-chip fourstate-selftest \
 	flat-timing flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest \
-	latency-check latency-selftest ir-sum ir-sum-selftest unit unit-selftest bench-selftest
+	latency-check latency-selftest ir-sum ir-sum-selftest antenna-strict antenna-strict-selftest chip-gds-selftest \
+	unit unit-selftest bench-selftest
 SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL).spef CHIP_DB=$(CHIP_FINAL).odb \
 	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
@@ -43,7 +44,7 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@for step in tile signoff-tile chip-final signoff-chip $(SIGNOFF_SCRIPTS); do \
+	@for step in tile signoff-tile chip-gds signoff-chip $(SIGNOFF_SCRIPTS); do \
 		echo "signoff: $$step"; start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$step $(SIGNOFF_SCRIPT_VARIABLES) > $(SIGNOFF_OUT)/$$step.log 2>&1; status=$$?; \
 		tail -n 2 $(SIGNOFF_OUT)/$$step.log | sed 's/^/  /'; \
@@ -71,7 +72,7 @@ handoff: tile
 	cp $(CHIP_FINAL).gds $(HANDOFF)/xcor_chip/xcor_chip.gds
 	cp $(CHIP_FINAL).v $(HANDOFF)/xcor_chip/xcor_chip.v
 	cp $(CHIP_FINAL).spef $(HANDOFF)/xcor_chip/xcor_chip.spef
-	cp $(or $(CHIP_BUILD),build/xcor_chip)/reports/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
+	cp $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
 	cp sdc/xcor_chip.sdc $(HANDOFF)/xcor_chip/xcor_chip_func.sdc
 	cp sdc/xcor_chip_shift.sdc $(HANDOFF)/xcor_chip/xcor_chip_shift.sdc
 	IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv $(OPENROAD) flow/common/pad_order.tcl
