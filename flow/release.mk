@@ -40,17 +40,25 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
 
 # Build every level to GDS, run the command at both levels and every own check.
-# Each step runs even when an earlier one failed, and the summary lists them all.
+# Each step runs even when an earlier one failed, and the summary lists them all. The
+# tile's sign-off runs beside the chip's build, and the own checks beside the chip's
+# sign-off; the supply drop sum waits for the chip's run.
+SIGNOFF_EARLY_SCRIPTS := $(filter-out ir-sum,$(SIGNOFF_SCRIPTS))
+
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@for step in tile signoff-tile chip-gds signoff-chip $(SIGNOFF_SCRIPTS); do \
-		echo "signoff: $$step"; start=$$(date +%s); \
-		$(MAKE) --no-print-directory $$step $(SIGNOFF_SCRIPT_VARIABLES) > $(SIGNOFF_OUT)/$$step.log 2>&1; status=$$?; \
-		tail -n 2 $(SIGNOFF_OUT)/$$step.log | sed 's/^/  /'; \
-		printf "%-22s %-4s %6d s\n" $$step $$([ $$status -eq 0 ] && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
+	@step() { for name in "$$@"; do \
+		echo "signoff: $$name"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$name $(SIGNOFF_SCRIPT_VARIABLES) > $(SIGNOFF_OUT)/$$name.log 2>&1; status=$$?; \
+		tail -n 2 $(SIGNOFF_OUT)/$$name.log | sed "s/^/  $$name: /"; \
+		printf "%-22s %-4s %6d s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
 			>> $(SIGNOFF_OUT)/summary.txt; \
-	done
+	done; }; \
+	step tile; \
+	step signoff-tile & step chip-gds; wait; \
+	step signoff-chip & step $(SIGNOFF_EARLY_SCRIPTS); wait; \
+	step ir-sum
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
