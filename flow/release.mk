@@ -29,22 +29,21 @@ signoff-tile:
 signoff-chip:
 	signoff run -j $(THREADS) signoff/xcor_chip.toml --out $(SIGNOFF_OUT)/xcor_chip
 
-# the project's own checks on the final databases, each with its self-test
-SIGNOFF_SCRIPTS := tile-check chip-check check-selftest removed-check removed-selftest \
-	scan-shift-tile scan-shift-chip scan-shift-selftest fourstate-tile fourstate-chip fourstate-selftest \
-	flat-timing flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest \
-	latency-check latency-selftest ir-sum ir-sum-selftest antenna-strict antenna-strict-selftest chip-gds-selftest \
-	unit unit-selftest bench-selftest
+# the project's own checks, each with its self-test: those that read only the tile or
+# the synthesized netlists, and those that read the chip's final database
+TILE_SCRIPTS := tile-check check-selftest removed-selftest scan-shift-tile scan-shift-selftest fourstate-tile \
+	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest unit unit-selftest \
+	bench-selftest
+CHIP_SCRIPTS := chip-check removed-check scan-shift-chip fourstate-chip fourstate-selftest flat-timing \
+	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict
 SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL).spef CHIP_DB=$(CHIP_FINAL).odb \
 	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
 
 # Build every level to GDS, run the command at both levels and every own check.
 # Each step runs even when an earlier one failed, and the summary lists them all. The
-# tile's sign-off runs beside the chip's build, and the own checks beside the chip's
-# sign-off; the supply drop sum waits for the chip's run.
-SIGNOFF_EARLY_SCRIPTS := $(filter-out ir-sum,$(SIGNOFF_SCRIPTS))
-
+# tile's sign-off and checks run beside the chip's build, and the chip's checks beside its
+# sign-off; the supply drop sum waits for both runs.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
@@ -56,8 +55,9 @@ signoff:
 			>> $(SIGNOFF_OUT)/summary.txt; \
 	done; }; \
 	step tile; \
-	step signoff-tile & step chip-gds; wait; \
-	step signoff-chip & step $(SIGNOFF_EARLY_SCRIPTS); wait; \
+	step signoff-tile $(TILE_SCRIPTS) & \
+	{ step chip-gds; step signoff-chip & step $(CHIP_SCRIPTS); wait; }; \
+	wait; \
 	step ir-sum
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
