@@ -38,6 +38,55 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL drives scan_out low"
 
+# Clock-domain crossings
+# The request and acknowledge toggles, the FIFO overflow flag and the FIFO's Gray pointers
+# (whose top bit synthesis shares with the binary read count) each enter a two-flop
+# synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["overflow_reg", "read_ack_reg", "request_reg", "u_capture.u_fifo.rd_bin[3]_reg", "u_capture.u_fifo.rd_gray[*]_reg", "u_capture.u_fifo.wr_gray[*]_reg"]
+reason = "toggle handshakes between spi_sck and clk_core, the overflow flag, and the FIFO's Gray pointers"
+
+# The sample-domain reset follows the frame timer's enable, and the SPI core ignores
+# requests until spi_active has passed its own reset synchronizer.
+[[crossing]]
+scheme = "reset"
+from = ["sample_enable_reg", "spi_active_reg"]
+reason = "enables that release a reset synchronizer in the other domain"
+
+# spi_sck does not run around the release of rst_n: the interface serves a transaction
+# whose first edge comes 60 ns or more after it, so the SPI registers take rst_n directly.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rst_n"]
+to = ["hold_addr[*]_reg", "hold_data[*]_reg", "hold_write_reg", "request_reg", "pad_spi_miso_reg", "u_spi.*"]
+reason = "the SPI clock is idle for at least 60 ns after rst_n rises, by the interface's reset rule"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+reason = "the chip reset, released through two-flop reset synchronizers in clk_core and clk_sample"
+
+# Held data is read only after the synchronized toggle that announces it.
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.u_fifo.word*[*]_reg"]
+to = ["sample[*]_reg"]
+reason = "FIFO words, read by clk_core behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_addr[*]_reg", "hold_data[*]_reg", "hold_write_reg"]
+reason = "SPI holding registers, stable from the request toggle until the core has served it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["read_data[*]_reg"]
+to = ["pad_spi_miso_reg", "u_spi.shift_out[*]_reg"]
+reason = "read data, stable from the core's acknowledge toggle until the SPI shift register loads it"
+
 # Pad cells are timed and simulated from the kit's I/O Liberty
 [[corner]]
 name = "slow_1p08V_125C"
