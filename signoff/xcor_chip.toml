@@ -33,10 +33,10 @@ lib = { slow = "build/xcor_tile/xcor_tile_slow.lib", typical = "build/xcor_tile/
 
 # Scan chains are stitched in the flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched after synthesis; the RTL drives scan_out low"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL drives scan_out and the tiles' scan_in low, and the tile ignores scan_in while its scan_en is low (proved at the tile's level)"
 
 # Clock-domain crossings
 # The request and acknowledge toggles, the FIFO overflow flag and the FIFO's Gray pointers
