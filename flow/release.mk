@@ -42,8 +42,10 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 
 # Build every level to GDS, run the command at both levels and every own check.
 # Each step runs even when an earlier one failed, and the summary lists them all. The
-# tile's sign-off and checks run beside the chip's build, and the chip's checks beside its
+# tile's sign-off runs beside the chip's build, and the own checks beside the chip's
 # sign-off; the supply drop sum waits for both runs.
+# The chip's run starts only once the tile's has ended, because it reads the tile's verdict
+# from the tile's run folder, which a run empties when it starts.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
@@ -55,9 +57,8 @@ signoff:
 			>> $(SIGNOFF_OUT)/summary.txt; \
 	done; }; \
 	step tile; \
-	step signoff-tile $(TILE_SCRIPTS) & \
-	{ step chip-gds; step signoff-chip & step $(CHIP_SCRIPTS); wait; }; \
-	wait; \
+	step signoff-tile & step chip-gds; wait; \
+	step signoff-chip & step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); wait; \
 	step ir-sum
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
