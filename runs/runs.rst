@@ -25,9 +25,13 @@ review_cases_1     chip   dbb1279    checks        --         --     --         
 tile_signoff_4     tile   8308207    sign-off      +0.415     0      +0.091        0         0      56.1 %
 chip_place_3       chip   437f965    placement     +0.996     0      --            --        --     59.9 %
 chip_groute_3      chip   7d097de    global route  +0.312     0      -0.007 fast   0         --     67.3 %
+signoff_1 tile     tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
+signoff_1 chip     chip   1b729c8    sign-off      -0.078     -0.15  +0.069 (f)    0         --     68.3 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
 
 (+) with the routing stages' edits that were committed afterwards in 0f977e4.
 DRC is the sign-off deck's marker count.
+
+(f) from the flow's own timing at the fast corner; the sign-off run's hold check passed.

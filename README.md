@@ -12,6 +12,8 @@ and two 256x32 SRAMs each).
 
 ![xcor_tile in its frozen outline: cell array, integrator SRAM pair at the east edge](runs/tile_signoff_4.png)
 
+![xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east](runs/signoff_1_chip.png)
+
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
 is in doc/design_review.rst, and the run records are in runs/.
@@ -19,44 +21,42 @@ is in doc/design_review.rst, and the run records are in runs/.
 ## Status
 
 The design is not signed off. The RTL is frozen at 437f965 with the tile
-outline (runs/rtl_freeze.rst). The tile is routed to GDS in its frozen outline
-and signed off at its level: `SIGNOFF PASS xcor_tile`, 30 checks
-(runs/tile_signoff_4.rst). The chip, with the frozen RTL
-and tile, is through its clock tree and global route (overflow 0, setup +0.312
-ns, hold -0.007 ns at the fast corner) and its detailed route converged to 0
-router violations (runs/chip_groute_3.rst); its antenna repair, fill, GDS and
-sign-off are open.
+outline (runs/rtl_freeze.rst). From an empty build folder, make built both
+levels to GDS, and one `make signoff` run (runs/signoff_1.rst) ran the sign-off
+command at both levels and every own check. The tile is signed off at its
+level: `SIGNOFF PASS xcor_tile`, 30 checks. The chip is routed to GDS with its
+pad ring, seal ring and fill, and its sign-off run fails on the items in
+signoff/pending: SRAM input slews, one setup path at the slow corner's scaled
+capacitance, two clock-pin slews, the shift clocks' port skew, one rail that
+touches a delay SRAM, the RTL comparison of registers that synthesis merged,
+and signal ports on TopMetal2 bond pads. Flat timing misses hold into the
+tiles by 0.051 ns at the fast corner.
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | tile met at sign-off; chip met at placement | tile_signoff_4, chip_place_3 | 8308207, 437f965 |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns at sign-off; chip +0.996 ns placed | tile_signoff_4, chip_place_3 | 8308207 |
-| hold, slow and fast | not negative | tile +0.091 ns at sign-off; chip -0.007 ns at the fast corner after global route | tile_signoff_4, chip_groute_3 | 8308207, 7d097de |
+| core clock | 133 MHz (7.5 ns) | tile met at sign-off; chip misses by 0.078 ns at sign-off (3 endpoints) | signoff_1 | 1b729c8 |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns; chip -0.078 ns (func, slow) at sign-off, +0.373 ns in the flow's own timing | signoff_1 | 1b729c8 |
+| hold, slow and fast | not negative | tile +0.091 ns; chip +0.069 ns (fast) in the flow's own timing; flat -0.051 ns into the tiles (`make flat-timing`) | signoff_1 | 1b729c8 |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | rtl_freeze | 437f965 |
-| cells as placed | about 84,000 | 111,331 (4 x 19,161 + 34,687) with `PRESCALE_BITS` = 10, its floor | tile_signoff_4, chip_place_3 | 8308207 |
-| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | chip_place_3 | 437f965 |
-| tile utilization | 56 % | 56.1 % routed | tile_signoff_4 | 8308207 |
-| band utilization | about 60 % | 59.9 % placed | chip_place_3 | 437f965 |
-| channels between tiles | at most 30 um | 30 um | chip_place_3 | 437f965 |
-| die | square | 3,215 um square | chip_place_3 | 437f965 |
-| removed cells, every stage | 0 | 0 at every stage of the tile and of the chip through placement | tile_signoff_4, chip_place_3 | 8308207 |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS) fed over its TopMetal1 pins; chip not measured | tile_signoff_4 | 8308207 |
-| DRC, LVS, antennas | clean | tile clean; chip routed with 0 router violations, not yet checked | tile_signoff_4, chip_groute_3 | 8308207, 7d097de |
-| benches | pass at both levels | tile 9 runs, chip 11 runs pass | rtl_freeze | 437f965 |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_1 | 1b729c8 |
+| cells as routed | about 84,000 | 119,512 instances (4 x 19,163 + 42,860, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_1 | 1b729c8 |
+| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_1 | 1b729c8 |
+| tile utilization | 56 % | 56.1 % routed | signoff_1 | 1b729c8 |
+| band utilization | about 60 % | 60.6 % placed, 68.3 % routed | signoff_1 | 1b729c8 |
+| channels between tiles | at most 30 um | 30 um | signoff_1 | 1b729c8 |
+| die | square | 3,215 um square | signoff_1 | 1b729c8 |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_1 | 1b729c8 |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.26 % VDD (3.12 mV) and 0.21 % VSS (2.48 mV) fed at its supply pads; both levels added 0.218 % VDD and 0.151 % VSS (`make ir-sum`) | signoff_1 | 1b729c8 |
+| DRC, LVS, antennas | clean | tile clean; chip antennas pass, LVS fails on one rail at a delay SRAM's edge, DRC had not finished when the session's runs ended | signoff_1 | 1b729c8 |
+| benches | pass at both levels | tile 9 runs, chip 11 runs pass, also on both final netlists | signoff_1 | 1b729c8 |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
-| scan chains | 8 chains, shift through every chain | tile's 2 chains (1,973 and 1,972 flops) shift correctly; chip chains not yet simulated on the frozen design | tile_signoff_4 | 8308207 |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`) | signoff_1 | 1b729c8 |
 
-Open: the chip's antenna repair, fill, GDS and sign-off, the own checks
-that need the routed chip (flat timing, the clear-arc check, the scan links,
-the chip's shift and four-state simulations, the IR sum), and the cell count
-above the estimate. The chip's shift and four-state simulations cannot read
-its netlist yet, because the clock tree names some buffers like their nets.
-The open items stand in signoff/pending where the sign-off command judges
-them.
+Open: every row of signoff/pending, the flat hold miss into the tiles, and the
+cell count above the estimate.
 
 ## Test command
 
@@ -90,6 +90,7 @@ make ci THREADS=8
 | `make removed-check` | 0 removed cells at every stage of both levels |
 | `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers |
 | `make images` | layout pictures from the GDS of each level |
+| `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
 
 Every own check has a target of the same name with `-selftest`, which runs it on
 a faulty input from `tests/cases/` and requires the failure.
@@ -104,7 +105,7 @@ a faulty input from `tests/cases/` and requires the failure.
 | Verilator | testbenches (through `signoff`), unit bench, gate-level shift simulation |
 | Icarus Verilog | four-state simulation |
 | OpenSTA (`sta`) | flat timing and the clear-arc check |
-| KLayout | GDS streaming and layout pictures |
+| KLayout | GDS streaming, seal ring and fill, the strict antenna deck and layout pictures |
 | Python 3 | cell list, removed-cell count, reference model, case generators |
 | GNU make | the flow |
 
