@@ -117,6 +117,14 @@ Causes, read from the reports:
   the per-tile copies of the read address and marks, and the check matches
   none of the 1,060 registers that depend on them.
 
+Hand-off views
+--------------
+
+``make handoff`` then wrote both levels' GDS, netlists and SPEF, the tile's LEF
+and three Liberty views, each mode's SDC, the cell list, the removed-cell
+counts and the chip's pad order (81 pads: north 22, east 14, south 23, west
+22) into build/handoff in about a minute.
+
 Not finished
 ------------
 
