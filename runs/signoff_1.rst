@@ -97,7 +97,9 @@ Causes, read from the reports:
 - lvs, inside/xcor_tile: make signoff ran the tile's sign-off beside the
   chip's, and the tile's run had emptied the folder from which the chip's LVS
   reads the tile's verdict. make signoff now starts the chip's run after the
-  tile's.
+  tile's. ``signoff run --only lvs`` on the same chip, once the tile's run
+  had ended, passed 24 of 25 items, and only the macro-edge fault below
+  stayed.
 - lvs, macro edge: the Metal1 rail of the row below one delay SRAM (y 748.22
   to 748.66 um) reaches 0.15 um over the SRAM's bottom edge (748.51 um).
 - electrical: single-drive scan flops reach the delay SRAMs' data and address
