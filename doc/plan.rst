@@ -391,21 +391,27 @@ flops, because every flop becomes a scan flop.
 ==========================  =================================  =================================
 Item                        Plan estimate                      Measured
 ==========================  =================================  =================================
-tile cells                  about 16,500                       14,922 synthesized, 17,634 placed
+tile cells                  about 16,500                       14,916 synthesized, 17,716 placed
+                                                               (signoff_1)
 tile flops                  about 3,500                        3,945
 tile cell area              0.37 mm2                           0.38 mm2 placed, 0.42 mm2 after
                                                                the clock tree
 tile SRAM area              2 x 49,489 um2 = 0.099 mm2         the same
-tile outline                1,600 x 525 um at 56 %             1,758.24 x 525.42 um, 57.2 %
-                                                               after the clock tree
-top cells                   about 17,500                       29,127 synthesized, 34,668 placed
+tile outline                1,600 x 525 um at 56 %             1,802.40 x 525.42 um (frozen),
+                                                               56.1 % routed (signoff_1)
+top cells                   about 17,500                       28,886 synthesized, 36,183 placed
+                                                               (signoff_1)
 top flops                   about 4,400                        8,246
 top SRAM area               4 x 28,127 um2 = 0.113 mm2         4 x 419.95 x 136.97 um = 0.230 mm2
                                                                (two-port banks)
-band                        540 um at about 60 %               722 x 2,476 um, 59.9 % placed
-chip as placed              about 84,000 cells, 12 SRAMs       105,204 cells, 12 SRAMs
-core                        about 2.2 x 2.2 mm                 2,481 um square
-die                         about 2.65 mm                      3,181 um square
+band                        540 um at about 60 %               712.6 um wide (711.8 x 2,509.9 um
+                                                               of rows), 60.6 % placed, 68.3 %
+                                                               routed (signoff_1)
+chip as placed              about 84,000 cells, 12 SRAMs       107,047 instances placed and
+                                                               119,512 routed, pad ring included
+                                                               (signoff_1), 12 SRAMs
+core                        about 2.2 x 2.2 mm                 2,515 um square (signoff_1)
+die                         about 2.65 mm                      3,215 um square (signoff_1)
 ==========================  =================================  =================================
 
 The outline of the tile follows from its synthesized area, the growth of the
