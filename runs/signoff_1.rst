@@ -127,12 +127,29 @@ and three Liberty views, each mode's SDC, the cell list, the removed-cell
 counts and the chip's pad order (81 pads: north 22, east 14, south 23, west
 22) into build/handoff in about a minute.
 
+Density
+-------
+
+The density deck, a part of drc, finished after 54 minutes and fails::
+
+    Activ      Density % = 39.88%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 17.27%  [Min = 15.00%]
+    Metal1     Density % = 38.26%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 31.17%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 37.16%  [Min = 35.00%,  Max = 60.00%]
+
+with 99 windows of 800 um under the local limits of Metal1 to Metal5 (M1Fil.h
+4, M2Fil.h 25, M3Fil.h 24, M4Fil.h 22, M5Fil.h 24) and 1 M2.j item. The kit's
+metal fill places squares of 1 and 4 um on pitches of 3 and 6 um, 0.42 um
+clear of every wire, which adds too little among the routed tiles and the band.
+The Activ and GatPoly fill of the project's own script meets its limits.
+
 Not finished
 ------------
 
 The chip's drc check ran the kit's deck in tiles, its density deck and six
-decks of extra rules, each of those on one core. After 50 minutes, four of the
-extra decks and the density deck were still running and two had not started,
+decks of extra rules, each of those on one core. After 70 minutes, four of the
+extra decks were still running and two had not started,
 so levels, goals, faults and record had not run either. The sign-off run had
 no verdict line when the session's runs ended, and the chip has no DRC result.
 The strict antenna check on the chip's GDS (``make antenna-strict``) had also
