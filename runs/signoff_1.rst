@@ -152,8 +152,6 @@ decks of extra rules, each of those on one core. After 70 minutes, four of the
 extra decks were still running and two had not started,
 so levels, goals, faults and record had not run either. The sign-off run had
 no verdict line when the session's runs ended, and the chip has no DRC result.
-The strict antenna check on the chip's GDS (``make antenna-strict``) had also
-run 50 minutes on one core without a result.
 
 Own checks
 ----------
@@ -188,10 +186,11 @@ Own checks
     unit                   pass     18 s
     unit-selftest          pass     16 s
     bench-selftest         pass     76 s
+    antenna-strict         FAIL   3563 s
 
-The chip's own ``antenna-strict`` and the sign-off command's chip run had not
-ended when this record was written (see below), so make signoff's last step,
-the supply drop sum, had not started either. ``make ir-sum`` was then run on
+The sign-off command's chip run had not ended when this record was written
+(see below), so make signoff's last step, the supply drop sum, had not started
+either. ``make ir-sum`` was then run on
 the two run folders by hand::
 
     ir_sum: VDD: tile 0.675 mV + chip 1.943 mV at u_tile0/VDD (4 tile pins) = 2.618 mV, 0.218 % (pass)
@@ -212,6 +211,17 @@ tile's fast view asks for 0.474 ns of hold at col_tap_q[4], and flat timing
 finds about 0.12 ns more inside the tile behind its clock input buffer. The
 likely cause is that the view is written with an ideal transition at the clock
 pin, while the chip's clock tap reaches each tile's pin over a long wire.
+
+The strict antenna check (``make antenna-strict``, 59 minutes on one core)
+failed six nets of the band over the margin, which the sign-off command's
+antenna check and the kit's deck pass::
+
+    antenna: FAIL Ant.b_Metal4 ratio 239.0 over 220 (limit 200) in xcor_chip at (558.845, 636.493)
+    antenna: FAIL Ant.b_Metal5 ratio 226.9 over 220 (limit 200) in xcor_chip at (558.845, 1151.832)
+    antenna: 6 nets over the margin, 2 nets within it, 0 diode shape errors (margin 10% over each limit)
+
+All six lie among the delay SRAMs at the band's west edge (x 535 to 586 um),
+where a diode joins the net only on a higher metal.
 
 The clear-arc check passed with +0.160 ns at the fast corner (hold_data), so
 the margin that the flow did not aim for is there on this layout. The scan

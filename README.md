@@ -50,14 +50,15 @@ lists the runs, and each run has its record there.
 | die | square | 3,215 um square | signoff_1 | 1b729c8 |
 | removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_1 | 1b729c8 |
 | static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.26 % VDD (3.12 mV) and 0.21 % VSS (2.48 mV) fed at its supply pads; both levels added 0.218 % VDD and 0.151 % VSS (`make ir-sum`) | signoff_1 | 1b729c8 |
-| DRC, LVS, antennas | clean | tile clean; chip antennas pass, LVS fails on one rail at a delay SRAM's edge, density fails (Metal2 31.17 % against 35 %, 99 windows of 800 um under the local limits), the other DRC rules had not finished | signoff_1 | 1b729c8 |
+| DRC, LVS, antennas | clean | tile clean; chip antennas pass in the sign-off command, while `make antenna-strict` fails 6 nets by the delay SRAMs (239.0 worst against 220); LVS fails on one rail at a delay SRAM's edge, density fails (Metal2 31.17 % against 35 %, 99 windows of 800 um under the local limits), the other DRC rules had not finished | signoff_1 | 1b729c8 |
 | benches | pass at both levels | tile 9 runs, chip 11 runs pass, also on both final netlists | signoff_1 | 1b729c8 |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
 | scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`) | signoff_1 | 1b729c8 |
 
-Open: every row of signoff/pending, the flat hold miss into the tiles, and the
-cell count above the estimate.
+Open: every row of signoff/pending, among them the flat hold miss into the
+tiles and the strict antenna check's six nets, and the cell count above the
+estimate.
 
 ## Test command
 
