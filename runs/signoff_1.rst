@@ -210,7 +210,11 @@ The worst path runs from tile0_col_tap_q[4]_reg to u_tile0/col_q_p[4]_reg. The
 tile's fast view asks for 0.474 ns of hold at col_tap_q[4], and flat timing
 finds about 0.12 ns more inside the tile behind its clock input buffer. The
 likely cause is that the view is written with an ideal transition at the clock
-pin, while the chip's clock tap reaches each tile's pin over a long wire.
+pin, while the chip's clock tap reaches each tile's pin over a long wire. A
+probe wrote the fast view again with a transition set on the clock port: at
+0.15 ns the hold constraint at col_tap_q[4] rose from 0.474 to 0.525 ns, and at
+0.3 ns to 0.554 ns. The transition therefore explains part of the 0.12 ns, and
+the rest is not yet explained.
 
 The strict antenna check (``make antenna-strict``, 59 minutes on one core)
 failed six nets of the band over the margin, which the sign-off command's
