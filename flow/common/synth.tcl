@@ -25,6 +25,16 @@ if {[info exists ::env(TOP_PARAMETERS)]} {
 }
 hierarchy -check -top $top {*}$parameters
 
+# Keep every register of the RTL where KEEP_REGISTERS is set
+# Synthesis merges registers with equal inputs, such as per-tile copies that the plan places
+# beside each tile, so that one flop serves the whole die and the netlist's registers no
+# longer match the RTL's.
+if {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS)} {
+  yosys proc
+  setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$aldff t:\$dffsr
+  tee -o $::env(SYNTH_REPORTS)/synth_keep.txt select -count t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$aldff t:\$dffsr
+}
+
 # Elaborate with hierarchy, then flatten, so that the cell, pair and column
 # modules of the array optimize across their boundaries.
 synth -top $top -run :fine
