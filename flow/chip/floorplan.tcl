@@ -206,8 +206,11 @@ foreach {low high} $column_edges {
     }
 }
 
-# Cut rows under the macros
-cut_rows -halo_width_x 0 -halo_width_y 0
+# Cut rows under the macros and within 1 um of their edges
+# A row that ends just short of a macro still draws its Metal1 rail half a rail width
+# beyond its edge, which reached 0.15 um into a delay SRAM and touched its Metal1. The
+# halos above keep cells 10 um from the SRAMs, so no usable row is lost.
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 report_band_utilization $::env(REPORTS)/2_floorplan_band.txt
 
