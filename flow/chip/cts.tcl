@@ -326,13 +326,103 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
+# Hang each register that the tree builder left on a trunk net behind a buffer of its own
+# A trunk net is one that drives the tree's own buffers. The tree builder left registers
+# on such nets, up to 500 um from their driver, where their clock pins saw 241 ps of slew
+# at the typical corner; a leaf buffer beside the register gives it a leaf's slew.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
+set lifted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set trunk 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            set trunk 1
+        } elseif {[$iterm isClocked] && [regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {!$trunk} continue
+    foreach iterm $registers {
+        set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$lifted]
+        set buffer_net [odb::dbNet_create $block clock_leaf_${lifted}_out]
+        $buffer_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm disconnect
+        $iterm connect $buffer_net
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        puts "clock tree: [[$iterm getInst] getName] moved from trunk net [$net getName] to clock_leaf_$lifted"
+        incr lifted
+    }
+}
+puts "clock tree: $lifted registers moved off trunk nets"
+
+# Give the sample and SPI clocks the core's insertion delay
+# Shift mode times the three clock pins as one clock against a port skew limit, and the
+# trees of clk_sample and spi_sck reached their registers 1.8 and 1.4 ns before the mean
+# of clk_core, whose tree is balanced to the tiles' insertion delay. A chain of buffers
+# between each pad and its tree adds the difference: four first, to measure one buffer's
+# delay, then as many as the rest needs.
+proc delay_root {clock count} {
+    set block [ord::get_db_block]
+    set pad_pin [[$block findInst u_pad_$clock] findITerm p2c]
+    set root [$pad_pin getNet]
+    set loads [lsearch -all -inline -not [$root getITerms] $pad_pin]
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+    for {set k 0} {$k < $count} {incr k} {
+        set index 0
+        while {[$block findInst clock_delay_${clock}_$index] ne "NULL"} {
+            incr index
+        }
+        set buffer [odb::dbInst_create $block $master clock_delay_${clock}_$index]
+        set net [odb::dbNet_create $block clock_delay_${clock}_${index}_out]
+        $net setSigType CLOCK
+        foreach iterm [lsearch -all -inline -not [$root getITerms] $pad_pin] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$buffer findITerm A] connect $root
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
+}
+estimate_parasitics -placement
+set core_mean [mean_clock_arrival clk_core]
+foreach clock {clk_sample spi_sck} {
+    set start [mean_clock_arrival $clock]
+    set per 0.0
+    set added 0
+    for {set round 0} {$round < 6} {incr round} {
+        set mean [mean_clock_arrival $clock]
+        set deficit [expr {$core_mean - $mean}]
+        puts [format "clock tree: $clock mean %.3f ns against clk_core's %.3f after %d buffers" $mean $core_mean $added]
+        if {$added} {
+            set per [expr {($mean - $start) / $added}]
+        }
+        if {$added && $deficit < 0.6 * $per} break
+        set count [expr {$added ? max(1, int(floor($deficit / $per + 0.4))) : 4}]
+        delay_root $clock $count
+        incr added $count
+        estimate_parasitics -placement
+    }
+}
+
 # Legalize the tree's buffers
 detailed_placement
 check_placement -verbose
 
 # Report the tree at the slow corner
 estimate_parasitics -placement
-puts [format "clock tree: mean register arrival %.3f ns" [mean_clock_arrival clk_core]]
+foreach clock {clk_core clk_sample spi_sck} {
+    puts [format "clock tree: $clock mean register arrival %.3f ns" [mean_clock_arrival $clock]]
+}
 report_clock_skew -digits 3 > $::env(REPORTS)/6_cts_skew.rpt
 set clock_buffers 0
 foreach inst [$block getInsts] {
