@@ -60,7 +60,7 @@ $(CHIP_BUILD)/dont_use.txt: $(CHIP_CELLS)/dont_use.txt $(CHIP_PAD_LIB)
 	  grep -o 'cell *( *sg13g2_IOPad[A-Za-z0-9]*' $(CHIP_PAD_LIB) | sed 's/cell *( *//' | sort -u; } > $@
 
 $(CHIP_BUILD)/1_synth.v: flow/common/synth.tcl $(CHIP_RTL) $(CHIP_BLACKBOX_LIBS) $(CHIP_BUILD)/dont_use.txt
-	$(call chip_stage,1_synth,TOP=xcor_chip LIBERTY=$(CHIP_STD_LIB) DONT_USE=$(CHIP_BUILD)/dont_use.txt \
+	$(call chip_stage,1_synth,TOP=xcor_chip KEEP_REGISTERS=1 LIBERTY=$(CHIP_STD_LIB) DONT_USE=$(CHIP_BUILD)/dont_use.txt \
 		BLACKBOX_LIBS="$(CHIP_BLACKBOX_LIBS)" RTL_FILES="$(CHIP_RTL)" CLOCK_PERIOD_PS=7500 \
 		SYNTH_REPORTS=$(CHIP_BUILD)/reports SYNTH_NETLIST=$@ TMPDIR=/tmp \
 		yosys -q -l $(CHIP_BUILD)/logs/1_synth.log -c flow/common/synth.tcl)
@@ -82,7 +82,7 @@ $(CHIP_BUILD)/3_pdn.odb: $(CHIP_BUILD)/2_scan.odb flow/chip/pdn.tcl $(CHIP_DEPEN
 
 $(CHIP_BUILD)/4_place.odb: $(CHIP_BUILD)/3_pdn.odb flow/chip/place.tcl $(CHIP_DEPENDS)
 	$(call chip_stage,4_place,$(CHIP_ENV) $(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/4_place.log flow/chip/place.tcl > /dev/null)
-	@grep -E '^(timing:|worst slack min|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/4_place.log
+	@grep -E '^(timing:|sram inputs:|worst slack min|band utilization:|count_removed:)' $(CHIP_BUILD)/logs/4_place.log
 
 # The congestion map is read from the router in a session with an offscreen display.
 $(CHIP_BUILD)/5_groute.odb: $(CHIP_BUILD)/4_place.odb flow/chip/groute.tcl flow/chip/heatmap.py $(CHIP_DEPENDS)

@@ -109,6 +109,38 @@ puts $handle [join $report "\n"]
 close $handle
 check_constraints
 
+# Drive each SRAM input from a buffer of its own at the edge of the SRAM's halo
+# Scan flops drove the delay SRAMs' data and address pins over 0.1 to 0.16 pF of wire,
+# past the SRAM's 0.595 ns input slew limit, and the diodes on those long nets landed
+# outside the halo where they join only on an upper metal. A short, buffered last hop
+# keeps both the slew and the antenna ratio low. Tied pins keep their tie cells.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+        if {[string match *_CLK [[$iterm getMTerm] getName]]} continue
+        set tied 0
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        if {$tied} continue
+        lassign [$iterm getAvgXY] found x y
+        set step [expr {12 * $dbu}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $step : [$box yMax] + $step}]
+        set name sram_input_$sram_buffers
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_out
+        set_dont_touch [get_cells $name]
+        incr sram_buffers
+    }
+}
+puts "sram inputs: $sram_buffers buffered"
+
 # Repair slew, capacitance and fanout
 # The mode pins are freed for this, since the repair skips a net held by case analysis
 # and left scan_en's 8,400 loads and test_mode's reset muxes on their pads alone.
