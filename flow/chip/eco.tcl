@@ -7,8 +7,9 @@ load_chip_stage $build/9_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
+add_tile_hold_margin
 foreach corner {slow fast} {
-    read_spef -corner $corner $build/9_route.spef
+    read_corner_spef $build/9_route.spef $corner [list -corner $corner]
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]

@@ -8,6 +8,7 @@ load_chip_stage $build/6_cts.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
+add_tile_hold_margin
 check_constraints
 estimate_parasitics -placement
 report_worst_slack -max -digits 3

@@ -8,6 +8,7 @@ load_chip_stage $build/7_repair_func.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+add_tile_hold_margin
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 

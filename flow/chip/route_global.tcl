@@ -6,6 +6,7 @@ load_chip_stage $build/7_repair.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
+add_tile_hold_margin
 set block [ord::get_db_block]
 
 # Put a diode beside each tile input and beside each gate that a tile drives

@@ -6,6 +6,7 @@ load_chip_stage $build/8_groute_func.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
+add_tile_hold_margin
 
 # Route again as in func, since the router's wires stay in its session
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1

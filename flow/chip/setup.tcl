@@ -24,6 +24,43 @@ proc load_chip_stage {db} {
     set_parasitics
 }
 
+# Read a SPEF with the capacitance scale that sign-off gives each corner
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast
+# corner with 0.88 times, by the SPEF's unit. A copy with that unit is read at each.
+array set spef_cap_scale {slow 1.12 typ 1 fast 0.88}
+proc read_corner_spef {spef corner {corner_args {}}} {
+    set scaled [file rootname $spef]_${corner}_scaled.spef
+    set input [open $spef]
+    set output [open $scaled w]
+    set replaced 0
+    while {[gets $input line] >= 0} {
+        if {!$replaced && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+            set line "*C_UNIT $::spef_cap_scale($corner) PF"
+            set replaced 1
+        }
+        puts $output $line
+        if {[string match "*D_NET*" $line]} {
+            fcopy $input $output
+            break
+        }
+    }
+    close $input
+    close $output
+    if {!$replaced} {
+        stop "no capacitance unit of 1 PF in $spef"
+    }
+    read_spef {*}$corner_args $scaled
+}
+
+# Give the tiles' inputs more hold margin than their views ask for
+# Flat timing of the chip with the tiles' netlists found up to 0.16 ns more hold needed
+# at the tiles' inputs than the tiles' fast view gives (run signoff_1). The repair stages
+# time those checks with 0.25 ns of hold uncertainty on the tiles' clock pins, 0.2 ns over
+# the clocks' own.
+proc add_tile_hold_margin {} {
+    set_clock_uncertainty -hold 0.25 [get_pins u_tile*/clk]
+}
+
 # Stop the session on a failed check
 proc stop {message} {
     puts "ERROR: $message"

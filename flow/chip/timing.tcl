@@ -11,7 +11,7 @@ set_propagated_clock [all_clocks]
 # Take parasitics from the stage's wiring
 set source $::env(PARASITICS)
 if {$source eq "spef"} {
-    read_spef [file rootname $::env(IN_DB)].spef
+    read_corner_spef [file rootname $::env(IN_DB)].spef $::env(CORNERS)
 } elseif {$source eq "extraction"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
