@@ -3,6 +3,11 @@ include = "signoff/xcor_chip.limits.toml"
 design = "designs/xcor_chip.json"
 patience = 4
 
+[decks]
+# The chip is far over 10,000 cells, so the extra rules are left out as at a release; each of
+# their six single-core decks ran over 70 minutes on this die without finishing.
+extra_rules = false
+
 [files]
 synth = "build/xcor_chip/1_synth.v"
 odb = "build/xcor_chip/6_final.odb"
