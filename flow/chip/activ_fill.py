@@ -56,8 +56,11 @@ def make_proxy(source, target):
             continue
         keepout.insert(instance.bbox().enlarged(margin, margin))
         cells += 1
+
+    # keep the fill off the seal ring's Activ, which the kit's fill approached to 0.2 um
+    keepout.insert(seal.sized(margin))
     keepout.merge()
-    print(f"activ_fill: {cells} cell outlines as keep-out")
+    print(f"activ_fill: {cells} cell outlines and the seal ring as keep-out")
 
     proxy = pya.Layout()
     proxy.dbu = layout.dbu
