@@ -34,7 +34,8 @@ define chip_stage
 endef
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
-	chip-cts chip-repair chip-route-global chip-route chip-eco chip-fill chip-final chip-gds chip-gds-selftest
+	chip-cts chip-repair chip-route-global chip-route chip-eco chip-fill chip-final chip-gds chip-gds-selftest \
+	chip-metal-fill-selftest
 
 chip: chip-groute
 chip-synth: $(CHIP_BUILD)/1_synth.v
@@ -161,7 +162,9 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 	$(call chip_timing,6_final,$(CHIP_BUILD)/6_final.odb,spef)
 
 # Stream with the layouts of the cells, pads, SRAMs and tiles, then add the seal ring,
-# the kit's metal fill and the Activ and GatPoly fill
+# the kit's TopMetal fill, the own Metal1 to Metal5 fill and the Activ and GatPoly fill
+# The kit's Metal1 to Metal5 fill left Metal2 at 31 % and 99 windows of 800 um under the
+# density rules, so those metals are filled in tiles to a target density instead.
 CHIP_TILE_GDS ?= $(CHIP_TILE_VIEWS)/9_final.gds
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
@@ -173,7 +176,8 @@ CHIP_GDS_CELLS = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg
 	$(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_VIEWS)/gds/$(CHIP_SRAM).gds $(CHIP_TILE_GDS)
 CHIP_GDS_STEM = $(CHIP_BUILD)/6_final_gds
 
-$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py flow/chip/activ_fill.py $(CHIP_TILE_GDS)
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py flow/chip/activ_fill.py \
+		flow/chip/metal_fill.py $(CHIP_TILE_GDS)
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/klayout
 	@echo "chip: 6_gds"
 	@start=$$(date +%s); { \
@@ -184,8 +188,10 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py f
 		echo "chip: seal ring around a die of $$die um" && \
 		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/sealring.py -rd width=$$die -rd height=$$die \
 			-rd input=$(CHIP_GDS_STEM)_streamed.gds -rd output=$(CHIP_GDS_STEM)_sealed.gds && \
-		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_metal.gds \
-			-rd no_activ $(CHIP_GDS_STEM)_sealed.gds && \
+		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_topmetal.gds \
+			-rd no_activ -rd no_metal $(CHIP_GDS_STEM)_sealed.gds && \
+		klayout -b -r flow/chip/metal_fill.py -rd source=$(CHIP_GDS_STEM)_topmetal.gds \
+			-rd out=$(CHIP_GDS_STEM)_metal.gds -rd top=xcor_chip -rd threads=$(CHIP_THREADS) && \
 		klayout -b -r flow/chip/activ_fill.py -rd step=proxy -rd source=$(CHIP_GDS_STEM)_sealed.gds \
 			-rd out=$(CHIP_GDS_STEM)_proxy.gds && \
 		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_proxy_filled.gds \
@@ -195,7 +201,7 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py f
 	} > $(CHIP_BUILD)/logs/6_gds.log 2>&1; status=$$?; \
 	touch $(CHIP_BUILD)/reports/runtimes.csv; sed -i '/^6_gds,/d' $(CHIP_BUILD)/reports/runtimes.csv; \
 	echo "6_gds,$$(( $$(date +%s) - start ))" >> $(CHIP_BUILD)/reports/runtimes.csv; \
-	grep -E '^(stream|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
+	grep -E '^(stream|metal_fill|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
 	mv $@.tmp $@
 	rm -f $(CHIP_GDS_STEM)_*.gds
 
@@ -209,6 +215,34 @@ chip-gds-selftest: flow/chip/activ_fill.py tests/cases/chip_gds/no_seal_ring.gds
 	@grep -q 'ERROR: no seal ring' $(CHIP_BUILD)/selftest_activ_fill.log || \
 		{ echo "chip-gds-selftest: the fill failed for another reason"; tail -n 3 $(CHIP_BUILD)/selftest_activ_fill.log; exit 1; }
 	@echo "chip-gds-selftest: the fill stopped as it must"
+
+# The metal fill must stop on a layout without a seal ring or with another top cell,
+# and its fill of a small die must pass the kit's filler rules
+chip-metal-fill-selftest: flow/chip/metal_fill.py tests/cases/metal_fill/no_seal_ring.gds \
+		tests/cases/metal_fill/wrong_top.gds tests/cases/metal_fill/small_die.gds
+	@mkdir -p $(CHIP_BUILD)/selftest_metal_fill
+	@for case in no_seal_ring:'ERROR: no seal ring' wrong_top:'ERROR: expected the single top cell'; do \
+		name=$${case%%:*}; expect=$${case#*:}; \
+		echo "chip-metal-fill-selftest: metal fill on $$name"; \
+		if klayout -b -r flow/chip/metal_fill.py -rd source=tests/cases/metal_fill/$$name.gds \
+				-rd out=$(CHIP_BUILD)/selftest_metal_fill/selftest_$$name.gds -rd threads=1 > $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_$$name.log 2>&1; then \
+			echo "chip-metal-fill-selftest: the fill passed $$name"; exit 1; fi; \
+		grep -q "$$expect" $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_$$name.log || \
+			{ echo "chip-metal-fill-selftest: $$name failed for another reason"; \
+			  tail -n 3 $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_$$name.log; exit 1; }; \
+	done
+	@echo "chip-metal-fill-selftest: metal fill on small_die"
+	@klayout -b -r flow/chip/metal_fill.py -rd source=tests/cases/metal_fill/small_die.gds \
+		-rd out=$(CHIP_BUILD)/selftest_metal_fill/selftest_small_die.gds -rd threads=1 > $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_small_die.log 2>&1 || \
+		{ tail -n 3 $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_small_die.log; exit 1; }
+	@klayout -b -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/ihp-sg13g2.drc -rd input=$(CHIP_BUILD)/selftest_metal_fill/selftest_small_die.gds -rd topcell=xcor_chip \
+		-rd report=$(abspath $(CHIP_BUILD))/selftest_metal_fill/selftest_small_die.lyrdb -rd log=/dev/null -rd threads=1 -rd run_mode=deep \
+		-rd tables=metalnfiller -rd no_feol=true -rd no_beol=true -rd no_offgrid=true -rd no_angle=true \
+		-rd no_pin=true -rd no_forbidden=true > $(CHIP_BUILD)/selftest_metal_fill/selftest_small_die_drc.log 2>&1 || \
+		{ echo "chip-metal-fill-selftest: the kit's deck stopped on small_die"; exit 1; }
+	@markers=$$(grep -c '<item>' $(CHIP_BUILD)/selftest_metal_fill/selftest_small_die.lyrdb); \
+		if [ "$$markers" != 0 ]; then echo "chip-metal-fill-selftest: $$markers filler rule markers on small_die"; exit 1; fi
+	@echo "chip-metal-fill-selftest: the fill stopped on both bad layouts and the small die is clean"
 
 # Constraints and taps on the placed database, before the clock tree
 # Sign-off reads the tile at every corner, so all three views are made first.

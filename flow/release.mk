@@ -32,7 +32,7 @@ signoff-chip:
 # the project's own checks, each with its self-test: those that read only the tile or
 # the synthesized netlists, and those that read the chip's final database
 TILE_SCRIPTS := tile-check check-selftest removed-selftest scan-shift-tile scan-shift-selftest fourstate-tile \
-	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest unit unit-selftest \
+	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest chip-metal-fill-selftest unit unit-selftest \
 	bench-selftest
 CHIP_SCRIPTS := chip-check removed-check scan-shift-chip fourstate-chip fourstate-selftest flat-timing \
 	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict
