@@ -34,7 +34,7 @@ define chip_stage
 endef
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
-	chip-cts chip-repair chip-route-global chip-route chip-eco chip-fill chip-final chip-gds chip-gds-selftest \
+	chip-cts chip-repair chip-route-global chip-route chip-eco chip-eco-shift chip-fill chip-final chip-gds chip-gds-selftest \
 	chip-metal-fill-selftest
 
 chip: chip-groute
@@ -49,6 +49,7 @@ chip-repair: $(CHIP_BUILD)/7_repair.odb
 chip-route-global: $(CHIP_BUILD)/8_groute.odb
 chip-route: $(CHIP_BUILD)/9_route.odb
 chip-eco: $(CHIP_BUILD)/9_eco.odb
+chip-eco-shift: $(CHIP_BUILD)/9_eco_shift.odb
 chip-fill: $(CHIP_BUILD)/10_fill.odb
 chip-final: $(CHIP_BUILD)/6_final.odb
 chip-gds: $(CHIP_BUILD)/6_final.gds
@@ -148,7 +149,15 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/f
 	@grep -E '^(eco:|antenna:|route:|worst slack|count_removed:)|RSZ-00(32|40|59|60|62|64)' $(CHIP_BUILD)/logs/9_eco.log
 	$(call chip_timing,9_eco,$@,spef)
 
-$(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/fill.tcl $(CHIP_DEPENDS)
+# Hold is repaired once more in shift on the extracted wiring, which func's repair leaves out.
+$(CHIP_BUILD)/9_eco_shift.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/eco_shift.tcl flow/chip/finish_route.tcl \
+		flow/chip/timing.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
+	$(call chip_stage,9_eco_shift,$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco_shift.log flow/chip/eco_shift.tcl > /dev/null)
+	@grep -E '^(eco:|antenna:|route:|worst slack|count_removed:)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/9_eco_shift.log
+	$(call chip_timing,9_eco_shift,$@,spef)
+
+$(CHIP_BUILD)/10_fill.odb: $(CHIP_BUILD)/9_eco_shift.odb flow/chip/fill.tcl $(CHIP_DEPENDS)
 	$(call chip_stage,10_fill,$(CHIP_ENV) \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/10_fill.log flow/chip/fill.tcl > /dev/null)
 	@grep -E '^count_removed:' $(CHIP_BUILD)/logs/10_fill.log

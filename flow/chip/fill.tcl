@@ -2,7 +2,7 @@
 
 source flow/chip/setup.tcl
 
-load_chip_stage $build/9_eco.odb
+load_chip_stage $build/9_eco_shift.odb
 
 # Fill the rows with filler cells only
 # Decap cells are left out, because added after routing they can break spacing to the wires.
