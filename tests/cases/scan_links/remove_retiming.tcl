@@ -23,9 +23,21 @@ if {[info exists ::env(RETIMING_FLOP)] && $::env(RETIMING_FLOP) ne ""} {
 # Find the launching flop and the scan inputs behind the retiming flop
 set data_net [[$flop findITerm D] getNet]
 set output_net [[$flop findITerm Q] getNet]
+# Walk back through buffers that repair put on the link, to the flop that launches it
 set launch ""
-foreach iterm [$data_net getITerms] {
-    if {[$iterm isOutputSignal]} { set launch [[$iterm getInst] getName] }
+set net $data_net
+for {set hops 0} {$hops < 20 && $launch eq ""} {incr hops} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm A]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]] && $input ne "NULL"} {
+        set net [$input getNet]
+    } else {
+        set launch [$driver getName]
+    }
 }
 set loads {}
 foreach iterm [$output_net getITerms] {
