@@ -45,11 +45,10 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL drives
 
 # Clock-domain crossings
 # The request and acknowledge toggles, the FIFO overflow flag and the FIFO's Gray pointers
-# (whose top bit synthesis shares with the binary read count) each enter a two-flop
-# synchronizer.
+# each enter a two-flop synchronizer.
 [[crossing]]
 scheme = "synchroniser"
-from = ["overflow_reg", "read_ack_reg", "request_reg", "u_capture.u_fifo.rd_bin[3]_reg", "u_capture.u_fifo.rd_gray[*]_reg", "u_capture.u_fifo.wr_gray[*]_reg"]
+from = ["overflow_reg", "read_ack_reg", "request_reg", "u_capture.u_fifo.rd_gray[*]_reg", "u_capture.u_fifo.wr_gray[*]_reg"]
 reason = "toggle handshakes between spi_sck and clk_core, the overflow flag, and the FIFO's Gray pointers"
 
 # The sample-domain reset follows the frame timer's enable, and the SPI core ignores
