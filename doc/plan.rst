@@ -399,19 +399,19 @@ tile cell area              0.37 mm2                           0.38 mm2 placed, 
 tile SRAM area              2 x 49,489 um2 = 0.099 mm2         the same
 tile outline                1,600 x 525 um at 56 %             1,802.40 x 525.42 um (frozen),
                                                                56.1 % routed (signoff_1)
-top cells                   about 17,500                       28,886 synthesized, 36,183 placed
-                                                               (signoff_1)
-top flops                   about 4,400                        8,246
+top cells                   about 17,500                       29,532 synthesized, 37,052 placed
+                                                               (signoff_2)
+top flops                   about 4,400                        8,352 (signoff_2)
 top SRAM area               4 x 28,127 um2 = 0.113 mm2         4 x 419.95 x 136.97 um = 0.230 mm2
                                                                (two-port banks)
-band                        540 um at about 60 %               712.6 um wide (711.8 x 2,509.9 um
-                                                               of rows), 60.6 % placed, 68.3 %
-                                                               routed (signoff_1)
-chip as placed              about 84,000 cells, 12 SRAMs       107,047 instances placed and
-                                                               119,512 routed, pad ring included
-                                                               (signoff_1), 12 SRAMs
-core                        about 2.2 x 2.2 mm                 2,515 um square (signoff_1)
-die                         about 2.65 mm                      3,215 um square (signoff_1)
+band                        540 um at about 60 %               717.6 um wide (717.1 x 2,517.5 um
+                                                               of rows), 60.6 % placed, 68.2 %
+                                                               routed (signoff_2)
+chip as placed              about 84,000 cells, 12 SRAMs       107,916 instances placed and
+                                                               120,362 routed, pad ring included
+                                                               (signoff_2), 12 SRAMs
+core                        about 2.2 x 2.2 mm                 2,520 um square (signoff_2)
+die                         about 2.65 mm                      3,220 um square (signoff_2)
 ==========================  =================================  =================================
 
 The outline of the tile follows from its synthesized area, the growth of the

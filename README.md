@@ -21,44 +21,42 @@ is in doc/design_review.rst, and the run records are in runs/.
 ## Status
 
 The design is not signed off. The RTL is frozen at 437f965 with the tile
-outline (runs/rtl_freeze.rst). From an empty build folder, make built both
-levels to GDS, and one `make signoff` run (runs/signoff_1.rst) ran the sign-off
-command at both levels and every own check. The tile is signed off at its
-level: `SIGNOFF PASS xcor_tile`, 30 checks. The chip is routed to GDS with its
-pad ring, seal ring and fill, and its sign-off run fails on the items in
-signoff/pending: SRAM input slews, one setup path at the slow corner's scaled
-capacitance, two clock-pin slews, the shift clocks' port skew, one rail that
-touches a delay SRAM, the RTL comparison of registers that synthesis merged,
-signal ports on TopMetal2 bond pads, and metal density. The rest of its DRC had
-not finished. Flat timing misses hold into the
-tiles by 0.051 ns at the fast corner.
+outline (runs/rtl_freeze.rst). The tile is signed off at its level:
+`SIGNOFF PASS xcor_tile`, 30 checks (runs/signoff_1.rst). The chip was rebuilt
+from synthesis with the fixes of that run (runs/signoff_2.rst), and its
+sign-off run now passes timing in both modes at every corner, clocks, the RTL
+comparison, equivalence, crossings, LVS, antennas, IR drop and density. It
+stays open on the items in signoff/pending: one long net's slew at the slow
+corner, signal ports on the TopMetal2 bond pads, one marker of a recommended
+TopMetal2 spacing rule in the power grid, and the record row. Of the own
+checks, chip-check fails on the scan chains' balance (1.42 % against 1.0 %).
+Flat timing and the strict antenna check pass.
+
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | tile met at sign-off; chip misses by 0.078 ns at sign-off (3 endpoints) | signoff_1 | 1b729c8 |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns; chip -0.078 ns (func, slow) at sign-off, +0.373 ns in the flow's own timing | signoff_1 | 1b729c8 |
-| hold, slow and fast | not negative | tile +0.091 ns; chip +0.069 ns (fast) in the flow's own timing; flat -0.051 ns into the tiles (`make flat-timing`) | signoff_1 | 1b729c8 |
+| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_2 | 053997a |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns (signoff_1); chip +0.159 ns at sign-off | signoff_2 | 053997a |
+| hold, slow and fast | not negative | tile +0.091 ns (signoff_1); chip +0.050 ns at sign-off; flat +0.043 ns into the tiles at the fast corner (`make flat-timing`) | signoff_2 | 053997a |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_1 | 1b729c8 |
-| cells as routed | about 84,000 | 119,512 instances (4 x 19,163 + 42,860, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_1 | 1b729c8 |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_2 | 053997a |
+| cells as routed | about 84,000 | 120,362 instances (4 x 19,163 + 43,710, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_2 | 053997a |
 | SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_1 | 1b729c8 |
 | tile utilization | 56 % | 56.1 % routed | signoff_1 | 1b729c8 |
-| band utilization | about 60 % | 60.6 % placed, 68.3 % routed | signoff_1 | 1b729c8 |
+| band utilization | about 60 % | 60.6 % placed, 68.2 % routed | signoff_2 | 053997a |
 | channels between tiles | at most 30 um | 30 um | signoff_1 | 1b729c8 |
-| die | square | 3,215 um square | signoff_1 | 1b729c8 |
-| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_1 | 1b729c8 |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.26 % VDD (3.12 mV) and 0.21 % VSS (2.48 mV) fed at its supply pads; both levels added 0.218 % VDD and 0.151 % VSS (`make ir-sum`) | signoff_1 | 1b729c8 |
-| DRC, LVS, antennas | clean | tile clean; chip antennas pass in the sign-off command, while `make antenna-strict` fails 6 nets by the delay SRAMs (239.0 worst against 220); LVS fails on one rail at a delay SRAM's edge, density fails (Metal2 31.17 % against 35 %, 99 windows of 800 um under the local limits), the other DRC rules had not finished | signoff_1 | 1b729c8 |
-| benches | pass at both levels | tile 9 runs, chip 11 runs pass, also on both final netlists | signoff_1 | 1b729c8 |
+| die | square | 3,220 um square | signoff_2 | 053997a |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_2 | 053997a |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.91 % VDD (10.943 mV) fed at its supply pads; both levels added 0.968 % VDD and 0.692 % VSS (`make ir-sum`) | signoff_2 | 053997a |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, antennas pass in the sign-off command and in `make antenna-strict`, density passes, the kit's main deck finds 1 TM2.bR marker in the power grid; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_2 | 053997a |
+| benches | pass at both levels | tile 9 runs (signoff_1), chip 16 items, also on both final netlists (22 gate-level items at the chip) | signoff_2 | 053997a |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
-| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`) | signoff_1 | 1b729c8 |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1.42 % apart against 1.0 % (`make chip-check`) | signoff_2 | 053997a |
 
-Open: every row of signoff/pending, among them the flat hold miss into the
-tiles and the strict antenna check's six nets, and the cell count above the
-estimate.
+Open: every row of signoff/pending, and the cell count above the estimate.
 
 ## Test command
 
@@ -92,6 +90,7 @@ make ci THREADS=8
 | `make removed-check` | 0 removed cells at every stage of both levels |
 | `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers |
 | `make images` | layout pictures from the GDS of each level |
+| `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
 
 Every own check has a target of the same name with `-selftest`, which runs it on
