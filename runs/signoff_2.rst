@@ -3,8 +3,12 @@ signoff_2: the chip rebuilt with the fixes of signoff_1, and its second sign-off
 
 The chip was rebuilt from synthesis with ``make chip-gds CHIP_THREADS=8`` on
 the flow of 053997a, and ``signoff run -j 7 signoff/xcor_chip.toml`` ran on
-the result. The tile's files did not change in content, so the tile's
-sign-off of signoff_1 stands (``SIGNOFF PASS xcor_tile``, 30 checks). The steps
+the result. The tile's sign-off of signoff_1 stands (``SIGNOFF PASS
+xcor_tile``, 30 checks): synthesis runs the same commands for the tile as
+before, and when the edit of the synthesis script made make rebuild the tile's
+stages up to placement, they gave the same counts (14,916 cells synthesized,
+17,716 placed). The later tile stages were then marked up to date with
+``make -t``, and the tile's GDS and views are those of signoff_1. The steps
 of make signoff were run one by one: the chip's build, the chip's sign-off
 run, and every own check with its self-test.
 
