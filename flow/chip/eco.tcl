@@ -1,6 +1,7 @@
 # Chip repair on the routed wiring
 
 source flow/chip/setup.tcl
+source flow/chip/eco_common.tcl
 
 # Time the routed chip on its extracted wiring at both corners
 load_chip_stage $build/9_route.odb
@@ -15,25 +16,7 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-
-# Record every instance and every net's pins, to find what the repair changes
-proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    return [lsort $pins]
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set pins_before [$net getName] [net_pins $net]
-    }
-}
+eco_record
 
 # Split clock nets over the fanout limit of 8 between their driver and a copy of it
 # The tree builder gave two clock gates' roots 16 loads each.
@@ -68,60 +51,15 @@ foreach net [$block getNets] {
 puts "eco: $split clock nets split"
 
 # Repair slew, capacitance and fanout, setup and hold at both corners
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -start_incremental
+eco_start
+buffer_slew_violators sg13g2_buf_4
 repair_design
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
+eco_legalize
 
-# Legalize the new and resized cells alone
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement -max_displacement {2000 500}
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Free the wiring of every net whose pins changed or that reaches a resized or moved
-# cell, and route them again
-set changed [dict create]
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-        dict set changed $name $net
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set changed [$net getName] $net
-        }
-    }
-}
-dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-puts "eco: [dict size $changed] nets rerouted"
-global_route -end_incremental
+# Route the changed nets, repair antennas, check and write
 set stage 9_eco
 set drc_report $::env(REPORTS)/9_eco_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
-
-# Repair antennas, check and write
+eco_reroute $drc_report
 source flow/chip/finish_route.tcl

@@ -42,6 +42,74 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Drop the TopMetal2 straps that would break the kit's wide-line spacing
+# pdngen fills each channel between the tiles with a strap of its own, narrowed to fit
+# (8, 4 or 2 um wide). One came 4.54 um from an 8 um strap of the other net (run
+# signoff_2), against the 5 um that the kit's rule TM2.bR asks beside a line over 2.5 um
+# wide along a parallel run of over 50 um. Such a strap goes, with its vias.
+proc drop_crowded_top_straps {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set wide [expr {2.5 * $dbu}]
+    set space [expr {5.0 * $dbu}]
+    set run [expr {50.0 * $dbu}]
+    set width [expr {8.0 * $dbu}]
+    set lines {}
+    foreach name {VDD VSS} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+                    lappend lines [list $name $box]
+                }
+            }
+        }
+    }
+    set dropped 0
+    foreach line $lines {
+        lassign $line net box
+        set horizontal [expr {[$box getDX] >= [$box getDY]}]
+        set own [expr {$horizontal ? [$box getDY] : [$box getDX]}]
+        if {$own >= $width} continue
+        foreach other $lines {
+            set neighbour [lindex $other 1]
+            if {$neighbour eq $box} continue
+            if {$horizontal} {
+                set overlap [expr {min([$box xMax], [$neighbour xMax]) - max([$box xMin], [$neighbour xMin])}]
+                set gap [expr {max([$neighbour yMin] - [$box yMax], [$box yMin] - [$neighbour yMax])}]
+                set other_width [$neighbour getDY]
+            } else {
+                set overlap [expr {min([$box yMax], [$neighbour yMax]) - max([$box yMin], [$neighbour yMin])}]
+                set gap [expr {max([$neighbour xMin] - [$box xMax], [$box xMin] - [$neighbour xMax])}]
+                set other_width [$neighbour getDX]
+            }
+            if {$gap <= 0 || $gap >= $space || $overlap <= $run} continue
+            if {$own <= $wide && $other_width <= $wide} continue
+            set vias 0
+            foreach swire [[$block findNet $net] getSWires] {
+                foreach via [$swire getWires] {
+                    if {![$via isVia] || [$via xMin] < [$box xMin] || [$via xMax] > [$box xMax]
+                        || [$via yMin] < [$box yMin] || [$via yMax] > [$box yMax]} continue
+                    set master [$via getBlockVia]
+                    set top [expr {$master ne "NULL" ? [[$master getTopLayer] getName] : [[[$via getTechVia] getTopLayer] getName]}]
+                    if {$top eq "TopMetal2"} {
+                        odb::dbSBox_destroy $via
+                        incr vias
+                    }
+                }
+            }
+            puts [format "pdn: dropped a %.2f um %s strap on TopMetal2 at (%.2f %.2f %.2f %.2f) with %d vias, %.2f um from a %.2f um strap" \
+                [expr {double($own) / $dbu}] $net [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $vias \
+                [expr {double($gap) / $dbu}] [expr {double($other_width) / $dbu}]]
+            odb::dbSBox_destroy $box
+            incr dropped
+            break
+        }
+    }
+    puts "pdn: $dropped TopMetal2 straps dropped for spacing"
+}
+drop_crowded_top_straps
+
 # Check the grid
 foreach net {VDD VSS} {
     tee -variable messages -quiet [list check_power_grid -net $net]

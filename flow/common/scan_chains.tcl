@@ -149,7 +149,8 @@ proc insert_retiming_flop {data_net launch_inst label} {
 }
 
 # Stitch one chain per {scan_in scan_out} port pair by location: the flops are split
-# by height into equal groups, and each group is walked west to east in upright strips.
+# by height into groups of equal final length, and each group is walked west to east in
+# upright strips.
 # A synchronizer's first stage goes right before its second, so no chain ends on it.
 # Where the flops have several clocks, each chain takes its flops clock by clock, with
 # the clock that captures its output last, and a retiming flop at each change of clock.
@@ -192,15 +193,31 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
     }
   }
 
-  # split by height and order each group in serpentine strips
+  # Split by height into groups of equal length and order each group in serpentine strips
+  # A flop counts once and once more for each first stage that goes before it, so that
+  # the chains come out even in their final length. Where no flop has a first stage, the
+  # groups are those of an even split by count.
   set flops [lsort -integer -index 1 $flops]
   set count [llength $port_pairs]
-  set size [expr {int(ceil([llength $flops] / double($count)))}]
+  set weights {}
+  foreach flop $flops {
+    set name [[lindex $flop 2] getName]
+    lappend weights [expr {1 + ([dict exists $first_stages $name] ? [llength [dict get $first_stages $name]] : 0)}]
+  }
+  set size [expr {int(ceil([tcl::mathop::+ 0 {*}$weights] / double($count)))}]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set chain_flops($chain) {}
+  }
+  set before 0
+  foreach flop $flops weight $weights {
+    lappend chain_flops([expr {min($count - 1, $before / $size)}]) $flop
+    incr before $weight
+  }
   set report {}
   for {set chain 0} {$chain < $count} {incr chain} {
     lassign [lindex $port_pairs $chain] in_net out_net label
     set group {}
-    foreach flop [lrange $flops [expr {$chain * $size}] [expr {($chain + 1) * $size - 1}]] {
+    foreach flop $chain_flops($chain) {
       lassign $flop x y inst
       set column [expr {$x / $strip}]
       lappend group [list $column [expr {$column % 2 ? -$y : $y}] $inst]

@@ -1,0 +1,134 @@
+# Steps shared by the chip's routed ECO stages
+# Sourced after setup.tcl, with the stage's database, constraints and SPEF loaded.
+
+# Every net's pins, to find what a repair changes
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+
+# Record every instance and every signal and clock net's pins before the repair
+proc eco_record {} {
+    set block [ord::get_db_block]
+    set ::eco_instances [dict create]
+    foreach inst [$block getInsts] {
+        dict set ::eco_instances [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set ::eco_pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set ::eco_pins [$net getName] [net_pins $net]
+        }
+    }
+}
+
+# Open the routed wiring for incremental global routing, with the route stage's adjustments
+proc eco_start {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+    global_route -start_incremental
+}
+
+# Buffer each net whose slew the timer finds over its limit on the extracted wiring
+# repair_design judges a routed net by its own estimate (EST-0027), and it left a nand3_1
+# driving 578 um of wire, 3.83 ns against its limit of 2.51 ns at the slow corner (run
+# signoff_2). Each net that the timer reports gets a buffer beside its driver, which then
+# drives the wire. Pins of pads are left out, since their slews are judged against the
+# board's load; so are clock nets, which the tree stages own.
+proc buffer_slew_violators {buffer_cell} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -no_line_splits
+    set text [sta::redirect_string_end]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets [dict create]
+    set reported 0
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} continue
+        incr reported
+        regexp {^\s*(\S+)} $line -> name
+        set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} {
+            if {[$block findBTerm $name] ne "NULL"} continue
+            stop "eco: slew report names $name, which is no pin of the block"
+        }
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+    }
+    set inserted 0
+    dict for {name net} $nets {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "" || [string match sg13g2_IOPad* [[[$driver getInst] getMaster] getName]]} {
+            puts "eco: slew on $name left alone, since a pad or no cell drives it"
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set buffer [insert_buffer -net $name -buffer_cell $buffer_cell \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew_buffer -net_name eco_slew_net]
+        puts "eco: slew on $name, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName], now buffered"
+        incr inserted
+    }
+    puts "eco: $reported slew violations reported, $inserted nets buffered"
+}
+
+# Legalize the new and resized cells alone
+proc eco_legalize {} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_instances $name]
+            && [lindex [dict get $::eco_instances $name] 0] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement -max_displacement {2000 500}
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Free the wiring of every net whose pins changed or that reaches a resized or moved
+# cell, and route those nets again
+proc eco_reroute {drc_report} {
+    set block [ord::get_db_block]
+    set changed [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_instances $name]
+            && [dict get $::eco_instances $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $changed] nets rerouted"
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -verbose 1
+}
