@@ -53,6 +53,7 @@ puts "eco: $split clock nets split"
 # Repair slew, capacitance and fanout, setup and hold at both corners
 eco_start
 buffer_slew_violators sg13g2_buf_4
+buffer_slow_path_wires 0.1 0.8 sg13g2_buf_4
 repair_design
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose

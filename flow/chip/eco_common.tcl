@@ -72,13 +72,57 @@ proc buffer_slew_violators {buffer_cell} {
             continue
         }
         lassign [[$driver getInst] getLocation] x y
-        set buffer [insert_buffer -net $name -buffer_cell $buffer_cell \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_slew_buffer -net_name eco_slew_net]
+        if {[catch {insert_buffer -net $name -buffer_cell $buffer_cell \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_slew_buffer -net_name eco_slew_net} message]} {
+            puts "eco: slew on $name left unbuffered: $message"
+            continue
+        }
         puts "eco: slew on $name, driven by [[$driver getInst] getName]/[[$driver getMTerm] getName], now buffered"
         incr inserted
     }
     puts "eco: $reported slew violations reported, $inserted nets buffered"
+}
+
+# Buffer the slow wires on the paths that come within the margin of missing setup
+# repair_timing in a routed ECO times the nets that it edits by wire load models
+# (EST-0027), so it does not buffer a weak driver's long wire. On the routed chip of run
+# signoff_3, a delay slot's valid flop, a nand3_1 and a nor3_2 drove 0.22, 0.12 and
+# 0.17 pF with slews of 1.4 to 1.8 ns, and that path missed setup by 0.077 ns at the slow
+# corner, where repair_timing only swapped pins. Each output on such a path whose slew
+# reaches the limit gets a buffer beside it, which then drives the wire. Pads and clock
+# nets are left alone, as in buffer_slew_violators.
+proc buffer_slow_path_wires {margin slew_limit buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $margin -sort_by_slack]
+    set drivers [dict create]
+    foreach end $ends {
+        foreach pin [[$end path] pins] {
+            if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $slew_limit} continue
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set drivers [$net getName] [list $iterm [get_property $pin slew_max]]
+        }
+    }
+    set buffered 0
+    dict for {name entry} $drivers {
+        lassign $entry iterm slew
+        lassign [[$iterm getInst] getLocation] x y
+        if {[catch {insert_buffer -net $name -buffer_cell $buffer_cell \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_wire_buffer -net_name eco_wire_net} message]} {
+            puts "eco: slow wire $name left unbuffered: $message"
+            continue
+        }
+        puts [format "eco: %s/%s drove %s at %.3f ns, now buffered" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $name $slew]
+        incr buffered
+    }
+    puts "eco: [llength $ends] endpoints within $margin ns of setup, $buffered of [dict size $drivers] slow wires buffered"
 }
 
 # Legalize the new and resized cells alone
