@@ -54,7 +54,15 @@ puts "eco: $split clock nets split"
 eco_start
 buffer_slew_violators sg13g2_buf_4
 buffer_slow_path_wires 0.1 0.8 sg13g2_buf_4
+
+# Fanout and slew buffers from buf_4 up
+# repair_design sizes the buffers that it adds by wire load models here, so that a buf_2
+# split of the reset tree's 16-load buf_8 net drove 0.36 and 0.20 pF of routed wire, and
+# the clock gate after it missed setup by 0.492 ns at the slow corner (this build's first
+# ECO with slow-wire buffering).
+set_dont_use [get_lib_cells */sg13g2_buf_2]
 repair_design
+unset_dont_use [get_lib_cells */sg13g2_buf_2]
 repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 eco_legalize
