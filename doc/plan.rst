@@ -405,11 +405,11 @@ top flops                   about 4,400                        8,352 (signoff_2)
 top SRAM area               4 x 28,127 um2 = 0.113 mm2         4 x 419.95 x 136.97 um = 0.230 mm2
                                                                (two-port banks)
 band                        540 um at about 60 %               717.6 um wide (717.1 x 2,517.5 um
-                                                               of rows), 60.6 % placed, 68.2 %
-                                                               routed (signoff_2)
+                                                               of rows), 60.6 % placed, 68.4 %
+                                                               routed (signoff_3)
 chip as placed              about 84,000 cells, 12 SRAMs       107,916 instances placed and
-                                                               120,362 routed, pad ring included
-                                                               (signoff_2), 12 SRAMs
+                                                               120,688 routed, pad ring included
+                                                               (signoff_3), 12 SRAMs
 core                        about 2.2 x 2.2 mm                 2,520 um square (signoff_2)
 die                         about 2.65 mm                      3,220 um square (signoff_2)
 ==========================  =================================  =================================

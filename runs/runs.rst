@@ -28,6 +28,8 @@ chip_groute_3      chip   7d097de    global route  +0.312     0      -0.007 fast
 signoff_1 tile     tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
 signoff_1 chip     chip   1b729c8    sign-off      -0.078     -0.15  +0.069 (f)    0         --     68.3 %
 signoff_2 chip     chip   053997a    sign-off      +0.159     0      +0.050        0         1      68.2 %
+signoff_3 tile     tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
+signoff_3 chip     chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
 =================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

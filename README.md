@@ -12,7 +12,7 @@ and two 256x32 SRAMs each).
 
 ![xcor_tile in its frozen outline: cell array, integrator SRAM pair at the east edge](runs/tile_signoff_4.png)
 
-![xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east](runs/signoff_1_chip.png)
+![xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east](runs/signoff_3_chip.png)
 
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
@@ -22,39 +22,37 @@ is in doc/design_review.rst, and the run records are in runs/.
 
 The design is not signed off. The RTL is frozen at 437f965 with the tile
 outline (runs/rtl_freeze.rst). The tile is signed off at its level:
-`SIGNOFF PASS xcor_tile`, 30 checks (runs/signoff_1.rst). The chip was rebuilt
-from synthesis with the fixes of that run (runs/signoff_2.rst), and its
-sign-off run now passes timing in both modes at every corner, clocks, the RTL
-comparison, equivalence, crossings, LVS, antennas, IR drop and density. It
-stays open on the items in signoff/pending: one long net's slew at the slow
-corner, signal ports on the TopMetal2 bond pads, one marker of a recommended
-TopMetal2 spacing rule in the power grid, and the record row. Of the own
-checks, chip-check fails on the scan chains' balance (1.42 % against 1.0 %).
-Flat timing and the strict antenna check pass.
+`SIGNOFF PASS xcor_tile`, 30 checks, in the one `make signoff` run of
+runs/signoff_3.rst. In that run the chip's sign-off passes every check but
+two, which stay open in signoff/pending: the signal ports on the TopMetal2
+bond pads, against a limit that counts ports, and the record row, which needs
+a whole passing run. The electrical and drc checks failed in that run only
+on their own pending rows, whose misses are gone, and the rows were removed.
+Every own check and self-test passes.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_2 | 053997a |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns (signoff_1); chip +0.159 ns at sign-off | signoff_2 | 053997a |
-| hold, slow and fast | not negative | tile +0.091 ns (signoff_1); chip +0.050 ns at sign-off; flat +0.043 ns into the tiles at the fast corner (`make flat-timing`) | signoff_2 | 053997a |
+| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_3 | fa090f0 |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns; chip +0.249 ns at sign-off | signoff_3 | fa090f0 |
+| hold, slow and fast | not negative | tile +0.091 ns; chip +0.030 ns at sign-off; flat +0.004 ns worst and +0.040 ns into the tiles at the fast corner (`make flat-timing`) | signoff_3 | fa090f0 |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_2 | 053997a |
-| cells as routed | about 84,000 | 120,362 instances (4 x 19,163 + 43,710, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_2 | 053997a |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_3 | fa090f0 |
+| cells as routed | about 84,000 | 120,688 instances (4 x 19,163 + 44,036, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_3 | fa090f0 |
 | SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_1 | 1b729c8 |
 | tile utilization | 56 % | 56.1 % routed | signoff_1 | 1b729c8 |
-| band utilization | about 60 % | 60.6 % placed, 68.2 % routed | signoff_2 | 053997a |
+| band utilization | about 60 % | 60.6 % placed, 68.4 % routed | signoff_3 | fa090f0 |
 | channels between tiles | at most 30 um | 30 um | signoff_1 | 1b729c8 |
 | die | square | 3,220 um square | signoff_2 | 053997a |
-| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_2 | 053997a |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.91 % VDD (10.943 mV) fed at its supply pads; both levels added 0.968 % VDD and 0.692 % VSS (`make ir-sum`) | signoff_2 | 053997a |
-| DRC, LVS, antennas | clean | tile clean; chip LVS clean, antennas pass in the sign-off command and in `make antenna-strict`, density passes, the kit's main deck finds 1 TM2.bR marker in the power grid; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_2 | 053997a |
-| benches | pass at both levels | tile 9 runs (signoff_1), chip 16 items, also on both final netlists (22 gate-level items at the chip) | signoff_2 | 053997a |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_3 | fa090f0 |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.91 % VDD (10.949 mV) fed at its supply pads; both levels added 0.969 % VDD and 0.692 % VSS (`make ir-sum`) | signoff_3 | fa090f0 |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, antennas pass in the sign-off command and in `make antenna-strict`, density passes, the kit's main deck finds no marker outside the pads' black boxes; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_3 | fa090f0 |
+| benches | pass at both levels | tile 9 runs (signoff_1), chip 16 items, also on both final netlists (22 gate-level items at the chip) | signoff_3 | fa090f0 |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
-| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1.42 % apart against 1.0 % (`make chip-check`) | signoff_2 | 053997a |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_3 | fa090f0 |
 
 Open: every row of signoff/pending, and the cell count above the estimate.
 
