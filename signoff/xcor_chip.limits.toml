@@ -6,9 +6,10 @@ cells = 35000
 [limits]
 ir_drop_pct = 2.0
 
-[routing]
-top_layer = "TopMetal1"
-top_supply_layer = "TopMetal2"
+# Signal wires stop at TopMetal1, and TopMetal2 carries only the power grid and the
+# bond pads. The command's routing.top_layer counts ports too, and every chip port is
+# the kit's bond pad on TopMetal2, so the routed chip's signal layers are held by the
+# project's own target check instead of a [routing] table here.
 
 [decks]
 density = true

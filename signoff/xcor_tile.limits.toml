@@ -26,3 +26,8 @@ uncertainty_ns = [0.05, 1.0]
 [[goal]]
 figure = "macro_area_um2"
 min = 98976
+
+# frozen outline: 1,802.40 x 525.42 um, 56 % utilization at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 947020
