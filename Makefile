@@ -55,6 +55,24 @@ cells: $(CELLS)/dont_use.txt
 $(CELLS)/dont_use.txt $(CELLS)/removed.txt $(CELLS)/approved.txt &: flow/common/cell_list.py $(CELL_LIBERTY)
 	python3 flow/common/cell_list.py $(CELL_LIBERTY) --out $(CELLS)
 
+# Count the cells of each level as placed and as routed, by the step that added them
+MAKEUP_CHIP := $(or $(CHIP_BUILD),build/xcor_chip)
+.PHONY: cell-makeup
+cell-makeup:
+	@mkdir -p build/targets
+	@rm -f build/targets/cell_makeup.txt
+	@for entry in xcor_tile:5_place:$(TILE)/5_place.odb xcor_tile:9_final:$(TILE)/9_final.odb \
+		xcor_chip:4_place:$(MAKEUP_CHIP)/4_place.odb xcor_chip:6_final:$(MAKEUP_CHIP)/6_final.odb; do \
+		IFS=: read level stage db <<< "$$entry"; \
+		LEVEL=$$level STAGE=$$stage IN_DB=$$db openroad -no_init -no_splash -exit flow/common/cell_makeup.tcl \
+			> build/targets/cell_makeup_$$stage.log 2>&1 || { tail -n 3 build/targets/cell_makeup_$$stage.log; exit 1; }; \
+		grep '^makeup:' build/targets/cell_makeup_$$stage.log >> build/targets/cell_makeup.txt; \
+	done
+	@awk '$$4 == "cells" { cells[$$3] = $$5 } \
+		END { printf "cell-makeup: placed %d (4 x %d + %d), routed %d (4 x %d + %d), SRAMs and tiles not counted\n", \
+		4 * cells["5_place"] + cells["4_place"], cells["5_place"], cells["4_place"], \
+		4 * cells["9_final"] + cells["6_final"], cells["9_final"], cells["6_final"] }' build/targets/cell_makeup.txt
+
 # The views are made in a second pass, so that they come from the routed tile.
 tile: tile-gds
 	@$(MAKE) --no-print-directory tile-abstract
