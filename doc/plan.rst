@@ -385,7 +385,7 @@ Sizes and margins
 =================
 
 The first syntheses replaced the estimates with counts. The figures below are
-from run release_1 (runs/release_1.rst) unless stated. Flop areas use the scan
+from run clean_place_1 (runs/clean_place_1.rst) unless stated. Flop areas use the scan
 flops, because every flop becomes a scan flop.
 
 ==========================  =================================  =================================

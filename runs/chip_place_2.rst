@@ -23,4 +23,4 @@ removed cells                0              0
 
 Run on the working tree of commit a0c2c4b with the delay unit's read-grant
 change in progress and with the tile's views from its placement. The release
-rebuild (run release_1) repeats it on a clean checkout.
+rebuild (run clean_place_1) repeats it on a clean checkout.

@@ -1,5 +1,5 @@
-release_1: both levels placed from a clean checkout
-===================================================
+clean_place_1: both levels placed from a clean checkout
+=====================================================
 
 Both levels were built from a clean clone with ``make tile-groute tile-check
 chip-groute chip-check`` (tile and chip placement at commit c68844e, the chip's

@@ -6,31 +6,31 @@ One row a run that decided something. Slack is setup at the slow corner in
 project's definition (the band's at the chip). Each run has its record beside
 this file.
 
-=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
-Run                Level  Commit     Stage         WNS (ns)   TNS    Hold (ns)     Overflow  DRC    Area
-=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
-tile_place_1       tile   4f1b2ac    placement     -1.07      --     --            --        --     --
-tile_groute_1      tile   4f1b2ac    global route  +1.319     0      --            0         --     52.2 %
-delay_schedule_1   chip   --         model         --         --     --            --        --     --
-chip_place_1       chip   8b05160    global route  -11.792    -11.8  -0.496 (*)    0         --     60.3 %
-tile_cts_1         tile   a0c2c4b    clock tree    +0.947     0      +0.064 fast   --        --     57.1 %
-chip_mutants_1     chip   64ad193    mutants       --         --     --            --        --     --
-chip_place_2       chip   a0c2c4b    global route  +0.216     0      --            0         --     59.9 %
-release_1 tile     tile   c68844e    global route  +1.051     0      +0.044        0         --     57.2 %
-release_1 chip     chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
-tile_signoff_1     tile   97db8dc+   sign-off      +1.142     0      -0.021 fast   0         0      57.2 %
-tile_signoff_2     tile   0f977e4    sign-off      +0.909     0      +0.085        0         0      57.5 %
-tile_signoff_3     tile   47c4561    sign-off      +0.637     0      +0.091        0         0      57.4 %
-review_cases_1     chip   dbb1279    checks        --         --     --            --        --     --
-tile_signoff_4     tile   8308207    sign-off      +0.415     0      +0.091        0         0      56.1 %
-chip_place_3       chip   437f965    placement     +0.996     0      --            --        --     59.9 %
-chip_groute_3      chip   7d097de    global route  +0.312     0      -0.007 fast   0         --     67.3 %
-signoff_1 tile     tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
-signoff_1 chip     chip   1b729c8    sign-off      -0.078     -0.15  +0.069 (f)    0         --     68.3 %
-signoff_2 chip     chip   053997a    sign-off      +0.159     0      +0.050        0         1      68.2 %
-signoff_3 tile     tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
-signoff_3 chip     chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
-=================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+Run                  Level  Commit     Stage         WNS (ns)   TNS    Hold (ns)     Overflow  DRC    Area
+===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
+tile_place_1         tile   4f1b2ac    placement     -1.07      --     --            --        --     --
+tile_groute_1        tile   4f1b2ac    global route  +1.319     0      --            0         --     52.2 %
+delay_schedule_1     chip   --         model         --         --     --            --        --     --
+chip_place_1         chip   8b05160    global route  -11.792    -11.8  -0.496 (*)    0         --     60.3 %
+tile_cts_1           tile   a0c2c4b    clock tree    +0.947     0      +0.064 fast   --        --     57.1 %
+chip_mutants_1       chip   64ad193    mutants       --         --     --            --        --     --
+chip_place_2         chip   a0c2c4b    global route  +0.216     0      --            0         --     59.9 %
+clean_place_1 tile   tile   c68844e    global route  +1.051     0      +0.044        0         --     57.2 %
+clean_place_1 chip   chip   835f0f4    global route  +0.814     0      -0.381 (*)    0         --     59.9 %
+tile_signoff_1       tile   97db8dc+   sign-off      +1.142     0      -0.021 fast   0         0      57.2 %
+tile_signoff_2       tile   0f977e4    sign-off      +0.909     0      +0.085        0         0      57.5 %
+tile_signoff_3       tile   47c4561    sign-off      +0.637     0      +0.091        0         0      57.4 %
+review_cases_1       chip   dbb1279    checks        --         --     --            --        --     --
+tile_signoff_4       tile   8308207    sign-off      +0.415     0      +0.091        0         0      56.1 %
+chip_place_3         chip   437f965    placement     +0.996     0      --            --        --     59.9 %
+chip_groute_3        chip   7d097de    global route  +0.312     0      -0.007 fast   0         --     67.3 %
+signoff_1 tile       tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
+signoff_1 chip       chip   1b729c8    sign-off      -0.078     -0.15  +0.069 (f)    0         --     68.3 %
+signoff_2 chip       chip   053997a    sign-off      +0.159     0      +0.050        0         1      68.2 %
+signoff_3 tile       tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
+signoff_3 chip       chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
+===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
 
