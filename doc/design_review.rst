@@ -157,13 +157,13 @@ and were fixed, case 12 passed its check, and case 14 was already handled.
        register's enable before that edge has passed through the ``spi_sck``
        tree. Sign-off normally disables clear-to-output arcs.
      - moderate
-     - None needed on the layout that was checked. The check is part of sign-off
-       (``make clear-arcs``), because hold repair in the flow runs with these
-       arcs disabled.
+     - None needed on the layout that was checked. Hold repair runs with these
+       arcs disabled, because with them enabled the resizer stalled and left
+       func hold unrepaired (plan, section Resets). ``make clear-arcs`` times
+       the paths on every routed chip in ``make signoff``.
      - ``make clear-arcs``: with preset and clear arcs enabled, the worst hold
-       from ``spi_cs_n`` to the holding and request flops was +0.183 ns at the
-       fast corner on the previous chip build. The final figure is in
-       ``runs/``.
+       from ``spi_cs_n`` to the holding and request flops was +0.376 ns at the
+       fast corner on the routed chip of run signoff_3.
    * - 13
      - Scan links from ``spi_sck`` and ``clk_sample`` flops into ``clk_core``
        flops go from a small clock tree to a large one, so they depend on

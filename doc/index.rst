@@ -11,3 +11,4 @@ aperture-synthesis radiometer, built in the IHP SG13G2 PDK.
    plan
    interface
    design_review
+   integration

@@ -274,9 +274,19 @@ The sample domain also has its own reset, which holds the capture register and
 the FIFO while the frame timer is in IDLE. ``spi_cs_n`` high resets only the
 SPI bit counter and command state. ``spi_sck`` does not run between
 transactions, and after its reset the core therefore ignores SPI requests until
-it has seen ``spi_cs_n`` high. With ``test_mode`` at 1 every reset comes
-straight from the pad. The interface specification gives the outcome of each
-reset alone in its section Resets.
+it has seen the SPI side idle for four cycles. With ``test_mode`` at 1 every
+reset comes straight from the pad. The interface specification gives the host's
+idle time after reset and the outcome of each reset alone in its section Resets.
+
+Timing leaves the preset and clear arcs out, so the hold of ``spi_cs_n``
+through the SPI flops that it clears is timed apart. ``make clear-arcs`` times
+it with the arcs enabled on every routed chip, at both corners, and fails on a
+negative slack. The margin is measured, not given by construction: in run
+signoff_3 the worst was +0.376 ns at the fast corner and +1.077 ns at the slow
+one. Hold repair keeps the arcs off. With them enabled in the chip's hold repair
+after the tree (run arcs_1), the resizer found 663 endpoints, inserted 7 buffers
+where it had inserted 1,308, and stopped with -1.588 ns left at the capture
+register's data input (RSZ-0064). The cause was not traced.
 
 
 Test
@@ -303,10 +313,10 @@ half of the 40 ns period as hold margin, and the retiming flop adds no shift
 cycle. ``make scan-links`` checks every such link with the 1 ns skew applied
 both ways.
 
-A tile has about 3,500 flops (see Sizes and margins), and each tile chain holds
-about 1,750 of them. The top's 4,400 flops give segments of about 550. A chain
-is then about 2,300 flops long and shifts in 2,300 x 40 ns = 92 us at 25 MHz.
-These lengths are estimates until scan insertion reports them.
+A tile has 3,945 flops (see Sizes and margins), in chains of 1,973 and 1,972.
+The top's flops give eight segments of 1,044 to 1,045 (run signoff_3), so a
+chain is about 3,017 flops long and shifts in about 3,017 x 40 ns = 121 us at
+25 MHz.
 
 
 Floorplan
@@ -334,7 +344,7 @@ core current. The chip's IR-drop analysis confirms the number of core supply
 pads.
 
 The four tiles stand in one column against the east side of the core,
-``u_tile0`` at the south, each 1,758.24 x 525.42 um with 30 um channels
+``u_tile0`` at the south, each 1,802.40 x 525.42 um with 30 um channels
 between them, in orientations alternating R0 and MX. Every tile signal pin except
 ``scan_out`` is on the west edge, centred, facing the band. The top logic
 fills a band 722 um wide on the west side, laid out along the data flow from
@@ -441,8 +451,8 @@ integrator            (2^23 - 1) x 512 = 4,294,966,784 < 2^32
 readout per frame     1.31 ms, one frame from 342 sweeps
 SRAM read register    1.33 ns of slack at the slow corner in the placed tile
 scan chains           tile: 1,973 and 1,972 flops; chip: eight top segments of
-                      1,029 to 1,037 flops, so chain k holds about 3,000 flops
-                      and a load takes about 120 us at 25 MHz
+                      1,044 to 1,045 flops (signoff_3), so chain k holds about
+                      3,017 flops and a load takes about 121 us at 25 MHz
 ====================  ==============================================================
 
 Utilization is the placed standard-cell area (fill, decap and tap cells

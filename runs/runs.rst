@@ -30,11 +30,14 @@ signoff_1 chip       chip   1b729c8    sign-off      -0.078     -0.15  +0.069 (f
 signoff_2 chip       chip   053997a    sign-off      +0.159     0      +0.050        0         1      68.2 %
 signoff_3 tile       tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
 signoff_3 chip       chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
+arcs_1               chip   e8ac9eb    repair        --         --     -1.588 (a)    --        --     --
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
 
 (+) with the routing stages' edits that were committed afterwards in 0f977e4.
 DRC is the sign-off deck's marker count.
+
+(a) func hold left by the repair, with preset and clear arcs enabled.
 
 (f) from the flow's own timing at the fast corner; the sign-off run's hold check passed.

@@ -1,0 +1,29 @@
+arcs_1: chip hold repair with the preset and clear arcs enabled
+===============================================================
+
+The chip was rebuilt from the clock tree of the signoff_3 build (flow of
+e8ac9eb) with one change: the hold repair of ``func`` after the tree, on the
+global route and in the routed ECO ran with ``sta_preset_clear_arcs_enabled``
+set, and setup repair without it. Eight threads. The run was stopped after the
+repair stage, because func hold was left unrepaired.
+
+==============================  ===================  ===================
+7_repair, func, both corners    signoff_3            arcs_1
+==============================  ===================  ===================
+worst hold before repair        -2.254 ns            -2.254 ns
+endpoints with hold misses      --                   663
+hold buffers inserted           1,308                7
+end of the func repair          repaired             RSZ-0064, -1.588 ns
+==============================  ===================  ===================
+
+From the repair log of arcs_1::
+
+    [INFO RSZ-0046] Found 663 endpoints with hold violations.
+          690 |       0 |     186 |            0 |    +0.1% |  -1.405 | -50.318 | u_capture.capture_data[23]_reg/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 7 hold buffers.
+
+The resizer inserted buffers in each pass and took most of them out again.
+The cause was not traced. Hold repair stays with the arcs off, and the hold of
+``spi_cs_n`` through the cleared SPI flops is left to ``make clear-arcs``,
+which measured +0.376 ns at the fast corner on the routed chip of signoff_3.
