@@ -7,7 +7,7 @@ CHIP_STAGES ?= synth,2_scan,place,cts,repair,groute_tree,9_route,9_eco,9_eco_shi
 CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
 CHECK_REMOVED = python3 flow/common/check_removed.py
 
-.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff images
+.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff handoff-selftest images
 
 # removed-cell counts of every stage at both levels
 removed-check:
@@ -33,9 +33,9 @@ signoff-chip:
 # the synthesized netlists, and those that read the chip's final database
 TILE_SCRIPTS := tile-check check-selftest removed-selftest scan-shift-tile scan-shift-selftest fourstate-tile \
 	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest chip-metal-fill-selftest unit unit-selftest \
-	bench-selftest
+	bench-selftest handoff-selftest
 CHIP_SCRIPTS := chip-check removed-check scan-shift-chip fourstate-chip fourstate-selftest flat-timing \
-	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict
+	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict cell-makeup
 SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL).spef CHIP_DB=$(CHIP_FINAL).odb \
 	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
@@ -64,28 +64,97 @@ signoff:
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
 
-# hand-off views of both levels
-handoff: tile
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/xcor_tile $(HANDOFF)/xcor_chip $(HANDOFF)/cells
+# Hand-off views of both levels
+# The views are written from the builds as they stand. The target starts no flow stage,
+# so that the tile's views never run ahead of a chip that was built from older ones.
+HANDOFF_WORK = $(HANDOFF)_work
+HANDOFF_TILE_SDC = $(TILE_ENV) REPORTS=$(HANDOFF_WORK) IN_DB=$(TILE)/9_final.odb SDC_FILES=$(TILE_SDC)
+HANDOFF_CHIP_ENV = $(CHIP_ENV) REPORTS=$(HANDOFF_WORK) THREADS=$(THREADS) IN_DB=$(CHIP_FINAL).odb
+CHECK_HANDOFF = python3 flow/common/check_handoff.py
+HANDOFF_VIEWS := \
+	xcor_tile/xcor_tile.gds xcor_tile/xcor_tile.lef xcor_tile/xcor_tile_slow.lib xcor_tile/xcor_tile_typ.lib \
+	xcor_tile/xcor_tile_fast.lib xcor_tile/xcor_tile.v xcor_tile/xcor_tile.spef xcor_tile/xcor_tile_func.sdc \
+	xcor_tile/xcor_tile_shift.sdc xcor_tile/removed_cells.csv \
+	xcor_chip/xcor_chip.gds xcor_chip/xcor_chip.lef xcor_chip/xcor_chip_slow.lib xcor_chip/xcor_chip_fast.lib \
+	xcor_chip/xcor_chip.v xcor_chip/xcor_chip.spef xcor_chip/xcor_chip_func.sdc xcor_chip/xcor_chip_shift.sdc \
+	xcor_chip/pad_order.csv xcor_chip/removed_cells.csv \
+	cells/approved.txt cells/dont_use.txt cells/removed.txt cells/cell_list.csv
+
+# run one hand-off session: name, command; its log and run time go to the work folder
+define handoff_session
+	@echo "handoff: $(1)"
+	@start=$$(date +%s); $(2) > $(HANDOFF_WORK)/$(1).log 2>&1; status=$$?; \
+	echo "$(1),$$(( $$(date +%s) - start ))" >> $(HANDOFF_WORK)/runtimes.csv; \
+	grep -E '^(abstract|sdc|pads):' $(HANDOFF_WORK)/$(1).log | sed 's/^/  /'; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(HANDOFF_WORK)/$(1).log; exit 1; fi
+endef
+
+# builds that the hand-off folder must neither hold nor lie in
+HANDOFF_KEPT = $(abspath $(TILE)) $(abspath $(or $(CHIP_BUILD),build/xcor_chip)) $(abspath $(CELLS))
+
+handoff:
+	@target="$(abspath $(HANDOFF))/"; case "$(CURDIR)/" in "$$target"*) echo "handoff: $(HANDOFF) holds the project"; exit 1 ;; esac; \
+	for kept in $(HANDOFF_KEPT); do case "$$kept/" in "$$target"*) echo "handoff: $(HANDOFF) holds $$kept"; exit 1 ;; esac; \
+		case "$$target" in "$$kept/"*) echo "handoff: $(HANDOFF) lies in $$kept"; exit 1 ;; esac; done
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK) && mkdir -p $(HANDOFF)/xcor_tile $(HANDOFF)/xcor_chip $(HANDOFF)/cells $(HANDOFF_WORK)
+	@echo "handoff: tile from $(TILE), chip from $(CHIP_FINAL).odb, to $(HANDOFF)"
 	cp $(TILE)/9_final.gds $(HANDOFF)/xcor_tile/xcor_tile.gds
 	cp $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib) $(HANDOFF)/xcor_tile/
 	cp $(TILE)/9_final.v $(HANDOFF)/xcor_tile/xcor_tile.v
 	cp $(TILE)/9_final.spef $(HANDOFF)/xcor_tile/xcor_tile.spef
 	cp $(TILE_REPORTS)/removed_cells.csv $(HANDOFF)/xcor_tile/removed_cells.csv
-	for mode in func shift; do \
-		$(TILE_ENV) IN_DB=$(TILE)/9_final.odb MODE=$$mode SDC_FILES=$(TILE_SDC) OUT_SDC=$(HANDOFF)/xcor_tile/xcor_tile_$$mode.sdc \
-			$(OPENROAD) flow/common/write_mode_sdc.tcl > $(HANDOFF)/xcor_tile/sdc_$$mode.log || exit 1; \
-	done
+	$(call handoff_session,tile_sdc_func,$(HANDOFF_TILE_SDC) MODE=func OUT_SDC=$(HANDOFF)/xcor_tile/xcor_tile_func.sdc \
+		$(OPENROAD) flow/common/write_mode_sdc.tcl)
+	$(call handoff_session,tile_sdc_shift,$(HANDOFF_TILE_SDC) MODE=shift OUT_SDC=$(HANDOFF)/xcor_tile/xcor_tile_shift.sdc \
+		$(OPENROAD) flow/common/write_mode_sdc.tcl)
 	cp $(CELLS)/approved.txt $(CELLS)/dont_use.txt $(CELLS)/removed.txt $(CELLS)/cell_list.csv $(HANDOFF)/cells/
-	@[ -f $(CHIP_FINAL).odb ] || { echo "handoff: no chip database at $(CHIP_FINAL).odb"; exit 1; }
 	cp $(CHIP_FINAL).gds $(HANDOFF)/xcor_chip/xcor_chip.gds
 	cp $(CHIP_FINAL).v $(HANDOFF)/xcor_chip/xcor_chip.v
 	cp $(CHIP_FINAL).spef $(HANDOFF)/xcor_chip/xcor_chip.spef
 	cp $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
-	cp sdc/xcor_chip.sdc $(HANDOFF)/xcor_chip/xcor_chip_func.sdc
-	cp sdc/xcor_chip_shift.sdc $(HANDOFF)/xcor_chip/xcor_chip_shift.sdc
-	IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv $(OPENROAD) flow/common/pad_order.tcl
+	$(call handoff_session,chip_pad_order,IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv \
+		$(OPENROAD) flow/common/pad_order.tcl)
+	$(call handoff_session,chip_lef,$(HANDOFF_CHIP_ENV) VIEW=lef OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip.lef \
+		$(OPENROAD) flow/chip/abstract.tcl)
+	$(call handoff_session,chip_sdc_func,$(HANDOFF_CHIP_ENV) VIEW=sdc MODE=func \
+		OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip_func.sdc $(OPENROAD) flow/chip/abstract.tcl)
+	$(call handoff_session,chip_sdc_shift,$(HANDOFF_CHIP_ENV) VIEW=sdc MODE=shift \
+		OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip_shift.sdc $(OPENROAD) flow/chip/abstract.tcl)
+	$(call handoff_session,chip_model_slow,$(HANDOFF_CHIP_ENV) VIEW=lib CORNERS=slow SPEF=$(CHIP_FINAL).spef \
+		OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip_slow.lib $(OPENROAD) flow/chip/abstract.tcl)
+	$(call handoff_session,chip_model_fast,$(HANDOFF_CHIP_ENV) VIEW=lib CORNERS=fast SPEF=$(CHIP_FINAL).spef \
+		OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip_fast.lib $(OPENROAD) flow/chip/abstract.tcl)
+	@awk -F, '{ printf "handoff: %-16s %4d s\n", $$1, $$2 }' $(HANDOFF_WORK)/runtimes.csv
+	$(CHECK_HANDOFF) $(HANDOFF) $(HANDOFF_VIEWS)
 	@echo "handoff: views in $(HANDOFF)"
+
+# The check must fail on a complete folder once views are removed, emptied or left without arcs
+HANDOFF_SELFTEST := build/handoff_selftest
+
+handoff-selftest: flow/common/check_handoff.py tests/cases/handoff/faults.txt tests/cases/handoff/model.lib \
+		tests/cases/handoff/no_arcs.lib
+	@rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	@echo "handoff-selftest: a complete folder of stand-in views"
+	@for view in $(HANDOFF_VIEWS); do mkdir -p $(HANDOFF_SELFTEST)/views/$$(dirname $$view); \
+		case $$view in *.lib) cp tests/cases/handoff/model.lib $(HANDOFF_SELFTEST)/views/$$view ;; \
+			*) echo "stand-in for $$view" > $(HANDOFF_SELFTEST)/views/$$view ;; esac; done
+	@$(CHECK_HANDOFF) $(HANDOFF_SELFTEST)/views $(HANDOFF_VIEWS) > $(HANDOFF_SELFTEST)/complete.log || \
+		{ echo "handoff-selftest: the check failed the complete folder"; grep FAIL $(HANDOFF_SELFTEST)/complete.log; exit 1; }
+	@echo "handoff-selftest: the faults of tests/cases/handoff/faults.txt"
+	@grep -Ev '^(#|$$)' tests/cases/handoff/faults.txt | while read fault view message; do \
+		echo "  $$fault $$view"; \
+		case $$fault in missing) rm $(HANDOFF_SELFTEST)/views/$$view ;; \
+			empty) : > $(HANDOFF_SELFTEST)/views/$$view ;; \
+			no_arcs) cp tests/cases/handoff/no_arcs.lib $(HANDOFF_SELFTEST)/views/$$view ;; \
+			*) echo "handoff-selftest: unknown fault $$fault"; exit 1 ;; esac; done
+	@if $(CHECK_HANDOFF) $(HANDOFF_SELFTEST)/views $(HANDOFF_VIEWS) > $(HANDOFF_SELFTEST)/faulty.log; then \
+		echo "handoff-selftest: the check passed the faulty folder"; exit 1; fi
+	@grep -Ev '^(#|$$)' tests/cases/handoff/faults.txt | while read fault view message; do \
+		grep -qx "FAIL $$view: $$message" $(HANDOFF_SELFTEST)/faulty.log || \
+			{ echo "handoff-selftest: no failure '$$message' for $$view"; cat $(HANDOFF_SELFTEST)/faulty.log; exit 1; }; done
+	@faults=$$(grep -Evc '^(#|$$)' tests/cases/handoff/faults.txt); failed=$$(grep -c '^FAIL' $(HANDOFF_SELFTEST)/faulty.log); \
+		if [ $$faults -ne $$failed ]; then echo "handoff-selftest: $$failed failures for $$faults faults"; exit 1; fi; \
+		echo "handoff-selftest: the check failed on all $$faults faulty views"
 
 # layout pictures from the GDS of each level
 LYP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

@@ -1,0 +1,20 @@
+library (handoff_selftest) {
+  time_unit : "1ns";
+  capacitive_load_unit (1,pF);
+  cell ("xcor_chip") {
+    pin("clk_core") {
+      direction : input;
+      clock : true;
+    }
+    pin("spi_miso") {
+      direction : output;
+      timing() {
+        related_pin : "clk_core";
+        timing_type : rising_edge;
+        cell_rise(scalar) {
+          values("1.0");
+        }
+      }
+    }
+  }
+}
