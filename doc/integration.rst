@@ -963,10 +963,10 @@ Hand-off views
      - ``xcor_chip/xcor_chip.gds``
    * - chip
      - abstract
-     - ``xcor_chip/xcor_chip.lef``, being added
+     - ``xcor_chip/xcor_chip.lef``
    * - chip
      - timing, slow and fast
-     - ``xcor_chip/xcor_chip_slow.lib``, ``xcor_chip_fast.lib``, being added
+     - ``xcor_chip/xcor_chip_slow.lib``, ``xcor_chip_fast.lib``
    * - chip
      - netlist
      - ``xcor_chip/xcor_chip.v``
@@ -986,6 +986,24 @@ Hand-off views
      - approved, excluded and removed cells, and the cell list
      - ``cells/approved.txt``, ``dont_use.txt``, ``removed.txt``,
        ``cell_list.csv``
+
+The target writes every view from the build as it stands and starts no flow
+stage, so run it after ``make signoff``. It fails when a view is missing or
+empty, or when a timing model has no arcs.
+
+The chip's abstract gives the 3,220 um outline, the 81 bond pads as 70 x 70 um
+pins on TopMetal2, and blockages on Metal1 to TopMetal2 over the rest of the
+die. The chip's timing models are written by OpenROAD's ``write_timing_model``
+from the routed chip and its extracted parasitics, one corner a session. Their
+pins are the bond pads, and every arc includes the pad cell's own delay. The
+models are for ``func``: ``test_mode``, ``scan_en`` and ``scan_in`` carry no
+arcs, and the ``scan_out`` arcs mean something only in shift. Inputs are
+modelled with an ideal edge at the bond pad, so you must add your driver's edge
+and trace delay. The arcs carry neither the 5 % on-chip derates nor the clock
+uncertainties of the chip's constraints. Each output has one clock-to-output
+arc tabulated from 1 to 15 pF, beyond the pad's own limit of 2.1 pF at the slow
+corner, which the model does not carry. ``rst_n`` appears only as a setup arc
+to each clock, from its 7.5 ns maximum delay.
 
 
 Known limitations and open items
@@ -1026,7 +1044,5 @@ The runs also leave these limitations:
      - signoff_3
    * - Only the shift of the scan chains is specified and checked.
      - signoff_3
-   * - The chip's abstract and timing views are not yet part of the hand-off.
-     - ``make handoff``
    * - Below 342 sweeps a frame cannot be read completely within the frame.
      - interface specification, Reading a frame
