@@ -135,7 +135,7 @@ $(TILE)/7_groute.odb: $(TILE)/6_cts.odb flow/tile/groute.tcl flow/common/layout_
 	$(call tile_stage,flow/tile/groute.tcl,7_groute,IN_DB=$< OUT_DB=$@ CORNERS="slow fast")
 	$(call count_removed,$@,7_groute)
 
-$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl flow/tile/antenna_rounds.tcl $(TILE_COMMON)
+$(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl flow/tile/finish_route.tcl flow/common/antenna_rounds.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/route.tcl,8_route,IN_DB=$< OUT_DB=$@)
 	$(call count_removed,$@,8_route)
 
@@ -143,7 +143,7 @@ $(TILE)/8_route.odb: $(TILE)/7_groute.odb flow/tile/route.tcl flow/tile/antenna_
 $(TILE)/8_route.spef: $(TILE)/8_route.odb flow/tile/extract.tcl flow/common/platform.tcl
 	$(call tile_stage,flow/tile/extract.tcl,8_extract,IN_DB=$< OUT_SPEF=$@)
 
-$(TILE)/8_hold.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/hold.tcl flow/tile/antenna_rounds.tcl $(TILE_COMMON)
+$(TILE)/8_hold.odb: $(TILE)/8_route.odb $(TILE)/8_route.spef flow/tile/hold.tcl flow/tile/finish_route.tcl flow/common/antenna_rounds.tcl $(TILE_COMMON)
 	$(call tile_stage,flow/tile/hold.tcl,8_hold,IN_DB=$< SPEF=$(TILE)/8_route.spef OUT_DB=$@ CORNERS="slow fast")
 	$(call count_removed,$@,8_hold)
 
@@ -189,7 +189,7 @@ CHECK_BUILD := build/targets
 CHECK_OPENROAD = openroad -no_init -no_splash -threads 2 -exit
 CHECK_CHIP := $(or $(CHIP_BUILD),build/xcor_chip)
 
-.PHONY: tile-check chip-check check-selftest
+.PHONY: tile-check chip-check chip-check-selftest check-selftest
 
 # the tile stages read their settings
 $(TILE)/2_floorplan.odb $(TILE)/5_place.odb $(TILE)/7_groute.odb: flow/tile/settings.tcl
@@ -201,13 +201,42 @@ define check_level
 	IN_DB=$(1) TARGETS=$(2) GROUTE_DB=$$route $(CHECK_OPENROAD) $(CHECK) | tee $(CHECK_BUILD)/$(3).log
 endef
 
-tile-check: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl flow/tile/settings.tcl
+tile-check: $(TILE)/5_place.odb $(CHECK) flow/common/chain_trace.tcl flow/tile/targets.tcl flow/tile/settings.tcl
 	$(call check_level,$<,flow/tile/targets.tcl,tile_check,$(TILE)/7_groute.odb)
 
-# The chip check reads an existing chip placement and never starts the chip flow.
-chip-check: $(CHECK) flow/chip/targets.tcl
+# The chip check reads the chip's placement, global route and routed database as
+# they stand and never starts the chip flow. Each of them must exist, so the check
+# fails rather than skips a stage that was not built.
+CHIP_CHECK_INPUTS = IN_DB=$(CHECK_CHIP)/4_place.odb TARGETS=flow/chip/targets.tcl
+
+chip-check: $(CHECK) flow/common/chain_trace.tcl flow/chip/targets.tcl
 	@[ -f $(CHECK_CHIP)/4_place.odb ] || { echo "chip-check: no chip placement at $(CHECK_CHIP)/4_place.odb"; exit 1; }
-	$(call check_level,$(CHECK_CHIP)/4_place.odb,flow/chip/targets.tcl,chip_check,$(CHECK_CHIP)/5_groute.odb)
+	@mkdir -p $(CHECK_BUILD)
+	$(CHIP_CHECK_INPUTS) GROUTE_DB=$(CHECK_CHIP)/8_groute.odb FINAL_DB=$(CHECK_CHIP)/6_final.odb \
+		$(CHECK_OPENROAD) $(CHECK) | tee $(CHECK_BUILD)/chip_check.log
+
+# run the chip check on a faulty input: name, global route, routed database, the target it must fail
+define expect_chip_violation
+	@echo "chip-check-selftest: $(1)"
+	@log=$(CHECK_BUILD)/selftest_chip_$(1).log; \
+	$(CHIP_CHECK_INPUTS) GROUTE_DB=$(2) FINAL_DB=$(3) $(CHECK_OPENROAD) $(CHECK) > $$log; status=$$?; \
+	grep -E '^(FAIL $(4):|routed: (net|port) )' $$log | cut -c 1-160 | sed 's/^/  /'; \
+	if [ $$status -eq 0 ]; then echo "chip-check-selftest: $(1) passed the check"; exit 1; fi; \
+	if ! grep -q '^FAIL $(4):' $$log || ! grep -q '^check: .* violated' $$log; then \
+		echo "chip-check-selftest: $(1) did not fail on $(4)"; tail -n 3 $$log; exit 1; fi
+endef
+
+chip-check-selftest: $(CHECK) flow/common/chain_trace.tcl flow/chip/targets.tcl tests/cases/targets/chip_faults.tcl
+	@[ -f $(CHECK_CHIP)/6_final.odb ] || { echo "chip-check-selftest: no routed chip at $(CHECK_CHIP)/6_final.odb"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)
+	@echo "chip-check-selftest: writing faulty copies of $(CHECK_CHIP)/6_final.odb"
+	@IN_DB=$(CHECK_CHIP)/6_final.odb OUT_DIR=$(CHECK_BUILD) $(CHECK_OPENROAD) tests/cases/targets/chip_faults.tcl \
+		| tee $(CHECK_BUILD)/selftest_chip_faults.log | sed 's/^/  /'
+	$(call expect_chip_violation,wire_topmetal2,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_wire_topmetal2.odb,routed)
+	$(call expect_chip_violation,pin_off_pad,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_pin_off_pad.odb,routed)
+	$(call expect_chip_violation,final_missing,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_no_final.odb,routed)
+	$(call expect_chip_violation,groute_missing,$(CHECK_BUILD)/chip_no_groute.odb,$(CHECK_CHIP)/6_final.odb,routing)
+	@echo "chip-check-selftest: the check failed on all 4 faulty inputs"
 
 # run the check on a faulty input: name, database, targets, global route, the target it must fail
 define expect_violation
@@ -220,7 +249,7 @@ define expect_violation
 		echo "check-selftest: $(1) did not fail on $(5)"; tail -n 3 $$log; exit 1; fi
 endef
 
-check-selftest: $(TILE)/5_place.odb $(CHECK) flow/tile/targets.tcl tests/cases/targets/tile_faults.tcl \
+check-selftest: $(TILE)/5_place.odb $(CHECK) flow/common/chain_trace.tcl flow/tile/targets.tcl tests/cases/targets/tile_faults.tcl \
 		tests/cases/targets/tile_low_window.tcl
 	@mkdir -p $(CHECK_BUILD)
 	@echo "check-selftest: writing faulty copies of $<"

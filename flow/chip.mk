@@ -134,7 +134,7 @@ $(CHIP_BUILD)/8_groute.odb: $(CHIP_BUILD)/7_repair.odb flow/chip/route_global.tc
 	@grep -E '^(overflow:|worst slack|band utilization:|count_removed:)|RSZ-00(32|59|60|62|64)' $(CHIP_BUILD)/logs/8_groute_shift.log
 	$(call chip_timing,8_groute,$@,global_routing)
 
-$(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/finish_route.tcl flow/chip/timing.tcl \
+$(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl flow/chip/timing.tcl \
 		$(CHIP_DEPENDS)
 	$(call chip_stage,9_route,$(CHIP_ENV) \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_route.log flow/chip/route.tcl > /dev/null)
@@ -142,7 +142,7 @@ $(CHIP_BUILD)/9_route.odb: $(CHIP_BUILD)/8_groute.odb flow/chip/route.tcl flow/c
 	$(call chip_timing,9_route,$@,spef)
 
 # Slew, setup and hold are repaired once more on the extracted wiring, and the changed nets routed again.
-$(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/chip/timing.tcl \
+$(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl flow/chip/timing.tcl \
 		$(CHIP_DEPENDS)
 	$(call chip_stage,9_eco,$(CHIP_ENV) CORNERS="slow fast" \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco.log flow/chip/eco.tcl > /dev/null)
@@ -150,7 +150,7 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/e
 	$(call chip_timing,9_eco,$@,spef)
 
 # Hold is repaired once more in shift on the extracted wiring, which func's repair leaves out.
-$(CHIP_BUILD)/9_eco_shift.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/eco_shift.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl \
+$(CHIP_BUILD)/9_eco_shift.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/eco_shift.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl \
 		flow/chip/timing.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
 	$(call chip_stage,9_eco_shift,$(CHIP_ENV) CORNERS="slow fast" \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco_shift.log flow/chip/eco_shift.tcl > /dev/null)

@@ -16,7 +16,7 @@ define scan_links_check
 endef
 
 # hold at every link between clocks, slow and fast, one session a corner
-scan-links: $(SCAN_LINKS_CHECK)
+scan-links: $(SCAN_LINKS_CHECK) flow/common/chain_trace.tcl
 	@[ -f $(CHIP_DB) ] || { echo "scan-links: no chip database at $(CHIP_DB)"; exit 1; }
 	@mkdir -p $(SCAN_LINKS_BUILD)
 	@status=0; for corner in slow fast; do \
@@ -28,7 +28,7 @@ scan-links: $(SCAN_LINKS_CHECK)
 
 # The check must fail on a copy of the database with one retiming flop removed and its
 # link joined straight through.
-scan-links-selftest: $(SCAN_LINKS_CHECK) $(SCAN_LINKS_FAULT)
+scan-links-selftest: $(SCAN_LINKS_CHECK) flow/common/chain_trace.tcl $(SCAN_LINKS_FAULT)
 	@[ -f $(CHIP_DB) ] || { echo "scan-links-selftest: no chip database at $(CHIP_DB)"; exit 1; }
 	@mkdir -p $(SCAN_LINKS_BUILD)/selftest
 	@echo "scan-links-selftest: removing a retiming flop from $(CHIP_DB)"

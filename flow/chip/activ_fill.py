@@ -3,10 +3,8 @@
 # Run as: klayout -b -r activ_fill.py -rd step=proxy -rd source=GDS -rd out=PROXY
 #         klayout -b -r activ_fill.py -rd step=merge -rd source=GDS -rd fill=FILLED_PROXY -rd out=GDS
 #
-# The kit's Activ and GatPoly fill runs flat over every shape of the die, which did not
-# end within half an hour on a die of 3 mm. It runs here on a proxy of the die instead,
-# which holds the seal ring's boundary and, as the fill's keep-out, the outline of every
-# cell grown by the largest of the fill's spacing rules.
+# The kit's fill runs flat over every shape and did not end within half an hour on this die,
+# so it runs on a proxy of the seal ring and the cell outlines grown by the fill's spacing.
 import sys
 
 import pya

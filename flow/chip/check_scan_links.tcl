@@ -1,6 +1,7 @@
 # Scan link hold check across clocks
 
 source flow/chip/setup.tcl
+source flow/common/chain_trace.tcl
 
 set corner [env_or CORNERS slow]
 if {[llength $corner] != 1} {
@@ -23,8 +24,8 @@ read_db $::env(IN_DB)
 set_parasitics
 set block [ord::get_db_block]
 
-# Find the clock port behind a net, through pads, buffers, inverters and clock gates
-# Returns the port and the number of inversions, or an empty list.
+# Find a net's clock port
+# Returns the port and 1 for an inverted clock, or an empty list.
 proc clock_source {net} {
     set inversions 0
     for {set depth 0} {$depth < 64} {incr depth} {
@@ -54,7 +55,8 @@ proc clock_source {net} {
     return {}
 }
 
-# Name an element's clock: port, with "/fall" for an inverted one
+# Name an element's clock
+# An inverted clock is named after its port with "/fall".
 array set clock_of_net {}
 proc element_clock {inst} {
     if {[[$inst getMaster] isBlock]} {
@@ -76,47 +78,9 @@ proc element_clock {inst} {
     return $::clock_of_net([$net getId])
 }
 
-# Follow a scan net through pads, buffers and inverters to the next scan inputs
-# A scan input is a scan flop's SCD, the D of a plain flop (a retiming flop), a tile's
-# scan_in or a scan_out port.
-proc next_elements {start} {
-    set found {}
-    set nets [list $start]
-    set seen [dict create]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        if {[dict exists $seen [$net getId]]} continue
-        dict set seen [$net getId] 1
-        foreach bterm [$net getBTerms] {
-            if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            set pin [[$iterm getMTerm] getName]
-            if {[$master isBlock]} {
-                if {[string match scan_in* $pin]} { lappend found [list tile $iterm] }
-                continue
-            }
-            set scan_flop [expr {[$master findMTerm SCD] ne "NULL"}]
-            if {[$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
-                if {$pin eq "SCD" || $pin eq "D" && !$scan_flop} { lappend found [list flop $iterm] }
-                continue
-            }
-            set signals [lsearch -all -inline -not -exact [lmap mterm [$master getMTerms] {
-                expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : ""}}] ""]
-            if {[llength $signals] != 2} continue
-            set other [$inst findITerm [lindex [lsearch -all -inline -not -exact $signals $pin] 0]]
-            if {[$other getIoType] ne "INPUT" && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-        }
-    }
-    return $found
-}
-
 # Trace the chains from the scan_in pads
 # Each element is {name, clock, data pin, clock pin, kind}, and a tile stands for its chain.
+set scan_outputs [lsearch -all -inline [lmap bterm [$block getBTerms] {$bterm getName}] scan_out*]
 set chains {}
 set faults {}
 set unknown_clocks {}
@@ -130,7 +94,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set elements {}
     set seen [dict create]
     while 1 {
-        set next [next_elements $net]
+        set next [scan_successors $net $scan_outputs]
         if {[llength $next] != 1} {
             lappend faults "scan_in\[$chain\] [expr {[llength $next] ? "forks" : "breaks"}] after [llength $elements] elements"
             break
@@ -151,7 +115,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         dict set seen $name 1
         set clock [element_clock $inst]
         if {$clock eq ""} { lappend unknown_clocks $name }
-        if {$kind eq "tile"} {
+        if {$kind eq "partition"} {
             set data_pin "$name/[[$object getMTerm] getName]"
             set clock_pin "$name/clk"
             set output [$inst findITerm [string map {scan_in scan_out} [[$object getMTerm] getName]]]
@@ -173,7 +137,7 @@ if {[llength $unknown_clocks]} {
     lappend faults "[llength $unknown_clocks] chain elements have no clock port behind them ([join [lrange $unknown_clocks 0 2] {, }])"
 }
 
-# List the links where the clock port or its edge changes
+# List the clock and edge changes
 # A change of port is exposed to the tester's pin skew. A change of edge on one port is
 # the step into a retiming flop, listed to show its half-period margin.
 set links {}
@@ -185,7 +149,7 @@ foreach elements $chains {
         if {[lindex $element 4] eq "flop"} { dict incr counts [lindex $element 1] }
     }
     set ports [lsort -unique [lmap element $elements {lindex [split [lindex $element 1] /] 0}]]
-    set tiles [lmap element [lsearch -all -inline -index 4 -exact $elements tile] {lindex $element 2}]
+    set tiles [lmap element [lsearch -all -inline -index 4 -exact $elements partition] {lindex $element 2}]
     puts "scan links: chain $index, [llength $elements] elements, flops by clock [lsort -stride 2 $counts], then [join $tiles {, }]"
     if {[llength $ports] > 1} { incr mixed_chains }
     foreach launch [lrange $elements 0 end-1] capture [lrange $elements 1 end] {
@@ -217,14 +181,15 @@ if {$parasitics eq "extraction"} {
     estimate_parasitics -placement
 }
 
-# Slack of one link, min or max, or "" when no path is timed
+# Time one link
+# Returns "" when no path is timed.
 proc link_slack {launch capture side} {
     set paths [find_timing_paths -path_delay $side -from [get_pins [lindex $launch 3]] -to [get_pins [lindex $capture 2]]]
     if {[llength $paths] == 0} { return "" }
     return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-# Take hold and setup at every link with no skew, then with each clock pin early and late
+# Time every link under skew
 # Moving one pin at a time by the full skew covers every pair of pins that differ by it.
 set scenarios [list {none 0.0}]
 foreach port $clock_ports {
@@ -314,7 +279,7 @@ foreach key [lsort [dict keys $pairs "* count"]] {
 }
 close $report
 
-# Fail on a negative or untimed link, on a broken trace, or on mixed chains without links
+# Give the verdict
 if {$mixed_chains && $crossings == 0} {
     lappend faults "$mixed_chains chains hold more than one clock, but no link between clocks was found"
 }

@@ -34,12 +34,10 @@ set tile_lib [lsearch -inline [string map {CORNER slow} $::env(EXTRA_LIBS)] *xco
 set tile_insertion [tile_insertion $tile_lib]
 puts [format "clock tree: tile insertion delay %.3f ns at the slow corner" $tile_insertion]
 
-# Take the tiles' and the SRAMs' clock pins off the tree
-# The tree builder gives every block and clock gate one pin arrival, whatever lies
-# behind the pin, which left the tiles' registers 0.6 ns after the top's. These pins
-# are hung on the built tree where their registers meet the top's mean arrival. The
-# SRAMs sample their inputs about 0.7 ns after their clock at the slow corner
-# (negative setup, 0.85 ns hold), so they are clocked 0.6 ns ahead of the mean.
+# Set the macro clock pins aside
+# The tree builder gives a block pin one arrival whatever lies behind it, which left the
+# tiles' registers 0.6 ns late, so these pins are hung on the built tree instead. The SRAMs
+# sample about 0.7 ns after their clock at the slow corner, so they are clocked 0.6 ns early.
 set sram_lead 0.6
 set set_aside {}
 foreach inst [$block getInsts] {
@@ -74,7 +72,8 @@ read_constraints $::env(CHIP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Find the clock arrival at a pin, rise edge, midway between early and late
+# Find a pin's clock arrival
+# The rise arrival is taken midway between early and late.
 proc pin_arrival {name} {
     sta::worst_slack_cmd max
     set vertex [lindex [[lindex [get_pins $name] 0] vertices] 0]
@@ -85,7 +84,7 @@ proc pin_arrival {name} {
     return [sta::time_sta_ui [lindex [dict get $arrivals clk_core] 1]]
 }
 
-# Find the driver of a net
+# Find a net's driver
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -95,7 +94,7 @@ proc net_driver {net} {
     return ""
 }
 
-# Collect the nets below a root that buffers alone reach
+# Collect a root's buffered nets
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -116,7 +115,7 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Find the registers that a clock gate clocks, through buffers
+# Find a clock gate's registers
 proc gate_registers {gate} {
     set registers {}
     foreach net [tree_nets [[$gate findITerm GCLK] getNet]] {
@@ -129,9 +128,9 @@ proc gate_registers {gate} {
     return $registers
 }
 
-# Measure each clock gate's insertion delay, from its pin to the mean of its registers
-# Gates whose registers lie more than 0.15 ns after the mean of the others are hung
-# again like the macros above, and the mean of the rest becomes the target.
+# Measure clock gate insertion delays
+# A gate whose registers lie more than 0.15 ns after the others' mean is hung again like
+# the macros, and the mean of the rest becomes the target.
 set arrivals [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
     set iterm [sta::sta_to_db_pin $pin]
@@ -183,12 +182,9 @@ foreach gate $moved {
         [llength $registers] $registers_mean $insertion]
 }
 
-# Rank the tree nets from which a tap buffer would bring a set-aside instance's pins to
-# their target
-# The tap buffer stands beside the net's driver and drives the wire to the pins, so the
-# tree sees one more buffer input only. A net qualifies if it stays within the fanout
-# limit of 8. The arrival is estimated from the driver's arrival, the buffer and the
-# wire length, which orders the nets well enough for the timed trials below.
+# Rank tree nets for a tap
+# A tap buffer beside the net's driver adds one load within the fanout limit of 8. Its
+# arrival is estimated from the driver and the wire length, which only orders the trials.
 proc rank_nets {nets pins target} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [[lindex $pins 0] getAvgXY] found x y
@@ -207,8 +203,8 @@ proc rank_nets {nets pins target} {
     return [lsort -real -index 0 $ranked]
 }
 
-# Put a tap buffer on a tree net, beside its driver
-# Its output net takes another name than the buffer, since Verilog readers reject both alike.
+# Add a tap buffer
+# Its output net is named apart from the buffer, since Verilog readers reject both alike.
 proc move_tap {tap net} {
     [$tap findITerm A] connect $net
     lassign [[net_driver $net] getAvgXY] found x y
@@ -216,9 +212,9 @@ proc move_tap {tap net} {
     $tap setPlacementStatus PLACED
 }
 
-# Hang the set-aside pins on tap buffers, checking each choice on the timed tree
-# Every round moves each unsettled tap to its next-ranked net and times the tree once.
-# A tap keeps the best net found, and is settled once within 40 ps of its target.
+# Hang the set-aside pins on taps
+# Each round moves every unsettled tap to its next net and times the tree once. A tap
+# keeps its best net and is settled within 40 ps of its target.
 set nets [tree_nets [[[$block findInst u_pad_clk_core] findITerm p2c] getNet]]
 set tap_master [[ord::get_db] findMaster sg13g2_buf_16]
 set trials {}
@@ -281,7 +277,7 @@ foreach trial $trials {
         [lindex $best 2] $target]
 }
 
-# Delay the taps that stay early with one more buffer at a time
+# Delay the early taps
 # A far macro can find no tree net late enough within reach of its pins.
 set ends [lmap trial $trials {list [lindex $trial 0] [lindex $trial 1] [lindex $trial 2]}]
 for {set round 0} {$round < 3} {incr round} {
@@ -326,10 +322,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 
-# Hang each register that the tree builder left on a trunk net behind a buffer of its own
-# A trunk net is one that drives the tree's own buffers. The tree builder left registers
-# on such nets, up to 500 um from their driver, where their clock pins saw 241 ps of slew
-# at the typical corner; a leaf buffer beside the register gives it a leaf's slew.
+# Buffer registers on trunk nets
+# The tree builder left registers on nets that drive its buffers, up to 500 um away with
+# 241 ps of clock slew, so each gets a leaf buffer of its own.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 set lifted 0
 foreach net [$block getNets] {
@@ -362,12 +357,10 @@ foreach net [$block getNets] {
 }
 puts "clock tree: $lifted registers moved off trunk nets"
 
-# Give the sample and SPI clocks the core's insertion delay
-# Shift mode times the three clock pins as one clock against a port skew limit, and the
-# trees of clk_sample and spi_sck reached their registers 1.8 and 1.4 ns before the mean
-# of clk_core, whose tree is balanced to the tiles' insertion delay. A chain of buffers
-# between each pad and its tree adds the difference: four first, to measure one buffer's
-# delay, then as many as the rest needs.
+# Delay the sample and SPI clocks
+# Shift mode times the three clock pins as one clock, and the clk_sample and spi_sck trees
+# arrived 1.8 and 1.4 ns before clk_core's. Buffers between each pad and its tree add the
+# difference, four first to measure one buffer's delay.
 proc delay_root {clock count} {
     set block [ord::get_db_block]
     set pad_pin [[$block findInst u_pad_$clock] findITerm p2c]

@@ -3,7 +3,7 @@
 source flow/chip/setup.tcl
 source flow/chip/eco_common.tcl
 
-# Time the routed chip on its extracted wiring at both corners
+# Time the routed chip
 load_chip_stage $build/9_route.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SDC)
@@ -18,7 +18,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 eco_record
 
-# Split clock nets over the fanout limit of 8 between their driver and a copy of it
+# Split clock nets over fanout 8
 # The tree builder gave two clock gates' roots 16 loads each.
 set split 0
 foreach net [$block getNets] {
@@ -50,16 +50,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $split clock nets split"
 
-# Repair slew, capacitance and fanout, setup and hold at both corners
+# Repair design rules and timing
 eco_start
 buffer_slew_violators sg13g2_buf_4
 buffer_slow_path_wires 0.1 0.8 sg13g2_buf_4
 
-# Fanout and slew buffers from buf_4 up
-# repair_design sizes the buffers that it adds by wire load models here, so that a buf_2
-# split of the reset tree's 16-load buf_8 net drove 0.36 and 0.20 pF of routed wire, and
-# the clock gate after it missed setup by 0.492 ns at the slow corner (this build's first
-# ECO with slow-wire buffering).
+# Buffer from buf_4 up
+# repair_design sizes its buffers by wire load models here, and a buf_2 in the reset tree
+# drove 0.36 pF of routed wire, so the clock gate after it missed setup by 0.492 ns.
 set_dont_use [get_lib_cells */sg13g2_buf_2]
 repair_design
 unset_dont_use [get_lib_cells */sg13g2_buf_2]
@@ -67,7 +65,7 @@ repair_timing -setup -setup_margin 0.05 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 eco_legalize
 
-# Route the changed nets, repair antennas, check and write
+# Reroute, repair antennas and write
 set stage 9_eco
 set drc_report $::env(REPORTS)/9_eco_drc.rpt
 eco_reroute $drc_report

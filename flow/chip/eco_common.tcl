@@ -1,7 +1,6 @@
-# Steps shared by the chip's routed ECO stages
-# Sourced after setup.tcl, with the stage's database, constraints and SPEF loaded.
+# Chip ECO steps
 
-# Every net's pins, to find what a repair changes
+# List a net's pins
 proc net_pins {net} {
     set pins {}
     foreach iterm [$net getITerms] {
@@ -10,7 +9,7 @@ proc net_pins {net} {
     return [lsort $pins]
 }
 
-# Record every instance and every signal and clock net's pins before the repair
+# Record instances and net pins
 proc eco_record {} {
     set block [ord::get_db_block]
     set ::eco_instances [dict create]
@@ -25,7 +24,7 @@ proc eco_record {} {
     }
 }
 
-# Open the routed wiring for incremental global routing, with the route stage's adjustments
+# Open incremental global routing
 proc eco_start {} {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
@@ -33,12 +32,9 @@ proc eco_start {} {
     global_route -start_incremental
 }
 
-# Buffer each net whose slew the timer finds over its limit on the extracted wiring
+# Buffer the timer's slew violators
 # repair_design judges a routed net by its own estimate (EST-0027), and it left a nand3_1
-# driving 578 um of wire, 3.83 ns against its limit of 2.51 ns at the slow corner (run
-# signoff_2). Each net that the timer reports gets a buffer beside its driver, which then
-# drives the wire. Pins of pads are left out, since their slews are judged against the
-# board's load; so are clock nets, which the tree stages own.
+# driving 578 um at 3.83 ns against a 2.51 ns limit. Pad pins and clock nets are skipped.
 proc buffer_slew_violators {buffer_cell} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -no_line_splits
@@ -84,14 +80,10 @@ proc buffer_slew_violators {buffer_cell} {
     puts "eco: $reported slew violations reported, $inserted nets buffered"
 }
 
-# Buffer the slow wires on the paths that come within the margin of missing setup
-# repair_timing in a routed ECO times the nets that it edits by wire load models
-# (EST-0027), so it does not buffer a weak driver's long wire. On the routed chip of run
-# signoff_3, a delay slot's valid flop, a nand3_1 and a nor3_2 drove 0.22, 0.12 and
-# 0.17 pF with slews of 1.4 to 1.8 ns, and that path missed setup by 0.077 ns at the slow
-# corner, where repair_timing only swapped pins. Each output on such a path whose slew
-# reaches the limit gets a buffer beside it, which then drives the wire. Pads and clock
-# nets are left alone, as in buffer_slew_violators.
+# Buffer slow wires near setup
+# repair_timing times the nets it edits by wire load models (EST-0027), so it left drivers
+# of 0.12 to 0.22 pF at 1.4 to 1.8 ns on a path 0.077 ns short of setup. Pads and clock
+# nets are skipped.
 proc buffer_slow_path_wires {margin slew_limit buffer_cell} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -144,8 +136,7 @@ proc eco_legalize {} {
     check_placement -verbose
 }
 
-# Free the wiring of every net whose pins changed or that reaches a resized or moved
-# cell, and route those nets again
+# Reroute the changed nets
 proc eco_reroute {drc_report} {
     set block [ord::get_db_block]
     set changed [dict create]

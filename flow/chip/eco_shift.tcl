@@ -3,7 +3,7 @@
 source flow/chip/setup.tcl
 source flow/chip/eco_common.tcl
 
-# Time the repaired chip in shift on its extracted wiring at both corners
+# Time the repaired chip in shift
 load_chip_stage $build/9_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SHIFT_SDC)
@@ -18,14 +18,13 @@ report_worst_slack -min -digits 3
 eco_record
 
 # Repair hold at both corners
-# The tester releases rst_n in shift with no hold allowance, and its chain of some thirty
-# hold buffers to the registers' reset pins came out of detailed routing 0.04 ns short at
-# the slow corner.
+# The tester releases rst_n in shift with no hold allowance, and its hold buffer chain came
+# out of detailed routing 0.04 ns short.
 eco_start
 repair_timing -hold -hold_margin 0.03 -verbose
 eco_legalize
 
-# Route the changed nets, repair antennas, check and write
+# Reroute, repair antennas and write
 set stage 9_eco_shift
 set drc_report $::env(REPORTS)/9_eco_shift_drc.rpt
 eco_reroute $drc_report

@@ -18,7 +18,8 @@ if {[llength $unconnected]} {
     stop "unconnected supply pins: [lrange $unconnected 0 9]"
 }
 
-# Rename nets that share a name with an instance, which Verilog readers reject
+# Rename nets named like instances
+# Verilog readers reject a net and an instance of one name.
 set renamed 0
 foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {
@@ -28,7 +29,8 @@ foreach net [$block getNets] {
 }
 puts "final: $renamed nets renamed apart from their instances"
 
-# Write the database, DEF and netlist before extraction, which drops the router's patches
+# Write before extraction
+# Extraction drops the router's patches.
 set fillers {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {

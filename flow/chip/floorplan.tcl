@@ -47,9 +47,8 @@ puts [format "top: %.0f um2 more for the scan flops" $scan_growth]
 set synth_cell_area [expr {$synth_cell_area + $scan_growth}]
 
 # Size the band for the placed top
-# Placement adds buffers and resizes cells: the first placement of this netlist grew the
-# cell area by 6.9 %, so 7 % is allowed. The core is square, so the band width w solves
-# w * (tile width + w) = band area.
+# The first placement grew the cell area by 6.9 %, so 7 % is allowed. The core is square,
+# so the band width w solves w * (tile width + w) = band area.
 set placement_growth 1.07
 set band_utilization 0.60
 set tile_width [um [$tile_master getWidth]]
@@ -109,9 +108,8 @@ set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 
-# Place the tiles against the east side, u_tile0 at the south
-# The column is centred in the core height. Every second tile is mirrored, so that all
-# signal pins still face west.
+# Place the tiles on the east side
+# Every second tile is mirrored, so that all signal pins still face west.
 set tile_x [expr {$core_right - $tile_width}]
 set column_bottom [expr {round(100 * ($core_bottom + $core_top - 4 * $tile_height - 3 * $channel) / 2) / 100.0}]
 set index 0
@@ -122,10 +120,9 @@ foreach name $tiles {
     incr index
 }
 
-# Place the SRAMs along the band's west edge as two facing pairs
-# The lower SRAM of a pair is mirrored, so that both pin rows face the shared channel.
-# The pairs start 200 um up from the core's south edge to leave the corner to the capture
-# registers and the FIFO, and the pairs stand back to back with their halos between them.
+# Place the SRAMs in facing pairs
+# The lower SRAM of a pair is mirrored to face the shared pin channel. The pairs start
+# 200 um up to leave the corner to the capture registers and the FIFO.
 set sram_master [[$block findInst [lindex $srams 0]] getMaster]
 set sram_height [um [$sram_master getHeight]]
 set sram_halo 10.0
@@ -184,16 +181,16 @@ foreach name $tiles {
     create_blockage -region [list [expr {[um [$box xMin]] - 5}] [um [$box yMin]] [um [$box xMin]] [um [$box yMax]]]
 }
 
-# Keep chip wires off TopMetal1 over the tiles, which carry their own grid there
+# Block TopMetal1 over the tiles
+# The tiles carry their own grid there.
 set top_metal1 [[$db getTech] findLayer TopMetal1]
 foreach name $tiles {
     set box [[$block findInst $name] getBBox]
     odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
-# Block the core east of the band outside the tiles
-# The channels between tiles and the strips above and below the column are open only to
-# the band, far from every tile pin, so cells placed there would only stretch nets.
+# Block the core beside the tiles
+# Cells in the channels between tiles lie far from every tile pin and would only stretch nets.
 set column_edges [list $core_bottom]
 foreach name $tiles {
     set box [[$block findInst $name] getBBox]
@@ -206,10 +203,9 @@ foreach {low high} $column_edges {
     }
 }
 
-# Cut rows under the macros and within 1 um of their edges
-# A row that ends just short of a macro still draws its Metal1 rail half a rail width
-# beyond its edge, which reached 0.15 um into a delay SRAM and touched its Metal1. The
-# halos above keep cells 10 um from the SRAMs, so no usable row is lost.
+# Cut rows 1 um around the macros
+# A row ending just short of a macro draws its Metal1 rail half a rail width beyond it,
+# which touched a delay SRAM's Metal1.
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
 report_band_utilization $::env(REPORTS)/2_floorplan_band.txt

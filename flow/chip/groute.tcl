@@ -11,7 +11,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Route, keeping the result even where it overflows, so that the map shows where
+# Route, keeping any overflow for the map
 tee -variable messages [list global_route -congestion_iterations 30 -allow_congestion -verbose \
     -congestion_report_file $::env(REPORTS)/5_groute_congestion.rpt]
 

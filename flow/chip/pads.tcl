@@ -41,19 +41,11 @@ proc place_spread {row start end pads} {
 }
 
 # Count the supply pads from the drop budget
-# The chip may drop 2% of 1.2 V (24 mV) on each rail, from the pads to every cell and tile pin.
-# The core draws about 160 mW at 133 MHz: 18,400 flops at 32 fJ of clock-pin energy (78 mW),
-# their clock nets at 8 fF each (33 mW with the tree), 65,600 gates at 10% activity and
-# 12 fJ (11 mW), flop outputs (7 mW) and 12 SRAMs at 20 to 33 pJ an access (28 mW).
-# With a 25% margin that is 200 mW, or 167 mA. A 10 um ring on TopMetal1 and TopMetal2
-# gives 0.43 mOhm/um, the pad entry about 50 mOhm, and the grid 3 to 4 mV. One VDD and one
-# VSS pad per side leaves the longest ring segment 2.3 mm and drops about 11 mV, which passes
-# at the estimate but not at twice it. Two per side keep the worst case under 12 mV (half the
-# budget) at twice the estimate, with the 1.4 mm stretch beside the sample pads.
-# The I/O supply needs one IOVdd and IOVss pair per side, for at most nine switching outputs.
+# Two VDD and two VSS pads per side keep the drop under 12 mV, half the 24 mV budget, at twice
+# the estimated 167 mA. One IOVdd and IOVss pair per side serves at most nine switching outputs.
 set supply_count {Vdd 2 Vss 2 IOVdd 1 IOVss 1}
 
-# Collect each side's supply pads, named after their side in the RTL
+# Collect each side's supply pads
 foreach side {north east south west} {
     foreach {kind count} $supply_count {
         set supply($side,$kind) {}
@@ -91,10 +83,9 @@ make_fake_io_site -name IOLibSite -width 1 -height $io_length
 make_fake_io_site -name IOLibCSite -width $io_length -height $io_length
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite -offset $io_offset
 
-# Sample pads in one run round the south-west corner
-# clk_sample takes the first south slot, so sample_in[0] opens the west run at the corner and
-# sample_in[16] follows the clock on the south side: the bus stays unbroken, with the clock
-# between its halves.
+# Place the sample pads round the south-west corner
+# clk_sample takes the first south slot, so the bus stays unbroken with the clock between
+# its halves.
 set west {}
 for {set bit 0} {$bit < 16} {incr bit} {
     lappend west "sample_in\[$bit\]"
@@ -109,7 +100,7 @@ for {set bit 16} {$bit < 32} {incr bit} {
 set end [place_run IO_SOUTH $row_start $south]
 place_spread IO_SOUTH $end $row_end [side_supplies south]
 
-# Clock, reset, SPI and test pads from the north-west corner
+# Place the control pads from the north-west
 set north {clk_core rst_n spi_sck spi_cs_n spi_mosi spi_miso test_mode scan_en}
 for {set bit 0} {$bit < 8} {incr bit} {
     lappend north "scan_in\[$bit\]"
@@ -117,7 +108,8 @@ for {set bit 0} {$bit < 8} {incr bit} {
 set end [place_run IO_NORTH $row_start $north]
 place_spread IO_NORTH $end $row_end [side_supplies north]
 
-# Scan outputs beside their tiles, supply pairs level with the channels between the tiles
+# Place the scan outputs beside their tiles
+# The supply pairs stand level with the channels between the tiles.
 set east_supplies [side_supplies east]
 set index 0
 foreach name $tiles {

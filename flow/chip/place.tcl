@@ -7,7 +7,7 @@ source flow/common/scan_chains.tcl
 load_chip_stage $build/3_pdn.odb
 read_constraints $::env(CHIP_SDC)
 
-# Leave the board nets between port and pad alone
+# Leave port-to-pad nets alone
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -16,22 +16,20 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Route signals up to TopMetal1, which the placer's congestion estimate uses too
+# Set the routing layers
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Give every tied pin a tie cell of its own
-# Synthesis leaves one tie-high and one tie-low cell for the whole chip, with loads at the
-# SRAMs, the tiles and the scan-out pads.
+# Split the tie cells
+# Synthesis leaves one tie-high and one tie-low cell for the whole chip.
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
-# Keep every synchronizer's stages joined by a bare wire
-# Timing-driven placement buffered the net between the two stages of a sample-to-core
-# synchronizer, and the stitcher then found no second stage for the first. The nets are
-# freed while the chains are stitched, which joins them.
+# Keep synchronizer stages joined
+# Timing-driven placement buffered the net between two stages, and the stitcher then
+# found no second stage for the first. The nets are freed while the chains are stitched.
 set sync_nets {}
 foreach inst [$block getInsts] {
     if {[string match *.meta_reg [$inst getName]]} {
@@ -42,12 +40,9 @@ foreach net $sync_nets {
     $net setDoNotTouch 1
 }
 
-# Hold the sample-domain reset synchronizer in the band's south strip during global placement
-# Pulled north by rst_n, it stretched the sample clock's tree over the height of the
-# band, which took that clock's latency to 2.2 to 2.8 ns at the slow corner and made the
-# sample inputs' hold repair string about ten buffers on each input. A placement region
-# for its three cells made the global placer diverge, so they are locked beside the
-# capture registers' strip and freed for legalization.
+# Hold the sample reset synchronizer south
+# Pulled north by rst_n, it stretched the sample clock tree to 2.2 to 2.8 ns of latency and
+# about ten hold buffers on each input. A region made the placer diverge, so it is locked.
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set sample_reset {}
@@ -68,9 +63,8 @@ foreach inst $sample_reset {
     $inst setPlacementStatus PLACED
 }
 
-# Stitch the top segments of the eight chains by location
-# Chain k runs from its scan_in pad through a band segment into chain k mod 2 of
-# tile k/2, and from that tile's scan_out to the scan_out pad. The segments are
+# Stitch the top chain segments
+# Chain k runs through a band segment into chain k mod 2 of tile k/2. The segments are
 # cut by height, south first, so each ends beside its own tile.
 set chains {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -109,11 +103,9 @@ puts $handle [join $report "\n"]
 close $handle
 check_constraints
 
-# Drive each SRAM input from a buffer of its own at the edge of the SRAM's halo
-# Scan flops drove the delay SRAMs' data and address pins over 0.1 to 0.16 pF of wire,
-# past the SRAM's 0.595 ns input slew limit, and the diodes on those long nets landed
-# outside the halo where they join only on an upper metal. A short, buffered last hop
-# keeps both the slew and the antenna ratio low. Tied pins keep their tie cells.
+# Buffer the SRAM inputs
+# Long wires took the inputs past the SRAM's 0.595 ns slew limit, and their diodes landed
+# outside the halo, so each pin gets a buffer at the halo's edge. Tied pins are skipped.
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -142,16 +134,15 @@ foreach inst [$block getInsts] {
 puts "sram inputs: $sram_buffers buffered"
 
 # Repair slew, capacitance and fanout
-# The mode pins are freed for this, since the repair skips a net held by case analysis
-# and left scan_en's 8,400 loads and test_mode's reset muxes on their pads alone.
+# The mode pins are freed first, since the repair skips a net held by case analysis and
+# left scan_en's 8,400 loads on its pad.
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup with a margin
-# Global-route parasitics took 0.8 ns more than the placement estimates on the delay banks'
-# read-address paths, so setup is repaired to 0.5 ns here.
+# Global routing added 0.8 ns to the delay banks' read-address paths, so the margin is 0.5 ns.
 repair_timing -setup -setup_margin 0.5
 
 # Legalize

@@ -15,10 +15,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair setup, then hold at both corners
-# Hold is repaired with 50 ps over the constraints' uncertainty, which global routing
-# and the router's detours eat into.
+# The 50 ps hold margin is for global routing and the router's detours.
 repair_timing -setup -repair_tns 100 -setup_margin 0.2 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 
-# Hand over to the shift repair, which legalizes
+# Write for the shift repair
 write_db $build/7_repair_func.odb

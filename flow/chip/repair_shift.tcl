@@ -13,19 +13,17 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 
 # Repair hold at both corners
-# Shift times the three clock trees as one clock and the ports at the pins with no
-# hold allowance, so the scan links between trees, the tester's rst_n release and the
-# sample inputs need hold repair that the asynchronous clocks of func leave out.
+# Shift times the three trees as one clock with no hold allowance at the ports, so the
+# scan links, the rst_n release and the sample inputs need repair that func leaves out.
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalize
-# Hold buffers on the sample inputs are placed beside their pads, below the core, where
-# the default reach of 500 sites and 100 rows finds no row for some of them.
+# Sample input buffers land beside their pads below the core, beyond the default reach.
 detailed_placement -max_displacement {2000 500}
 optimize_mirroring
 check_placement -verbose
 
-# Report shift hold here and func in the stage's timing sessions
+# Report shift hold
 estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_band_utilization $::env(REPORTS)/7_repair_band.txt

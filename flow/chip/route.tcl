@@ -2,7 +2,8 @@
 
 source flow/chip/setup.tcl
 
-# Start from the global route, or from a routed database that still has antenna violations
+# Load the global route
+# ROUTE_FROM resumes from a routed database with antenna violations.
 set start [env_or ROUTE_FROM $build/8_groute.odb]
 load_chip_stage $start
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
@@ -17,5 +18,5 @@ if {$start eq "$build/8_groute.odb"} {
     puts "route: resuming from $start"
 }
 
-# Repair antennas, check and write
+# Repair antennas and write
 source flow/chip/finish_route.tcl

@@ -9,9 +9,9 @@ set_propagated_clock [all_clocks]
 add_tile_hold_margin
 set block [ord::get_db_block]
 
-# Put a diode beside each tile input and beside each gate that a tile drives
-# The tile's abstract has no antenna values, so wires across its edge can break the
-# rule in the GDS while check_antennas passes.
+# Add diodes at the tile boundary
+# The tile's abstract has no antenna values, so wires across its edge can break the rule
+# in the GDS while check_antennas passes.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -67,16 +67,10 @@ if {$overflow > 0} {
     stop "global route overflows by $overflow"
 }
 
-# Antennas are repaired on the routed wires in the next stage
-# On the guides, repair_antennas ran single-threaded for 11 minutes on this design
-# without finishing its first check.
-
-# Repair slew, setup and hold again on the routed wires at both corners, and reroute what
-# they changed
-# The margins cover the difference between this session's parasitics and those that the
-# single-corner timing sessions read back, up to 0.4 ns of setup at the slow corner and
-# 75 ps of hold at the fast one. New hold buffers on the pads' inputs can fall below the
-# core, beyond the default reach of legalization.
+# Repair again and reroute
+# Antennas wait for the routed wires, since repair_antennas ran 11 minutes on the guides
+# without finishing. The margins cover the single-corner sessions' parasitics, up to 0.4 ns
+# of setup and 75 ps of hold, and pad input buffers can land below the core.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -88,7 +82,7 @@ detailed_placement -max_displacement {2000 500}
 global_route -end_incremental
 check_placement -verbose
 
-# Report, and hand over to the shift repair
+# Report
 estimate_parasitics -global_routing
 report_setup $::env(REPORTS)/8_groute_setup.rpt
 report_worst_slack -min -digits 3

@@ -8,7 +8,8 @@ read_constraints $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 add_tile_hold_margin
 
-# Route again as in func, since the router's wires stay in its session
+# Route again as in func
+# The router's wires stay in its own session.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -21,21 +22,18 @@ if {![llength $totals] || $overflow > 0} {
     stop "global route overflows by $overflow"
 }
 
-# Repair the hold misses of shift at both corners, and reroute what it changed
-# The margin is small on purpose. Every buffer reroutes its nets here, and with 0.08 ns
-# the repair took in thousands of endpoints that passed before routing and ran for over
-# half an hour.
+# Repair shift hold and reroute
+# The margin is small because each buffer reroutes its nets, and 0.08 ns took in thousands
+# of endpoints and ran over half an hour. Pad input buffers can land below the core.
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 3
-# New hold buffers on the pads' inputs can fall below the core, beyond the default reach
-# of legalization.
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.02 -verbose
 detailed_placement -max_displacement {2000 500}
 global_route -end_incremental
 check_placement -verbose
 
-# Report, and keep the routed parasitics for the timing sessions of each corner
+# Report and keep the parasitics
 estimate_parasitics -global_routing -spef_file $build/8_groute.spef
 report_worst_slack -min -digits 3
 report_band_utilization $::env(REPORTS)/8_groute_band.txt

@@ -12,7 +12,8 @@ if {$enable_net eq "NULL"} {
     stop "the scan_en pad drives no net"
 }
 
-# Swap before the power grid: OpenROAD's own scan_replace crashes on IHP after it.
+# Swap before the power grid
+# OpenROAD's own scan_replace crashes on this kit after the grid is built.
 swap_scan_flops_on $enable_net
 
 write_db $build/2_scan.odb

@@ -5,7 +5,7 @@ source flow/common/platform.tcl
 set build $::env(CHIP_BUILD)
 file mkdir $::env(REPORTS)
 
-# Read the pad cells' timing at each corner, which the shared setup leaves out
+# Read the pad timing views
 array set pad_corner {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
 proc read_pad_libs {} {
     set corners [env_or CORNERS slow]
@@ -24,9 +24,9 @@ proc load_chip_stage {db} {
     set_parasitics
 }
 
-# Read a SPEF with the capacitance scale that sign-off gives each corner
-# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast
-# corner with 0.88 times, by the SPEF's unit. A copy with that unit is read at each.
+# Read a SPEF with sign-off's capacitance scale
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
+# one through the SPEF's unit, so a copy with that unit is read.
 array set spef_cap_scale {slow 1.12 typ 1 fast 0.88}
 proc read_corner_spef {spef corner {corner_args {}}} {
     set scaled [file rootname $spef]_${corner}_scaled.spef
@@ -52,11 +52,9 @@ proc read_corner_spef {spef corner {corner_args {}}} {
     read_spef {*}$corner_args $scaled
 }
 
-# Give the tiles' inputs more hold margin than their views ask for
-# Flat timing of the chip with the tiles' netlists found up to 0.16 ns more hold needed
-# at the tiles' inputs than the tiles' fast view gives (run signoff_1). The repair stages
-# time those checks with 0.25 ns of hold uncertainty on the tiles' clock pins, 0.2 ns over
-# the clocks' own.
+# Add hold margin at the tile inputs
+# Flat timing found up to 0.16 ns more hold needed there than the tiles' fast view gives,
+# so the repair stages time them with 0.25 ns of hold uncertainty.
 proc add_tile_hold_margin {} {
     set_clock_uncertainty -hold 0.25 [get_pins u_tile*/clk]
 }
@@ -73,10 +71,9 @@ proc count_removed {odb stage} {
         --stage $stage --level xcor_chip --csv $::env(CHIP_BUILD)/removed_cells.csv 2>@ stderr]
 }
 
-# Measure band utilization: cells without fill, decap, taps and diodes, and the SRAMs, over the
-# band west of the tiles, as the floorplan target check counts them
-# Before placement every cell of the netlist counts, which makes it an estimate.
-# Pads, corners, bond pads and I/O fillers lie outside the core and count neither way.
+# Measure band utilization
+# Cells without fill, decap, taps and diodes, and the SRAMs, count over the band west of the
+# tiles, as in the target check. Before placement every netlist cell counts.
 proc report_band_utilization {file} {
     set block [ord::get_db_block]
     set to_um [expr {1.0 / [$block getDbUnitsPerMicron]}]

@@ -35,13 +35,16 @@ set chain_balance 1.0
 set first_stage_pattern *meta*
 set unstitched_chains_allowed 1
 
-# routing layers as the placement and global route scripts set them
+# routing layers as every placing and routing script sets them
 set top_signal_layer TopMetal1
 set routing_settings [dict create]
-foreach script {place.tcl groute.tcl} {
+foreach script {place.tcl groute.tcl route_global.tcl route_global_shift.tcl route.tcl eco.tcl eco_shift.tcl} {
   set handle [open $::env(FLOW_DIR)/chip/$script]
-  if {[regexp {set_routing_layers\s+-signal\s+(\S+)} [read $handle] -> layers]} {
-    dict set routing_settings flow/chip/$script $layers
-  }
+  set layers ""
+  regexp {set_routing_layers\s+-signal\s+(\S+)} [read $handle] -> layers
+  dict set routing_settings flow/chip/$script $layers
   close $handle
 }
+
+# routed signal and clock wires, the pads' TopMetal2 pins left aside
+set routed_layers [list Metal1 $top_signal_layer]

@@ -16,7 +16,7 @@ if {$source eq "spef"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 } elseif {$source eq "global_routing"} {
-    # Read the router's estimate, written by the stage, since guides alone give none
+    # Read the stage's router estimate
     set spef [glob -nocomplain [file rootname $::env(IN_DB)]*$::env(CORNERS)*.spef]
     if {![llength $spef]} {
         set spef [file rootname $::env(IN_DB)].spef
@@ -45,7 +45,7 @@ foreach text [list $setup_worst $setup_total $hold_worst $hold_total $skew $setu
 }
 close $handle
 
-# Report the clock arrival at the tiles' and the SRAMs' clock pins against the flops
+# Report the macro clock arrivals
 # The tiles' registers see the Liberty's clock-tree path on top, which the tree allows for.
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]

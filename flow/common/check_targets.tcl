@@ -272,47 +272,7 @@ foreach column $macro_columns {
   puts "macros: $pattern at the $edge edge, [join [lmap inst $members {string cat [$inst getName] " " [$inst getOrient]}] {, }]; channels [join $channels {, }] um"
 }
 
-# Follow a scan path from a net through buffers, inverters and pads to the next
-# scan inputs of flops and partitions and to scan output ports. A flop without a scan
-# input is a retiming flop between clocks and takes the chain at its D.
-proc scan_successors {start} {
-  set found {}
-  set nets [list $start]
-  set seen [dict create]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    if {[dict exists $seen [$net getId]]} continue
-    dict set seen [$net getId] 1
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $::scan_outputs} { lappend found [list port $bterm] }
-    }
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "OUTPUT"} continue
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" && [$master findMTerm Q] ne "NULL"} {
-        lappend found [list flop $inst]
-        continue
-      }
-      if {$pin eq "D" && [$master findMTerm SCD] eq "NULL" && [$master findMTerm Q] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
-        lappend found [list flop $inst]
-        continue
-      }
-      if {[$master isBlock]} {
-        if {[string match scan_in* $pin]} { lappend found [list partition $iterm] }
-        continue
-      }
-      set signals [lsearch -all -inline -not -exact [lmap mterm [$master getMTerms] {
-        expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : ""}}] ""]
-      if {[llength $signals] != 2} continue
-      set other [$inst findITerm [lindex [lsearch -all -inline -not -exact $signals $pin] 0]]
-      if {[$other getIoType] ne "INPUT" && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
-    }
-  }
-  return $found
-}
+source $::env(FLOW_DIR)/common/chain_trace.tcl
 
 # find flops, scan flops and synchronizer first stages
 set flops {}
@@ -354,7 +314,7 @@ if {$stitched == 0 && [info exists unstitched_chains_allowed] && $unstitched_cha
     set passed {}
     set length 0
     while 1 {
-      set next [scan_successors $net]
+      set next [scan_successors $net $scan_outputs]
       if {[llength $next] == 0} {
         fault chains "$in_port breaks after $last"
         break
@@ -382,7 +342,8 @@ if {$stitched == 0 && [info exists unstitched_chains_allowed] && $unstitched_cha
         set last_flop ""
         continue
       }
-      set name [$object getName]
+      set flop [$object getInst]
+      set name [$flop getName]
       if {[dict exists $owner $name]} {
         fault chains "$in_port reaches $name a second time, after [dict get $owner $name]"
         break
@@ -390,8 +351,8 @@ if {$stitched == 0 && [info exists unstitched_chains_allowed] && $unstitched_cha
       dict set owner $name $in_port
       incr length
       set last $name
-      set last_flop $object
-      set net [[$object findITerm Q] getNet]
+      set last_flop $flop
+      set net [[$flop findITerm Q] getNet]
       if {$net eq "NULL"} {
         fault chains "$in_port stops at $name, whose output is open"
         break
@@ -426,6 +387,10 @@ if {[dict size $routing_settings] == 0} {
   fault routing "no routing layer setting found"
 }
 dict for {source layers} $routing_settings {
+  if {$layers eq ""} {
+    fault routing "$source sets no signal routing layers"
+    continue
+  }
   set top [lindex [split $layers -] end]
   if {[routing_level $top] > $top_level} {
     fault routing "$source routes signals on $layers, above $top_signal_layer"
@@ -452,11 +417,220 @@ if {[info exists ::env(GROUTE_DB)] && $::env(GROUTE_DB) ne "" && ![file exists $
   if {$high > 1} { fault routing "[expr {$high - 1}] more guides lie above $top_signal_layer" }
   if {$guides == 0} { fault routing "$::env(GROUTE_DB) holds no route guides" }
   append routing_note ", $guides guides in $::env(GROUTE_DB), $high above the top"
+  odb::dbDatabase_destroy $route_db
 } else {
   lappend unchecked guides
   append routing_note ", guides not checked (no global route given)"
 }
 puts "routing: $routing_note"
+
+# Check the routed database. Every wire and via of a signal or clock net lies on the
+# routed layers, and above them a signal net owns nothing but pad pins and the port
+# pins that sit on them.
+proc pad_master {master} {
+  return [expr {[string match PAD* [$master getType]] || [string match COVER* [$master getType]]}]
+}
+proc offend {net shape x y} {
+  dict lappend ::offenders "net [$net getName]" "$shape at ([um $x], [um $y])"
+}
+if {![info exists routed_layers]} {
+  lappend unchecked "routed wires"
+} else {
+  lappend checked routed
+  set final_path [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : ""}]
+  if {$final_path eq "" || ![file exists $final_path]} {
+    set missing [expr {$final_path eq "" ? "no routed database given" : "no routed database at $final_path"}]
+    fault routed $missing
+    puts "routed: $missing"
+  } else {
+    set final_db [odb::dbDatabase_create]
+    odb::read_db $final_db $final_path
+    set final_block [[$final_db getChip] getBlock]
+    if {[$final_block getName] ne $design} { fault routed "$final_path holds [$final_block getName], not $design" }
+    lassign $routed_layers routed_bottom routed_top
+    set bottom_level [routing_level $routed_bottom]
+    set high_level [routing_level $routed_top]
+
+    # sort the layers and vias against the routed layers
+    set inside [dict create]
+    set above {}
+    set past_top 0
+    foreach layer [[$final_db getTech] getLayers] {
+      set level [$layer getRoutingLevel]
+      dict set inside $layer [expr {$level >= $bottom_level && $level <= $high_level}]
+      if {$past_top && [$layer getType] in {ROUTING CUT}} { lappend above $layer }
+      if {[$layer getName] eq $routed_top} { set past_top 1 }
+    }
+    set via_cuts [dict create]
+    foreach via [concat [[$final_db getTech] getVias] [$final_block getVias]] {
+      set cut ""
+      foreach box [$via getBoxes] {
+        if {[[$box getTechLayer] getType] eq "CUT"} { set cut [$box getTechLayer] }
+      }
+      set level_ok [expr {[[$via getBottomLayer] getRoutingLevel] >= $bottom_level \
+        && [[$via getTopLayer] getRoutingLevel] <= $high_level}]
+      dict set via_cuts $via [list $cut $level_ok]
+    }
+
+    # decode every signal and clock wire
+    set opcode_kinds [dict create \
+      $odb::dbWireDecoder_PATH path $odb::dbWireDecoder_JUNCTION branch \
+      $odb::dbWireDecoder_SHORT branch $odb::dbWireDecoder_VWIRE branch \
+      $odb::dbWireDecoder_POINT point $odb::dbWireDecoder_POINT_EXT point \
+      $odb::dbWireDecoder_RECT rect $odb::dbWireDecoder_VIA via $odb::dbWireDecoder_TECH_VIA tech_via]
+    set decoder [odb::dbWireDecoder]
+    set segment_count [dict create]
+    set via_count [dict create]
+    set offenders [dict create]
+    set nets_checked 0
+    set wired 0
+    set special_shapes 0
+    set patches 0
+    foreach net [$final_block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      incr nets_checked
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        incr wired
+        $decoder begin $wire
+        set started 0
+        set x 0
+        set y 0
+        while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+          if {![dict exists $opcode_kinds $opcode]} continue
+          switch [dict get $opcode_kinds $opcode] {
+            path { set started 0 }
+            branch { set started 1 }
+            point {
+              set from [list $x $y]
+              lassign [$decoder getPoint] x y
+              if {$started} {
+                set layer [$decoder getLayer]
+                dict incr segment_count $layer
+                if {![dict get $inside $layer]} { offend $net "a [$layer getName] segment" {*}$from }
+              }
+              set started 1
+            }
+            rect {
+              set layer [$decoder getLayer]
+              dict incr segment_count $layer
+              incr patches
+              if {![dict get $inside $layer]} { offend $net "a [$layer getName] patch" $x $y }
+            }
+            via - tech_via {
+              set via [expr {$opcode == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+              lassign [dict get $via_cuts $via] cut level_ok
+              dict incr via_count $cut
+              if {!$level_ok} { offend $net "a [$via getName] via" $x $y }
+            }
+          }
+        }
+      }
+
+      # Signal nets can be special too (the pad nets are), so their special
+      # wires are read as well.
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          incr special_shapes
+          if {[$sbox isVia]} {
+            set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+            lassign [dict get $via_cuts $via] cut level_ok
+            dict incr via_count $cut
+            if {!$level_ok} { offend $net "a special [$via getName] via" [$sbox xMin] [$sbox yMin] }
+          } else {
+            set layer [$sbox getTechLayer]
+            dict incr segment_count $layer
+            if {![dict get $inside $layer]} { offend $net "a special [$layer getName] wire" [$sbox xMin] [$sbox yMin] }
+          }
+        }
+      }
+    }
+
+    # port pins above the routed layers sit on a pad pin of their own net
+    set pad_pins 0
+    foreach bterm [$final_block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} continue
+      set net [$bterm getNet]
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer ni $above} continue
+          set on_pad 0
+          foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+            if {![pad_master [[$iterm getInst] getMaster]]} continue
+            foreach geometry [$iterm getGeometries] {
+              lassign $geometry pin_layer rect
+              if {$pin_layer eq $layer && [$rect xMin] <= [$box xMin] && [$rect yMin] <= [$box yMin] \
+                  && [$rect xMax] >= [$box xMax] && [$rect yMax] >= [$box yMax]} { set on_pad 1 }
+            }
+          }
+          if {$on_pad} {
+            incr pad_pins
+          } else {
+            dict lappend offenders "port [$bterm getName]" "a [$layer getName] pin off its pad at ([um [$box xMin]], [um [$box yMin]])"
+          }
+        }
+      }
+    }
+
+    # no other cell brings a signal pin above the routed layers
+    set high_pins [dict create]
+    set cell_pins 0
+    foreach lib [$final_db getLibs] {
+      foreach master [$lib getMasters] {
+        if {[pad_master $master]} continue
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] in {POWER GROUND}} continue
+          foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+              if {[$box getTechLayer] in $above} { dict set high_pins "$master [$mterm getName]" [[$box getTechLayer] getName] }
+            }
+          }
+        }
+      }
+    }
+    if {[dict size $high_pins]} {
+      foreach inst [$final_block getInsts] {
+        foreach iterm [$inst getITerms] {
+          set key "[$inst getMaster] [[$iterm getMTerm] getName]"
+          if {![dict exists $high_pins $key] || [$iterm getNet] eq "NULL"} continue
+          if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+          incr cell_pins
+          set box [$inst getBBox]
+          offend [$iterm getNet] "the [dict get $high_pins $key] pin [$inst getName]/[[$iterm getMTerm] getName]" [$box xMin] [$box yMin]
+        }
+      }
+    }
+
+    # counts, offenders and faults
+    set segments [tcl::mathop::+ 0 {*}[dict values $segment_count]]
+    set vias [tcl::mathop::+ 0 {*}[dict values $via_count]]
+    set above_counts {}
+    foreach layer $above {
+      if {[$layer getType] eq "CUT"} {
+        lappend above_counts "[$layer getName] [expr {[dict exists $via_count $layer] ? [dict get $via_count $layer] : 0}] vias"
+      } else {
+        lappend above_counts "[$layer getName] [expr {[dict exists $segment_count $layer] ? [dict get $segment_count $layer] : 0}] segments"
+      }
+    }
+    set by_layer {}
+    foreach layer [[$final_db getTech] getLayers] {
+      foreach {counts unit} [list $segment_count segments $via_count vias] {
+        if {[dict exists $counts $layer]} { lappend by_layer "[$layer getName] [dict get $counts $layer] $unit" }
+      }
+    }
+    puts "routed: $nets_checked signal and clock nets in $final_path, $wired with wires, $segments segments ($patches of them patches), $vias vias, $special_shapes special shapes"
+    puts "routed: [join $by_layer {, }]"
+    puts "routed: above $routed_top [join $above_counts {, }]; $pad_pins port pins on their pads, $cell_pins other cell pins"
+    set listed 0
+    dict for {name shapes} $offenders {
+      if {[incr listed] <= 20} { puts "routed: $name has [join [lrange $shapes 0 2] {, }][expr {[llength $shapes] > 3 ? " and [expr {[llength $shapes] - 3}] more" : ""}]" }
+      fault routed "$name has [lindex $shapes 0][expr {[llength $shapes] > 1 ? " and [expr {[llength $shapes] - 1}] more shapes" : ""}]"
+    }
+    if {$listed > 20} { puts "routed: [expr {$listed - 20}] more offenders" }
+    if {$segments == 0} { fault routed "$final_path holds no signal wires" }
+  }
+}
 
 # one line per violated target, then the summary
 set violated {}

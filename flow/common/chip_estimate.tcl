@@ -23,7 +23,7 @@ if {$routed} {
   set source "placement of $::env(IN_DB)"
 }
 
-# Leave out cells without a timing view: pad-ring fillers, corners and bond pads
+# Leave out cells without a timing view
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {

@@ -15,7 +15,7 @@ if {![dict size $cleared]} { stop "$::env(CLEAR_PORT) clears no register" }
 set cleared_outputs [get_pins -of_objects [get_cells [dict keys $cleared]] -filter "direction == output"]
 puts "clear arcs: $::env(CLEAR_PORT) clears [dict size $cleared] registers"
 
-# Take the other registers of the clock as the ones that must keep the last word
+# Find the registers that keep the last word
 # Their scan inputs are left out, since scan_en holds them unused in this mode.
 set targets {}
 foreach pin [all_registers -clock $clear_clock -data_pins] {
@@ -29,7 +29,7 @@ set plain_ends [find_timing_paths -path_delay min -from $clear_port -to $targets
   -endpoint_path_count 1]
 puts "clear arcs: [llength $plain_ends] hold paths from $::env(CLEAR_PORT) with clear arcs disabled"
 
-# Enable the clear and preset arcs and time hold through the cleared flops
+# Time hold with the clear arcs on
 set ::sta_preset_clear_arcs_enabled 1
 if {![sta::preset_clr_arcs_enabled]} { stop "clear and preset arcs could not be enabled" }
 set ends [find_timing_paths -path_delay min -from $clear_port -through $cleared_outputs -to $targets \

@@ -32,7 +32,7 @@ proc worst {ends} {
   return [tcl::mathfunc::min {*}$slacks]
 }
 
-# Name the inputs at this corner and make sure they exist
+# Check the inputs at this corner
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
 array set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 array set pad_corner {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
@@ -69,7 +69,7 @@ foreach cell [get_cells -quiet $::env(TILE_INSTANCES)] {
 }
 if {[llength $tiles] != [llength $::env(TILE_INSTANCES)]} { stop "tile instances $::env(TILE_INSTANCES) not all found" }
 
-# Constrain the mode with the built tree and sign-off's analysis settings
+# Constrain the mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 foreach clock [all_clocks] {
@@ -79,7 +79,7 @@ set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Require 5 % derates, early and late, on cell and net delays of data and clock paths
+# Require sign-off's 5 % derates
 write_sdc -no_timestamp $out/effective.sdc
 set handle [open $out/effective.sdc]
 set derates [lsearch -all -inline -regexp [split [read $handle] "\n"] {^set_timing_derate [^\[]*$}]
@@ -102,9 +102,9 @@ foreach kind {cell_delay net_delay} {
   }
 }
 
-# Join the chip's and the tile's parasitics on the nets that cross the tile pins
-# The timer keeps one network for each net across the hierarchy, so a net that
-# crosses a tile pin gets a joined copy, read last.
+# Join parasitics across the tile pins
+# The timer keeps one network per net across the hierarchy, so a net crossing a tile pin
+# gets a joined copy, read last.
 set boundary_spef $out/boundary.spef
 if {[catch {exec python3 $::env(FLOW_DIR)/common/spef_stitch.py $chip_spef $tile_spef --instances $tiles \
     --out $boundary_spef} message]} {
@@ -115,7 +115,7 @@ foreach tile $tiles { read_spef -path $tile $tile_spef }
 read_spef $chip_spef
 read_spef $boundary_spef
 
-# Count the drivers without parasitics, and those with part of them
+# Count drivers missing parasitics
 # A port that only reaches its pad cell may have no wire and is left out, as sign-off does.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -143,7 +143,7 @@ puts $handle $annotation
 puts $handle "Loaded drivers without parasitics\n[join $loaded "\n"]"
 close $handle
 
-# Fail on missing parasitics, which an estimate may lack on the pad ring
+# Fail on missing parasitics
 set failures {}
 if {$partial > 0} { lappend failures "$partial partly annotated drivers" }
 if {!$estimate && [llength $loaded] > 0} {
@@ -163,7 +163,7 @@ set label [expr {$estimate ? "ESTIMATE " : ""}]
 puts "flat timing: parasitics: $parasitics"
 puts "flat timing: [llength $loaded] loaded drivers without parasitics, $partial with part of them"
 
-# Hand over to the SPI clear-arc check, which reads this session
+# Run the SPI clear-arc check
 if {$check eq "clear_arcs"} {
   source $::env(FLOW_DIR)/common/clear_arcs.tcl
   exit
@@ -187,7 +187,7 @@ foreach tile $tiles {
   }
 }
 
-# Report the worst paths into and out of the tiles
+# Report the tile boundary paths
 set handle [open $out/boundary.rpt w]
 puts $handle "Flat timing, $mode mode, $corner corner\nParasitics: $parasitics\n"
 foreach {side word} {max setup min hold} {
@@ -210,7 +210,7 @@ foreach {side word} {max setup min hold} {
 }
 close $handle
 
-# Write the summary line and the verdict
+# Write the summary and verdict
 set figures [list $mode $corner [format %.3f $setup_wns] [format %.3f $setup_tns] [format %.3f $hold_wns] \
   [format %.3f $hold_tns] $boundary(setup,into) $boundary(setup,out_of) $boundary(hold,into) $boundary(hold,out_of) \
   [expr {$estimate ? "estimate" : "extracted"}] [llength $loaded] $partial]

@@ -32,11 +32,9 @@ def need(path, what):
         fail(f"missing {what}: {path or '(not given)'}")
 
 
-# Icarus rejects the cell models' specify blocks (ifnone on edge paths), and
-# with zero delays a flop behind a deeper clock-tree branch samples its
-# neighbour's new value. The derived copy drops the specify blocks, ties each
-# delayed_* net to its pin and puts a small delay on every flip-flop primitive,
-# so that Q changes only after the whole clock tree has switched.
+# Derive cell models that Icarus can run
+# Icarus rejects the models' specify blocks, and with zero delays a flop behind a deeper
+# clock branch samples its neighbour's new value, so every flip-flop primitive gets a delay.
 def derive_cells(source, target, clock_to_q):
     need(source, "cell models")
     with open(source) as handle:
@@ -60,7 +58,7 @@ def derive_cells(source, target, clock_to_q):
         f"{flops} flip-flop primitives delayed by {clock_to_q} ns)")
 
 
-# Tie the reset pin of one flop to its inactive level, so that the flop keeps its start value
+# Tie off one flop's reset
 def tie_reset(source, target, instance):
     with open(source) as handle:
         text = handle.read()
@@ -90,7 +88,7 @@ def write_netlist(database, target, build):
         fail(f"openroad could not write the netlist (see {log})")
 
 
-# Models of the SRAM macros that the netlists instantiate, with their behavioral cores
+# Collect the SRAM models
 def sram_models(netlists):
     directory = kit_path("sg13g2_sram", "verilog")
     texts = {}
@@ -174,7 +172,8 @@ def main():
     # compile
     say(f"{args.level}: compiling with iverilog")
     image = os.path.join(args.build, f"{args.level}.vvp")
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", image, "-s", level["top"], level["bench"]] + netlists + models
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-I", os.path.dirname(level["bench"]), "-o", image, "-s", level["top"],
+               level["bench"]] + netlists + models
     status, lines = run(command, os.path.join(args.build, "compile.log"), args.time_limit)
     compiled = time.time()
     problems = [line for line in lines

@@ -20,7 +20,8 @@ proc read_lefs {} {
   foreach lef [env_or EXTRA_LEFS ""] { read_lef $lef }
 }
 
-# read Liberty for each corner; EXTRA_LIBS names CORNER where the corner goes
+# read Liberty for each corner
+# EXTRA_LIBS marks the corner's place in a file name with CORNER.
 proc read_libs {} {
   set corners [env_or CORNERS slow]
   if {[llength $corners] > 1} { define_corners {*}$corners }
@@ -55,7 +56,8 @@ proc load_stage {db} {
   set_parasitics
 }
 
-# read constraints and fail on any message, so a name that matches nothing stops the flow
+# read constraints, failing on any message
+# A name that matches nothing then stops the flow.
 proc read_constraints {sdc} {
   tee -variable messages [list read_sdc $sdc]
   set log [open $::env(REPORTS)/sdc_[file rootname [file tail $sdc]].log w]
@@ -75,7 +77,8 @@ proc check_constraints {} {
   if {[string trim $messages] ne ""} { error "check_setup: [lindex [split [string trim $messages] "\n"] 0]" }
 }
 
-# placed cell area (fill, decap and taps left out) and macro area over the core area
+# report utilization
+# Fill, decap and taps are left out of the cell area.
 proc report_utilization {file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

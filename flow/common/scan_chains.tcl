@@ -1,12 +1,12 @@
 # Scan flop swap and chain stitching
 
-# replace every flop by its scan twin (sg13g2_dfrbp_1 -> sg13g2_sdfrbp_1), keeping its name
+# swap each flop for its scan twin
 proc swap_scan_flops {enable_port} {
   set block [ord::get_db_block]
   return [swap_scan_flops_on [[$block findBTerm $enable_port] getNet]]
 }
 
-# the same, with the scan enable taken from a net (at the chip, behind its pad)
+# swap with the scan enable from a net
 proc swap_scan_flops_on {enable_net} {
   set block [ord::get_db_block]
   set swapped 0
@@ -35,9 +35,9 @@ proc inst_center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Trace a clock pin back through buffers, inverters, clock gates and pads to its port
-# Returns the port, the net nearest the port that cells can join, and 1 if the clock
-# arrives inverted; an untraceable pin gives its own net's name.
+# Trace a clock pin to its port
+# Returns the port, the net nearest it that cells can join, and 1 for an inverted clock.
+# An untraceable pin gives its own net's name.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return [list "" NULL 0] }
@@ -79,7 +79,7 @@ proc clock_source {iterm} {
 }
 set scan_clock_sources [dict create]
 
-# the clock that captures a net's scan load: a flop's or a partition's, or none at a port
+# find the clock capturing a net's load
 proc capture_clock {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -97,7 +97,7 @@ proc capture_clock {net} {
   return ""
 }
 
-# the period of the clock on each port, where constraints are loaded
+# list the clock period of each port
 proc port_clock_periods {} {
   set periods [dict create]
   if {[catch {all_clocks} clocks]} { return $periods }
@@ -109,10 +109,9 @@ proc port_clock_periods {} {
   return $periods
 }
 
-# Insert a retiming flop behind a link from one clock to another
-# The flop takes the launching clock's falling edge, from one inverter per clock at its
-# root, so the link holds for half a shift period whatever skew the tester puts between
-# the clock pins. Its reset is tied off, because it only serves the shift path.
+# Insert a retiming flop between clocks
+# The flop takes the launching clock's falling edge, so the link holds for half a shift
+# period whatever the tester's pin skew. Its reset is tied off, since it only serves shift.
 proc insert_retiming_flop {data_net launch_inst label} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -148,12 +147,9 @@ proc insert_retiming_flop {data_net launch_inst label} {
   return $output
 }
 
-# Stitch one chain per {scan_in scan_out} port pair by location: the flops are split
-# by height into groups of equal final length, and each group is walked west to east in
-# upright strips.
-# A synchronizer's first stage goes right before its second, so no chain ends on it.
-# Where the flops have several clocks, each chain takes its flops clock by clock, with
-# the clock that captures its output last, and a retiming flop at each change of clock.
+# Stitch one chain per port pair by location
+# A synchronizer's first stage goes right before its second, so no chain ends on it. A
+# chain takes its clocks in turn, the output's last, with a retiming flop at each change.
 proc stitch_chains {port_pairs first_stage_pattern strip_um} {
   set block [ord::get_db_block]
   set net_pairs {}
@@ -164,7 +160,7 @@ proc stitch_chains {port_pairs first_stage_pattern strip_um} {
   return [stitch_chains_on $net_pairs $first_stage_pattern $strip_um]
 }
 
-# the same between nets: each entry is {input net, output net, label}
+# stitch between {input net, output net, label} entries
 proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
   set block [ord::get_db_block]
   set port_pairs $net_pairs
@@ -193,10 +189,9 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
     }
   }
 
-  # Split by height into groups of equal length and order each group in serpentine strips
-  # A flop counts once and once more for each first stage that goes before it, so that
-  # the chains come out even in their final length. Where no flop has a first stage, the
-  # groups are those of an even split by count.
+  # Split by height and order in serpentine strips
+  # A flop counts once more for each first stage placed before it, so that the chains come
+  # out even in their final length.
   set flops [lsort -integer -index 1 $flops]
   set count [llength $port_pairs]
   set weights {}
@@ -225,9 +220,9 @@ proc stitch_chains_on {net_pairs first_stage_pattern strip_um} {
     set group [lsort -integer -index 1 $group]
     set group [lsort -integer -index 0 $group]
 
-    # Order by clock, the output's clock last and the slower clocks first
-    # The retiming flops' outputs are still timed into the scan inputs in functional mode,
-    # and a slow clock's falling edge leaves them the wider window to a faster clock.
+    # Order by clock, slower clocks first
+    # Retiming flops are still timed into the scan inputs in functional mode, and a slow
+    # clock's falling edge leaves them the wider window.
     set output_clock [capture_clock $out_net]
     set group_clocks [lsort -unique [lmap entry $group {dict get $clocks [[lindex $entry 2] getName]}]]
     if {[llength $group_clocks] > 1} {

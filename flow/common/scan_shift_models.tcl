@@ -4,8 +4,9 @@
 # Liberty gives the clock gates no function, so the bench brings its own model of them.
 yosys read_liberty -ignore_miss_func $::env(STD_LIBERTY)
 
-# Build the pads from Liberty and take only the fillers and corners from the kit's Verilog
-# That Verilog declares every pad pin inout, which Verilator rejects on a top-level input.
+# Build the pads from Liberty
+# The kit's pad Verilog declares every pin inout, which Verilator rejects on a top-level
+# input, so only its fillers and corners are read.
 yosys read_verilog -lib $::env(PAD_VERILOG)
 yosys read_liberty -overwrite $::env(PAD_LIBERTY)
 

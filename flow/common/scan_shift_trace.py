@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_netlist import Netlist, NetlistError, flatten, read_liberty, read_macro_names
 
 
-# Walk buffers, inverters and pads from the nets of one output to the next scan inputs
+# Find the next scan inputs
 # Returns the endpoints, each with its inversion and the nets on its way.
 def next_elements(netlist, starts, target):
     endpoints = []
@@ -134,7 +134,7 @@ def shift_cycles(chain, elements):
     return cycles
 
 
-# Compare a section's flops, retiming flops among them, with a stitcher report line
+# Compare a section with the stitcher report
 def compare_report(report, chain, section, elements):
     if report is None:
         return []
@@ -145,7 +145,7 @@ def compare_report(report, chain, section, elements):
     return []
 
 
-# Check the top and tile sections of a chip chain against the stitcher reports
+# Check a chip chain's sections
 # Chain k runs through the top section into chain k mod 2 of tile k/2.
 def check_sections(netlist, chain, elements, nets, tile_prefix, report, tile_report):
     problems = []

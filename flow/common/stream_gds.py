@@ -17,9 +17,9 @@ options = technology.load_layout_options
 config = options.lefdef_config
 config.map_file = os.path.abspath(map)
 
-# Name every LEF by its absolute path: KLayout resolves a relative one from another
-# folder than this script's, and drops the vias of a LEF that it misses with a
-# warning only. The abstract views beside the DEF must not be read with it.
+# name every LEF by its absolute path
+# KLayout resolves a relative path from another folder and drops a missed LEF's vias with
+# a warning only. The abstract views beside the DEF must not be read.
 config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = False
 options.lefdef_config = config

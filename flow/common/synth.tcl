@@ -25,10 +25,9 @@ if {[info exists ::env(TOP_PARAMETERS)]} {
 }
 hierarchy -check -top $top {*}$parameters
 
-# Keep every register of the RTL where KEEP_REGISTERS is set
-# Synthesis merges registers with equal inputs, such as per-tile copies that the plan places
-# beside each tile, so that one flop serves the whole die and the netlist's registers no
-# longer match the RTL's.
+# Keep every register where KEEP_REGISTERS is set
+# Synthesis merges registers with equal inputs, such as the per-tile copies placed beside
+# each tile, so that one flop would serve the whole die.
 if {[info exists ::env(KEEP_REGISTERS)] && $::env(KEEP_REGISTERS)} {
   yosys proc
   setattr -set keep 1 t:\$dff t:\$adff t:\$dffe t:\$adffe t:\$sdff t:\$sdffe t:\$aldff t:\$dffsr
@@ -44,7 +43,8 @@ if {![info exists ::env(FLATTEN)] || $::env(FLATTEN)} {
   opt -purge
 }
 
-# Map carries to Kogge-Stone trees, because the default ripple carry missed 7.5 ns in the integrator add.
+# Map carries to Kogge-Stone trees
+# The default ripple carry missed 7.5 ns in the integrator add.
 synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
 
 # keep register names

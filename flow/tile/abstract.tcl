@@ -1,15 +1,15 @@
 # Tile abstract views
 source $::env(FLOW_DIR)/common/platform.tcl
 
-# LEF abstract: cells and wiring block Metal1 to Metal5 and the TopMetal1 straps
+# write the LEF abstract
 if {$::env(VIEW) eq "lef"} {
   read_db $::env(IN_DB)
   write_abstract_lef -bloat_occupied_layers $::env(OUT_VIEW)
   exit
 }
 
-# Liberty for the one corner that this session loads. The model leaves the scan
-# enable free so that shift arcs exist too, and the clock port gets no driving
+# write the Liberty for the loaded corner
+# The scan enable stays free so that shift arcs exist, and the clock port gets no driving
 # cell, which write_timing_model would add into every arc.
 load_stage $::env(IN_DB)
 set ::TIMING_MODE flow

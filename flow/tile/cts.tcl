@@ -12,15 +12,15 @@ set buffers [lsearch -all -inline -regexp [split [read $handle] "\n"] {^sg13g2_b
 close $handle
 puts "clock tree: buffers $buffers"
 
-# Liberty's fanout limit of 8 binds on the clock too, so leaf clusters hold at most
-# 8 sinks and the trunk gets a buffer every 100 um.
+# build the tree
+# Liberty's fanout limit of 8 binds the clock too, so leaf clusters hold at most 8 sinks.
 clock_tree_synthesis -buf_list $buffers -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 100 -repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 
-# Port budgets count from the tree's mean arrival, so read the constraints again now
-# that the tree is built.
+# read the constraints again
+# Port budgets count from the built tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 estimate_parasitics -placement

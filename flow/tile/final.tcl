@@ -3,8 +3,8 @@ source $::env(FLOW_DIR)/common/platform.tcl
 
 load_stage $::env(IN_DB)
 
-# Fill the rows with the approved fill cells alone: decap cells break Metal1
-# spacing (M1.b) in the kit's deck.
+# fill the rows without decaps
+# Decap cells break Metal1 spacing (M1.b) in the kit's deck.
 set handle [open $::env(APPROVED)]
 set fillers [lsearch -all -inline -regexp [split [read $handle] "\n"] {^sg13g2_fill_[0-9]+$}]
 close $handle
@@ -23,7 +23,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $unconnected]} { error "unconnected supply pins: [lrange $unconnected 0 9]" }
 
-# write the database, DEF and netlist before extraction, which drops the router's patches
+# write before extraction
+# Extraction drops the router's patches.
 set stem [file rootname $::env(OUT_DB)]
 write_db $::env(OUT_DB)
 write_def $stem.def

@@ -34,7 +34,8 @@ foreach inst [$block getInsts] {
 }
 if {[llength $srams] != 2} { error "expected two SRAMs, found [llength $srams]" }
 
-# size the core: scan twins, then 15% for repair and the clock tree, at the planned utilization
+# size the core
+# The cell area grows by the scan twins and 15 % for repair and the clock tree.
 set growth 1.15
 set placed_area [expr {($cell_area + $scan_area) * $growth}]
 set core_area [expr {($placed_area + $sram_area) / $utilization}]
@@ -73,7 +74,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-# place the banks at the east end, pins facing across the shared channel
+# place the SRAM banks east
 set core [$block getCoreArea]
 set core_llx [expr {[$core xMin] / double($dbu)}]
 set core_lly [expr {[$core yMin] / double($dbu)}]
@@ -105,16 +106,15 @@ foreach sram $srams {
 # keep cells off the SRAM edges
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# Thin out the cells along the SRAM pin edges: about 150 Metal2 pins per bank
-# leave the bank there, and a full row of cells would block their escape.
+# thin out cells along the SRAM pin edges
+# About 150 Metal2 pins leave each bank there, and a full row of cells would block them.
 set pin_band 15.0
 create_blockage -region [list [expr {$sram_x - $halo}] [expr {$core_lly + $sram_height + $halo}] \
   $core_urx [expr {$core_lly + $sram_height + $halo + $pin_band}]] -max_density 40
 create_blockage -region [list [expr {$sram_x - $halo}] [expr {$core_ury - $sram_height - $halo - $pin_band}] \
   $core_urx [expr {$core_ury - $sram_height - $halo}]] -max_density 40
 
-# Signal pins on the west edge, centred, in data-flow order; scan_out on the east edge.
-# Pins use Metal3, the horizontal layer between Metal2 and Metal4.
+# place the pins
 set pin_pitch 2.52
 set west_pins {}
 foreach pattern {rst_n fold scan_en {scan_in[*]} tap_valid sweep_start frame_start {row_tap[*]} {col_tap_i[*]} {col_tap_q[*]}

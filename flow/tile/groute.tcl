@@ -7,9 +7,9 @@ set ::TIMING_MODE flow
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
-# The chip sees the tile through an abstract without antenna data, so its wires to
-# the tile pins can break the rule in the GDS while its own check passes. Put a diode
-# beside each input pin, on the pin's net, to protect the gates behind it.
+# add a diode at each input pin
+# The chip sees the tile through an abstract without antenna data, so its wires to the
+# pins can break the rule in the GDS while its own check passes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -29,8 +29,9 @@ global_connect
 detailed_placement
 check_placement -verbose
 
-# Metal1 stays for pin access. Heavier adjustments on Metal2 and Metal3
-# leave room for pin access and halved detailed routing time on this kit.
+# set the routing layers
+# Heavier adjustments on Metal2 and Metal3 leave room for pin access and halved
+# detailed routing time.
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -46,8 +47,8 @@ if {![regexp -line {^Total\s.*$} $messages total]} { error "global route printed
 set overflow [lindex $total end]
 puts "global route: total overflow $overflow"
 
-# Repair antennas at half the limit: detailed routing lengthened a Metal3 run
-# of a fanout net from under 160 to 256 of the 200 allowed.
+# repair antennas at half the limit
+# Detailed routing lengthened a Metal3 run from under 160 to 256 of the 200 allowed.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 check_antennas -report_file $::env(REPORTS)/7_groute_antennas.rpt
 check_placement -verbose

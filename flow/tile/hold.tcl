@@ -26,11 +26,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -start_incremental
 
-# The register outputs to rd_data carry long wires to the pins, over the Liberty's
-# capacitance limit once extracted, so electrical limits are repaired here too,
-# on every net, those with antenna diodes included. The capacitance margin is
-# 35 %, because a net that is routed again after a resized pin grew from 218 to
-# 276 fF against the limit of 300.
+# The rd_data registers drive long wires over the capacitance limit once extracted, so
+# electrical limits are repaired too. The 35 % margin covers a rerouted net that grew
+# from 218 to 276 fF against 300.
 repair_design -cap_margin 35 -slew_margin 20 -max_utilization 70 -verbose
 # keep the nets with antenna diodes as routed during hold repair
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -47,7 +45,7 @@ puts "hold: $protected nets with diodes kept"
 
 repair_timing -hold -hold_margin [env_or HOLD_MARGIN 0.1] -max_utilization 70 -verbose
 
-# legalize the new buffers alone, with every routed cell locked
+# legalize the new buffers alone
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -64,7 +62,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 puts "hold: [llength $changed] cells added or resized"
 
-# free the wiring of every net at a new or resized cell, and route it again
+# reroute the nets at changed cells
 set nets {}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -84,7 +82,7 @@ set drc_report $::env(REPORTS)/8_hold_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # repair antennas, then release the kept nets
-source $::env(FLOW_DIR)/tile/antenna_rounds.tcl
+source $::env(FLOW_DIR)/tile/finish_route.tcl
 foreach net [$block getNets] {
   if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
 }

@@ -12,15 +12,15 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Cell grid: the Metal1 rails run parallel to Metal5, so they reach the grid through
-# via stacks under the upright TopMetal1 straps, which are also the pins. Metal5
-# straps over the cells would block those stacks and are kept to the SRAMs.
+# build the cell grid
+# The Metal1 rails run parallel to Metal5, so they reach the TopMetal1 straps through via
+# stacks, and Metal5 straps, which would block them, are kept to the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# SRAM grid: Metal5 stripes across the upright Metal4 pins VDD!, VDDARRAY! and VSS!
+# build the SRAM grid
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend sram_masters [[$inst getMaster] getName] }

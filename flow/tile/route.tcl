@@ -9,6 +9,6 @@ set drc_report $::env(REPORTS)/8_route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 
 # repair antennas, and stop on router markers or antenna violations
-source $::env(FLOW_DIR)/tile/antenna_rounds.tcl
+source $::env(FLOW_DIR)/tile/finish_route.tcl
 
 write_db $::env(OUT_DB)

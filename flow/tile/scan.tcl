@@ -4,7 +4,8 @@ source $::env(FLOW_DIR)/common/scan_chains.tcl
 
 load_stage $::env(IN_DB)
 
-# Swap before the power grid: OpenROAD's own scan_replace crashes on IHP after it.
+# swap before the power grid
+# OpenROAD's own scan_replace crashes on this kit after the grid is built.
 swap_scan_flops scan_en
 
 write_db $::env(OUT_DB)

@@ -8,8 +8,8 @@ read_constraints $::env(SDC)
 
 # parasitics from the stage's wiring
 set source $::env(PARASITICS)
-# Read the stage's own SPEF where it has one: extraction within this session left
-# the clock tree's latency about 0.3 ns short of the written SPEF's at the slow corner.
+# Read the stage's own SPEF where it has one
+# Extraction within this session left the clock latency 0.3 ns short of the SPEF's.
 set spef [file rootname $::env(IN_DB)].spef
 if {$source eq "extraction" && [file exists $spef]} {
   read_spef $spef

@@ -7,9 +7,14 @@ module xcor_chip_fourstate_tb;
   localparam real CORE_PERIOD_NS = 7.5;
   localparam real SAMPLE_PERIOD_NS = 10.0;
   localparam real SPI_PERIOD_NS = 40.0;
+  localparam real RELEASE_NS = 2.2;
   localparam integer RESET_CYCLES = 16;
   localparam integer RUN_CYCLES = 64;
   localparam integer MAX_REPORTS = 12;
+  localparam LEVEL = "chip";
+  localparam CYCLE_NAME = "core cycle";
+  localparam CLOCK_NOTE = "clocks running";
+  localparam FAIL_NOTE = "unknown bits on outputs or tile control pins after reset";
 
   // Ports
   reg  [31:0] sample_in = 32'h0000_0000;
@@ -40,10 +45,8 @@ module xcor_chip_fourstate_tb;
     .scan_out   (scan_out)
   );
 
-  // Clocks
+  // Run the sample and SPI clocks
   // The SPI clock runs with spi_cs_n high, as between transactions.
-  always #(CORE_PERIOD_NS / 2.0) clk_core = ~clk_core;
-
   initial begin
     #(1.3);
     forever #(SAMPLE_PERIOD_NS / 2.0) clk_sample = ~clk_sample;
@@ -58,32 +61,11 @@ module xcor_chip_fourstate_tb;
   reg [31:0] pattern = 32'h6C1F_0B35;
 
   always @(negedge clk_sample) begin
-    pattern = pattern ^ (pattern << 13);
-    pattern = pattern ^ (pattern >> 17);
-    pattern = pattern ^ (pattern << 5);
+    pattern = next_pattern(pattern);
     sample_in = pattern;
   end
 
-  // Check one net for X or Z
-  integer cycle = 0;
-  integer checks = 0;
-  integer unknowns = 0;
-
-  task check(input string name, input [31:0] value, input integer width);
-    integer bit_index;
-    begin
-      checks = checks + 1;
-      for (bit_index = 0; bit_index < width; bit_index = bit_index + 1) begin
-        if (value[bit_index] !== 1'b0 && value[bit_index] !== 1'b1) begin
-          unknowns = unknowns + 1;
-          if (unknowns <= MAX_REPORTS && width == 1)
-            $display("core cycle %0d: %0s is %b", cycle, name, value[bit_index]);
-          else if (unknowns <= MAX_REPORTS)
-            $display("core cycle %0d: %0s[%0d] is %b", cycle, name, bit_index, value[bit_index]);
-        end
-      end
-    end
-  endtask
+  `include "fourstate_bench.vh"
 
   // Check the control pins of one tile
   task check_tile(input integer tile, input rst_pin, input scan_pin, input rd_pin, input valid_pin,
@@ -98,10 +80,9 @@ module xcor_chip_fourstate_tb;
     end
   endtask
 
-  // Check the outputs and the tiles' control pins once reset has acted
-  always @(negedge clk_core) begin
-    cycle = cycle + 1;
-    if (cycle > 2) begin
+  // Check the outputs and the tiles' control pins
+  task check_outputs;
+    begin
       check("spi_miso", {31'd0, spi_miso}, 1);
       check("scan_out", {24'd0, scan_out}, 8);
       check_tile(0, dut.u_tile0.rst_n, dut.u_tile0.scan_en, dut.u_tile0.rd_en, dut.u_tile0.tap_valid,
@@ -113,24 +94,6 @@ module xcor_chip_fourstate_tb;
       check_tile(3, dut.u_tile3.rst_n, dut.u_tile3.scan_en, dut.u_tile3.rd_en, dut.u_tile3.tap_valid,
                  dut.u_tile3.sweep_start, dut.u_tile3.frame_start);
     end
-  end
-
-  initial begin
-    $display("chip: rst_n asserted, clocks running");
-    repeat (RESET_CYCLES) @(posedge clk_core);
-    #(2.2);
-    rst_n = 1'b1;
-    $display("chip: rst_n released at core cycle %0d", cycle);
-    repeat (RUN_CYCLES / 2) @(posedge clk_core);
-    $display("chip: core cycle %0d, %0d checks, %0d unknown bits so far", cycle, checks, unknowns);
-    repeat (RUN_CYCLES / 2) @(posedge clk_core);
-    @(negedge clk_core);
-    $display("chip: core cycle %0d, %0d checks, %0d unknown bits", cycle, checks, unknowns);
-    if (unknowns != 0)
-      $display("BENCH FAIL %0d unknown bits on outputs or tile control pins after reset", unknowns);
-    else
-      $display("BENCH PASS");
-    $finish;
-  end
+  endtask
 
 endmodule
