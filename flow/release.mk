@@ -23,11 +23,14 @@ removed-selftest: tests/cases/removed/tile_bad.csv
 	@echo "removed-selftest: the check failed on both faults"
 
 # the sign-off command at each level
+# SIGNOFF_FLAGS takes --record and --release for a run that renews runs/signoff.csv or
+# makes a release.
+SIGNOFF_FLAGS ?=
 signoff-tile:
-	signoff run -j $(THREADS) signoff/xcor_tile.toml --out $(SIGNOFF_OUT)/xcor_tile
+	signoff run -j $(THREADS) signoff/xcor_tile.toml --out $(SIGNOFF_OUT)/xcor_tile $(SIGNOFF_FLAGS)
 
 signoff-chip:
-	signoff run -j $(THREADS) signoff/xcor_chip.toml --out $(SIGNOFF_OUT)/xcor_chip
+	signoff run -j $(THREADS) signoff/xcor_chip.toml --out $(SIGNOFF_OUT)/xcor_chip $(SIGNOFF_FLAGS)
 
 # the project's own checks, each with its self-test: those that read only the tile or
 # the synthesized netlists, and those that read the chip's final database

@@ -23,12 +23,19 @@ is in doc/design_review.rst, and the run records are in runs/.
 The design is not signed off. The RTL is frozen at 437f965 with the tile
 outline (runs/rtl_freeze.rst). The tile is signed off at its level:
 `SIGNOFF PASS xcor_tile`, 30 checks, in the one `make signoff` run of
-runs/signoff_3.rst. In that run the chip's sign-off passes every check but
-two, which stay open in signoff/pending: the signal ports on the TopMetal2
-bond pads, against a limit that counts ports, and the record row, which needs
-a whole passing run. The electrical and drc checks failed in that run only
-on their own pending rows, whose misses are gone, and the rows were removed.
-Every own check and self-test passes.
+runs/signoff_3.rst. In that run the chip's sign-off passed every check but
+two: the signal ports on the TopMetal2 bond pads, against a limit that
+counted ports, and the record row, which needs a whole passing run. The chip's
+limits no longer hold the routing layers, and `make chip-check` now checks
+them on the routed chip. The electrical and drc checks failed in that run only
+on their own pending rows, whose misses were gone, and the rows were removed.
+Every own check and self-test passed.
+
+One row stays in signoff/pending:
+
+| Item | Reason |
+|---|---|
+| `xcor_chip:record` | runs/signoff.csv has no row for the chip, which is recorded only once a whole run passes |
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
@@ -40,7 +47,7 @@ lists the runs, and each run has its record there.
 | hold, slow and fast | not negative | tile +0.091 ns; chip +0.030 ns at sign-off; flat +0.004 ns worst and +0.040 ns into the tiles at the fast corner (`make flat-timing`) | signoff_3 | fa090f0 |
 | throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
 | R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_3 | fa090f0 |
-| cells as routed | about 84,000 | 120,688 instances (4 x 19,163 + 44,036, pad ring included) with `PRESCALE_BITS` = 10, its floor | signoff_3 | fa090f0 |
+| cells as placed | about 84,000 (corrected in the plan's size table) | 107,900 placed: 4 x 17,714 in the tiles (15,130 synthesized, 2 scan, 2,582 repair buffers) and 37,044 in the top (30,026 synthesized, 10 scan, 6,678 repair buffers, 330 pad-ring cells); 120,672 routed, adding the clock trees (4 x 794 + 2,676), hold buffers (4 x 408 + 3,521), more repair buffers (4 x 48 + 58) and antenna diodes (4 x 197 + 729); no tap cells; SRAMs, tiles and filler not counted (`make cell-makeup`) | signoff_3 | fa090f0 |
 | SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_1 | 1b729c8 |
 | tile utilization | 56 % | 56.1 % routed | signoff_1 | 1b729c8 |
 | band utilization | about 60 % | 60.6 % placed, 68.4 % routed | signoff_3 | fa090f0 |
@@ -53,8 +60,11 @@ lists the runs, and each run has its record there.
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
 | mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
 | scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_3 | fa090f0 |
+| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,838 signal and clock nets of the routed chip: 419,168 segments and 357,635 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 452,807 global-route guides, none above TopMetal1 (`make chip-check`) | signoff_3 | fa090f0 |
 
 Open: every row of signoff/pending, and the cell count above the estimate.
+The integration notes (doc/integration.rst) cover the chip's use, test and
+hand-off views.
 
 ## Test command
 
@@ -77,7 +87,8 @@ make ci THREADS=8
 | `make tile` | tile to GDS, with its LEF and slow, typical and fast Liberty (one session a corner) |
 | `make chip-place`, `chip-cts` and later chip stages | chip through each stage |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, and every own check with its self-test; `build/signoff/summary.txt` lists each step |
-| `make handoff` | GDS, LEF, Liberty, netlists, parasitics, SDC by mode, cell list, pad order and removed-cell counts in `build/handoff` |
+| `make handoff` | from the build as it stands: GDS, LEF, Liberty (tile slow, typical, fast; chip slow, fast), netlists, parasitics, SDC by mode, cell lists, pad order and removed-cell counts in `build/handoff`; fails on a missing or empty view (`handoff-selftest`) |
+| `make cell-makeup` | each level's cells as placed and as routed, by the step that added them |
 | `make scan-shift-tile`, `scan-shift-chip` | shift simulation through every chain |
 | `make fourstate-tile`, `fourstate-chip` | four-state simulation (Icarus): no output or tile control pin unknown after reset |
 | `make flat-timing` | chip and tile netlists with their parasitics in one session per corner and mode |
@@ -86,7 +97,7 @@ make ci THREADS=8
 | `make latency-check` | R to C at exactly five register stages for every receiver and tap |
 | `make ir-sum` | each rail's worst drop over the tile and the chip, against 3 % |
 | `make removed-check` | 0 removed cells at every stage of both levels |
-| `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers |
+| `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers, and at the chip the global-route guides and every routed signal wire |
 | `make images` | layout pictures from the GDS of each level |
 | `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
