@@ -4,8 +4,9 @@ arcs_1: chip hold repair with the preset and clear arcs enabled
 The chip was rebuilt from the clock tree of the signoff_3 build (flow of
 e8ac9eb) with one change: the hold repair of ``func`` after the tree, on the
 global route and in the routed ECO ran with ``sta_preset_clear_arcs_enabled``
-set, and setup repair without it. Eight threads. The run was stopped after the
-repair stage, because func hold was left unrepaired.
+set, and setup repair without it. Eight threads. The run went on through the
+global route and was stopped in detailed routing, because func hold was left
+unrepaired.
 
 ==============================  ===================  ===================
 7_repair, func, both corners    signoff_3            arcs_1
@@ -15,6 +16,11 @@ endpoints with hold misses      --                   663
 hold buffers inserted           1,308                7
 end of the func repair          repaired             RSZ-0064, -1.588 ns
 ==============================  ===================  ===================
+
+On the global route the func repair found 545 endpoints and inserted 3
+buffers (RSZ-0064). The stage's own timing sessions, with the arcs off as
+sign-off times, gave func hold of -1.335 ns at the slow corner and -0.705 ns
+at the fast one, where signoff_3 had repaired it.
 
 From the repair log of arcs_1::
 
