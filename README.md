@@ -31,11 +31,8 @@ them on the routed chip. The electrical and drc checks failed in that run only
 on their own pending rows, whose misses were gone, and the rows were removed.
 Every own check and self-test passed.
 
-One row stays in signoff/pending:
-
-| Item | Reason |
-|---|---|
-| `xcor_chip:record` | runs/signoff.csv has no row for the chip, which is recorded only once a whole run passes |
+signoff/pending has no row. The chip's record row, which waited for a whole
+passing run, was taken out for the release run, which records both levels.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
