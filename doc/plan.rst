@@ -390,6 +390,15 @@ levels, because their drops add. The chip takes 2% (24 mV) from the pads to
 every cell and tile pin, and the tile takes 1% (12 mV) from its pins to its
 cells. The chip is filled to the density rules of the PDK.
 
+The chip's drop is set by the tiles. Sign-off draws each tile's power (50.55
+mW in its own run) at the centres of the tile's 47 TopMetal1 supply pins, and
+the four tiles take 202 of the chip's 246 mW. The worst VDD node is therefore
+u_tile0's pin centre, at 10.9 mV (run ir_1). Only the east and west pads are
+tied to the core ring, and only two of the eleven straps over u_tile0 reach the
+east ring, because VSS pad stubs take the other crossings. Tying the north and
+south pads to the ring brought u_tile0 to 9.5 mV in a trial on a copy of the
+database, which was not checked against the DRC deck and is not in the flow.
+
 
 Sizes and margins
 =================

@@ -31,6 +31,7 @@ signoff_2 chip       chip   053997a    sign-off      +0.159     0      +0.050   
 signoff_3 tile       tile   1b729c8    sign-off      +0.415     0      +0.091        0         0      56.1 %
 signoff_3 chip       chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
 arcs_1               chip   e8ac9eb    repair        --         --     -1.588 (a)    --        --     --
+ir_1                 chip   fa090f0    IR drop       --         --     --            --        --     --
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
