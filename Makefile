@@ -271,3 +271,4 @@ include flow/bench.mk
 include flow/links.mk
 include flow/release.mk
 include flow/antenna.mk
+include flow/fill.mk

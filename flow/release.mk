@@ -38,7 +38,8 @@ TILE_SCRIPTS := tile-check check-selftest removed-selftest scan-shift-tile scan-
 	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest chip-metal-fill-selftest unit unit-selftest \
 	bench-selftest handoff-selftest
 CHIP_SCRIPTS := chip-check chip-check-selftest removed-check scan-shift-chip fourstate-chip fourstate-selftest flat-timing \
-	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict cell-makeup
+	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict cell-makeup \
+	fill-timing fill-timing-selftest
 SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL).spef CHIP_DB=$(CHIP_FINAL).odb \
 	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
