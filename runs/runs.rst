@@ -32,6 +32,7 @@ signoff_3 tile       tile   1b729c8    sign-off      +0.415     0      +0.091   
 signoff_3 chip       chip   fa090f0    sign-off      +0.249     0      +0.030        0         0      68.4 %
 arcs_1               chip   e8ac9eb    repair        --         --     -1.588 (a)    --        --     --
 ir_1                 chip   fa090f0    IR drop       --         --     --            --        --     --
+fill_timing_1        chip   c49478a    fill timing   -0.281     -0.29  +0.021        --        --     --
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
