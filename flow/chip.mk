@@ -174,6 +174,9 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 # the kit's TopMetal fill, the own Metal1 to Metal5 fill and the Activ and GatPoly fill
 # The kit's Metal1 to Metal5 fill left Metal2 at 31 % and 99 windows of 800 um under the
 # density rules, so those metals are filled in tiles to a target density instead.
+# That fill keeps clear of the clock network and of every net with less setup slack than
+# CHIP_KEEPOUT_SLACK_NS at the slow corner in either mode. Fill tied to ground took up to
+# 0.78 ns from a mode's worst path, so nets with 1 ns or more can take it.
 CHIP_TILE_GDS ?= $(CHIP_TILE_VIEWS)/9_final.gds
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
@@ -184,12 +187,18 @@ CHIP_GDS_LEFS = $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2
 CHIP_GDS_CELLS = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
 	$(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_VIEWS)/gds/$(CHIP_SRAM).gds $(CHIP_TILE_GDS)
 CHIP_GDS_STEM = $(CHIP_BUILD)/6_final_gds
+CHIP_KEEPOUT_SLACK_NS ?= 1.0
+CHIP_KEEPOUT = $(CHIP_ENV) IN_DB=$(CHIP_BUILD)/6_final.odb THRESHOLD=$(CHIP_KEEPOUT_SLACK_NS) $(CHIP_OPENROAD)
+CHIP_KEEPOUT_FILES = $(CHIP_BUILD)/reports/6_gds_keepout_func.txt $(CHIP_BUILD)/reports/6_gds_keepout_shift.txt
 
-$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py flow/chip/activ_fill.py \
-		flow/chip/metal_fill.py $(CHIP_TILE_GDS)
+$(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.spef \
+		flow/common/stream_gds.py flow/chip/activ_fill.py flow/chip/metal_fill.py flow/chip/fill_keepout.tcl \
+		$(CHIP_SHIFT_SDC) $(CHIP_DEPENDS) $(CHIP_TILE_GDS)
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/klayout
 	@echo "chip: 6_gds"
 	@start=$$(date +%s); { \
+		MODE=func OUT=$(word 1,$(CHIP_KEEPOUT_FILES)) $(CHIP_KEEPOUT) flow/chip/fill_keepout.tcl && \
+		MODE=shift OUT=$(word 2,$(CHIP_KEEPOUT_FILES)) $(CHIP_KEEPOUT) flow/chip/fill_keepout.tcl && \
 		klayout -b -r flow/common/stream_gds.py -rd design=xcor_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
 			-rd tech=$(CHIP_PLATFORM)/sg13g2.lyt -rd map=$(CHIP_PLATFORM)/sg13g2.map \
 			-rd lefs="$(CHIP_GDS_LEFS)" -rd gds="$(CHIP_GDS_CELLS)" -rd out=$(CHIP_GDS_STEM)_streamed.gds && \
@@ -200,7 +209,8 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py f
 		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_topmetal.gds \
 			-rd no_activ -rd no_metal $(CHIP_GDS_STEM)_sealed.gds && \
 		klayout -b -r flow/chip/metal_fill.py -rd source=$(CHIP_GDS_STEM)_topmetal.gds \
-			-rd out=$(CHIP_GDS_STEM)_metal.gds -rd top=xcor_chip -rd threads=$(CHIP_THREADS) && \
+			-rd out=$(CHIP_GDS_STEM)_metal.gds -rd top=xcor_chip -rd threads=$(CHIP_THREADS) \
+			-rd keepout="$(CHIP_KEEPOUT_FILES)" && \
 		klayout -b -r flow/chip/activ_fill.py -rd step=proxy -rd source=$(CHIP_GDS_STEM)_sealed.gds \
 			-rd out=$(CHIP_GDS_STEM)_proxy.gds && \
 		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_proxy_filled.gds \
@@ -210,7 +220,7 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def flow/common/stream_gds.py f
 	} > $(CHIP_BUILD)/logs/6_gds.log 2>&1; status=$$?; \
 	touch $(CHIP_BUILD)/reports/runtimes.csv; sed -i '/^6_gds,/d' $(CHIP_BUILD)/reports/runtimes.csv; \
 	echo "6_gds,$$(( $$(date +%s) - start ))" >> $(CHIP_BUILD)/reports/runtimes.csv; \
-	grep -E '^(stream|metal_fill|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
+	grep -E '^(fill_keepout|stream|metal_fill|activ_fill|chip):' $(CHIP_BUILD)/logs/6_gds.log; exit $$status
 	mv $@.tmp $@
 	rm -f $(CHIP_GDS_STEM)_*.gds
 

@@ -30,6 +30,13 @@ SQUARES_UM = (1.5, 1.75, 2.0, 2.25, 2.5, 2.75, 3.0, 3.2, 3.4, 3.6, 3.8, 4.0, 4.2
 TILE_UM = 200.0
 BORDER_UM = 2.0
 
+# Fill keeps two routing pitches away from the wires in the keep-out files on their own
+# layer, and half a micron beyond their edges on the metals above and below, which is about
+# the dielectric between two metals, so that the plate and most of the fringe stay clear.
+KEEPOUT_SAME_UM = 1.0
+KEEPOUT_ADJACENT_UM = 0.5
+STACK = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+
 
 def fail(message):
     print(f"metal_fill: ERROR: {message}")
@@ -46,6 +53,43 @@ def write(layout, path):
     options.format = "GDS2"
     options.write_context_info = False
     layout.write(path, options)
+
+
+def read_keepout(paths, units):
+    boxes = {name: pya.Region() for name in STACK}
+    nets = set()
+    for path in paths:
+        try:
+            handle = open(path)
+        except OSError as error:
+            fail(f"cannot read the keep-out file {path}: {error.strerror}")
+        with handle:
+            for number, line in enumerate(handle, 1):
+                fields = line.split()
+                if not fields or fields[0].startswith("#"):
+                    continue
+                if fields[0] == "net" and len(fields) == 3:
+                    nets.add(fields[1])
+                    continue
+                try:
+                    left, bottom, right, top = (units(float(value)) for value in fields[1:])
+                except ValueError:
+                    left = None
+                if len(fields) != 5 or fields[0] not in boxes or left is None or left >= right or bottom >= top:
+                    fail(f"{path} line {number}: expected net NAME SLACK or LAYER XMIN YMIN XMAX YMAX, found '{line.strip()}'")
+                boxes[fields[0]].insert(pya.Box(left, bottom, right, top))
+    rectangles = sum(region.count() for region in boxes.values())
+    print(f"metal_fill: keep-out of {len(nets)} nets, {rectangles} wire rectangles from {' '.join(paths)}")
+
+    # grow each layer's wiring by its own halo and the halo of its neighbours
+    keepout = {}
+    for level, name in enumerate(STACK[:-1]):
+        region = boxes[name].sized(units(KEEPOUT_SAME_UM))
+        for neighbour in STACK[max(level - 1, 0):level + 2]:
+            if neighbour != name:
+                region += boxes[neighbour].sized(units(KEEPOUT_ADJACENT_UM))
+        keepout[name] = region.merged()
+    return keepout
 
 
 def grid_lines(die, gap, units):
@@ -141,7 +185,7 @@ def summary(name, stats, units, die, target):
     return (metal + fill) / area, min(ratios), max(ratios)
 
 
-def fill_metals(source, target_path, top_name, target, threads):
+def fill_metals(source, target_path, top_name, target, threads, keepout_paths):
     started = time.time()
     if not source or not target_path:
         fail("give the layout as -rd source=GDS and the result as -rd out=GDS")
@@ -196,6 +240,13 @@ def fill_metals(source, target_path, top_name, target, threads):
         processor.input("trans", top.begin_shapes_rec(trans_index))
     no_filler_index = layout.find_layer(*NO_METAL_FILLER)
 
+    # keep out of the halos around critical wiring
+    keepout = read_keepout(keepout_paths, units) if keepout_paths else {}
+    for name, region in keepout.items():
+        inputs[f"{name}_keepout"] = region
+        processor.input(f"{name}_keepout", region)
+        print(f"metal_fill: {name} keep-out {region.area() * dbu * dbu:.0f} um2")
+
     # queue one script per metal
     fills, stats = {}, {}
     for name, number in METALS:
@@ -209,6 +260,8 @@ def fill_metals(source, target_path, top_name, target, threads):
         if no_filler_index is not None:
             processor.input(f"{name}_blocked", top.begin_shapes_rec(no_filler_index))
             blockages["plain"].append("blocked")
+        if name in keepout:
+            blockages["plain"].append("keepout")
         if "drawing" not in blockages["counted"]:
             fail(f"no {name} drawing in the layout")
         fills[name] = pya.Region()
@@ -249,4 +302,5 @@ fill_metals(
     option("top", "xcor_chip"),
     float(option("target", "45")) / 100.0,
     int(option("threads", "4")),
+    option("keepout", "").split(),
 )
