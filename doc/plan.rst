@@ -390,6 +390,20 @@ levels, because their drops add. The chip takes 2% (24 mV) from the pads to
 every cell and tile pin, and the tile takes 1% (12 mV) from its pins to its
 cells. The chip is filled to the density rules of the PDK.
 
+The metal fill is drawn into the GDS only, so the flow's extraction and the
+sign-off command time the chip without it. The tiles carry no fill of their
+own, and the chip's fill covers them too. The Metal1 to Metal5 fill keeps 1 um
+clear of the wires of the clock network and of every net with less than 1 ns of
+setup slack at the slow corner in either mode, and 0.5 um beyond them on the
+metal above and below. ``make fill-timing`` reads the fill back from the final
+GDS, ties it to VSS, which gives each wire the most capacitance that the fill
+can add, extracts the chip and each tile with it, and times both modes at both
+corners, each tile alone and the flat chip. It fails on any negative slack.
+With fill that ignored timing, func setup at the slow corner fell from +0.249
+to -0.281 ns (run fill_timing_1). With the keep-out it is +0.077 ns, and the
+least hold is +0.030 ns at the chip and +0.011 ns flat (run fill_timing_2). The
+Activ and GatPoly fill is not in the extraction rules and is left out.
+
 The chip's drop is set by the tiles. Sign-off draws each tile's power (50.55
 mW in its own run) at the centres of the tile's 47 TopMetal1 supply pins, and
 the four tiles take 202 of the chip's 246 mW. The worst VDD node is therefore

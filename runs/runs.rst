@@ -33,6 +33,7 @@ signoff_3 chip       chip   fa090f0    sign-off      +0.249     0      +0.030   
 arcs_1               chip   e8ac9eb    repair        --         --     -1.588 (a)    --        --     --
 ir_1                 chip   fa090f0    IR drop       --         --     --            --        --     --
 fill_timing_1        chip   c49478a    fill timing   -0.281     -0.29  +0.021        --        --     --
+fill_timing_2        chip   f6fd1b8    fill timing   +0.077     0      +0.030        --        0      --
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
