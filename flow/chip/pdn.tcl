@@ -18,7 +18,7 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Core grid: ring fed by the supply pads, rails, TopMetal1 in the band, TopMetal2 everywhere
+# Build the core grid
 # The ring is 10 um a net on both top metals, which the pad count assumes.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 2.0 -core_offsets 4.5 \
@@ -29,11 +29,11 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 8.0 -pitch 50.0 -offset 10.0 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
-# Tiles: TopMetal2 straps land on the tiles' TopMetal1 supply pins
+# Land TopMetal2 on the tiles' pins
 define_pdn_grid -name tiles -macro -cells xcor_tile -grid_over_boundary -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {TopMetal1 TopMetal2}
 
-# SRAMs: Metal5 straps across the Metal4 supply pins, tied up to the band's TopMetal1
+# Cross the SRAMs' Metal4 pins with Metal5
 define_pdn_grid -name srams -macro -cells $::env(MACROS) -grid_over_boundary \
     -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 12.0 -offset 4.0
@@ -42,11 +42,9 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 pdngen
 
-# Drop the TopMetal2 straps that would break the kit's wide-line spacing
-# pdngen fills each channel between the tiles with a strap of its own, narrowed to fit
-# (8, 4 or 2 um wide). One came 4.54 um from an 8 um strap of the other net (run
-# signoff_2), against the 5 um that the kit's rule TM2.bR asks beside a line over 2.5 um
-# wide along a parallel run of over 50 um. Such a strap goes, with its vias.
+# Drop TopMetal2 straps crowding a wide strap
+# pdngen narrows the strap in each channel between the tiles, and one came 4.54 um from
+# an 8 um strap, against the 5 um of TM2.bR. Such a strap goes with its vias.
 proc drop_crowded_top_straps {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
