@@ -170,13 +170,10 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 	@grep -E '^(band utilization:|count_removed:)' $(CHIP_BUILD)/logs/6_final.log
 	$(call chip_timing,6_final,$(CHIP_BUILD)/6_final.odb,spef)
 
-# Stream with the layouts of the cells, pads, SRAMs and tiles, then add the seal ring,
-# the kit's TopMetal fill, the own Metal1 to Metal5 fill and the Activ and GatPoly fill
-# The kit's Metal1 to Metal5 fill left Metal2 at 31 % and 99 windows of 800 um under the
-# density rules, so those metals are filled in tiles to a target density instead.
-# That fill keeps clear of the clock network and of every net with less setup slack than
-# CHIP_KEEPOUT_SLACK_NS at the slow corner in either mode. Fill tied to ground took up to
-# 0.78 ns from a mode's worst path, so nets with 1 ns or more can take it.
+# Stream the chip, then add the seal ring and the fill
+# The kit's Metal1 to Metal5 fill left Metal2 under the density rules, so those metals get
+# an own fill, which keeps clear of the clock network and of nets under 1 ns of setup
+# slack. Grounded fill took up to 0.78 ns from a mode's worst path (fill_timing_1).
 CHIP_TILE_GDS ?= $(CHIP_TILE_VIEWS)/9_final.gds
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \

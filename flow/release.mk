@@ -44,12 +44,9 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 	FOURSTATE_CHIP_DB=$(CHIP_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
 	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip
 
-# Build every level to GDS, run the command at both levels and every own check.
-# Each step runs even when an earlier one failed, and the summary lists them all. The
-# tile's sign-off runs beside the chip's build, and the own checks beside the chip's
-# sign-off; the supply drop sum waits for both runs.
-# The chip's run starts only once the tile's has ended, because it reads the tile's verdict
-# from the tile's run folder, which a run empties when it starts.
+# Build both levels, sign them off and run every own check
+# Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
+# it reads the tile's verdict and power from the tile's run folder, which a run empties first.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt

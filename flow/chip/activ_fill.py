@@ -1,8 +1,5 @@
 # Activ and GatPoly fill for the chip
-#
-# Run as: klayout -b -r activ_fill.py -rd step=proxy -rd source=GDS -rd out=PROXY
-#         klayout -b -r activ_fill.py -rd step=merge -rd source=GDS -rd fill=FILLED_PROXY -rd out=GDS
-#
+
 # The kit's fill runs flat over every shape and did not end within half an hour on this die,
 # so it runs on a proxy of the seal ring and the cell outlines grown by the fill's spacing.
 import sys
