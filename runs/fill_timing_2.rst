@@ -38,6 +38,8 @@ The keep-out removed 1,100 to 73,100 um2 of fill a layer (Metal2 the most).
 The kit's density deck gave 0 markers, with Metal2 at 41.27 % over the die
 (41.98 % before) and every layer within its limits. It took 31 minutes.
 
-The full DRC deck and the sign-off command were not run on this GDS. The
-kit's TopMetal1 fill is not timing-aware, and the fill over the tiles does not
+The sign-off command's drc and lvs checks then ran on this GDS (``--only
+drc,lvs`` with the signoff_3 chip database and tile, 4 threads): drc passed 3
+of 3 items in 4,216 s, with the 975 markers inside the pads' black boxes not
+counted as before, and lvs passed 25 of 25 items in 2,412 s. The kit's TopMetal1 fill is not timing-aware, and the fill over the tiles does not
 avoid the tiles' own critical nets, whose slack stays positive with it.
