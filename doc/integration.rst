@@ -1009,15 +1009,14 @@ to each clock, from its 7.5 ns maximum delay.
 Known limitations and open items
 ================================
 
-The design is not signed off. The tile is signed off at its level. The open
-items are these, in the words of the project's status:
+Both levels are signed off in run signoff_4 (commit 22e16b6), and the
+sign-off's pending list is empty. No release has been made. The open items are
+these, in the words of the project's status:
 
-* In signoff_3 the chip's sign-off passes every check but two, which stay open
-  in the sign-off's pending list: the signal ports on the TopMetal2 bond pads,
-  against a limit that counts ports, and the record row, which needs a whole
-  passing run.
-* Open: every row of the sign-off's pending list, and the cell count above the
-  estimate.
+* The chip has 107,900 cells as placed, against the estimate of about 84,000.
+  The plan's size table gives the reasons.
+* The timing-aware metal fill (run fill_timing_2) is in the flow, but no whole
+  sign-off run has been made with it yet.
 
 The runs also leave these limitations:
 
@@ -1028,21 +1027,27 @@ The runs also leave these limitations:
    * - Limitation
      - Source
    * - The kit's extra DRC rules were left out at the chip, as at a release of
-       over 10,000 cells, and the chip's drc check was not run again after its
-       pending row was removed.
-     - signoff_3
-   * - The chip's static VDD drop rose to 10.9 mV from 3.1 mV in signoff_1, and
-       the cause was not analysed.
-     - signoff_3
+       over 10,000 cells.
+     - signoff_4
+   * - The metal fill is not in the sign-off command's parasitics. With the
+       fill tied to ground, the least setup slack is +0.077 ns and the least
+       hold slack +0.030 ns at the chip, and +0.011 ns in flat timing.
+     - fill_timing_2
+   * - The chip's static VDD drop is 10.9 mV, set by the tiles' 202 mW drawn at
+       their pin centres. Only the east and west pads are tied to the core ring.
+     - ir_1
    * - The thinnest hold margin is +0.030 ns at sign-off and +0.004 ns in flat
        timing (shift, slow corner).
-     - signoff_3
+     - signoff_4
+   * - The hold of ``spi_cs_n`` through the SPI flops that it clears is
+       measured, not repaired: +0.376 ns at the fast corner.
+     - signoff_4
    * - ``spi_miso`` and ``scan_out`` drive 10 pF, above the output pad's
        ``max_capacitance`` of 2.1 pF at the slow corner.
      - chip sign-off settings
    * - The IOVDD current and the supply current in shift were not analysed.
-     - signoff_3
+     - signoff_4
    * - Only the shift of the scan chains is specified and checked.
-     - signoff_3
+     - signoff_4
    * - Below 342 sweeps a frame cannot be read completely within the frame.
      - interface specification, Reading a frame
