@@ -286,7 +286,10 @@ signoff_3 the worst was +0.376 ns at the fast corner and +1.077 ns at the slow
 one. Hold repair keeps the arcs off. With them enabled in the chip's hold repair
 after the tree (run arcs_1), the resizer found 663 endpoints, inserted 7 buffers
 where it had inserted 1,308, and stopped with -1.588 ns left at the capture
-register's data input (RSZ-0064). The cause was not traced.
+register's data input (RSZ-0064). The arcs also turn every reset net into a
+data path, and those paths miss setup by up to 20.9 ns (TNS -10,581 ns at the
+slow corner), so the resizer undid each hold buffer that lay in a reset net's
+fan-out, which is where most hold endpoints are.
 
 
 Test
