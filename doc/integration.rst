@@ -10,7 +10,7 @@ the east side. The behaviour at the ports is specified to the cycle in the XCOR
 interface specification, and the structure, floorplan and clocking in the XCOR
 correlator chip specification (called the chip specification below). Each
 figure here names the run record or the section that sets it. The latest whole
-run is signoff_3.
+run is release_1_0, the release run of release 1.0 (commit 3942fed).
 
 
 Package and board
@@ -34,11 +34,11 @@ pad instances are named ``u_pad_<port>``, with the bit appended for buses
      - Source
    * - die
      - 3,220 um square
-     - signoff_2, signoff_3
+     - release_1_0
    * - pads
      - 81, of which 57 signal and 24 supply pads (north 22, east 14, south 23,
        west 22)
-     - signoff_3
+     - release_1_0
    * - I/O cell
      - 80 x 180 um, corner cells ``sg13g2_Corner`` of 180 x 180 um
      - chip specification, Floorplan
@@ -48,15 +48,15 @@ pad instances are named ``u_pad_<port>``, with the bit appended for buses
    * - bond pad position
      - 70 to 140 um from the die edge, between the 70 um seal-ring offset
        and the I/O cell, centred on the cell
-     - chip specification, Sizes and margins, and signoff_3
+     - chip specification, Sizes and margins, and release_1_0
    * - signal pad pitch
      - 80 um
-     - signoff_3
+     - release_1_0
 
 The table gives the pad order. A position is the centre of the pad and of its
 bond pad along its side, in um from the south-west corner of the die. It is x
 on the north and south sides and y on the east and west sides. The positions
-were read from the database of signoff_3 with the pad order script of
+were read from the database of release_1_0 with the pad order script of
 ``make handoff``.
 
 .. list-table::
@@ -131,12 +131,12 @@ TopMetal2 around the core joins the core supply pads.
      - 8
      - 1.2 V (sign-off corners 1.08 to 1.32 V)
      - 205 mA, about 26 mA a pad if the eight pads share it evenly
-     - signoff_3, derived below
+     - release_1_0, derived below
    * - VSS
      - 8
      - 0 V
      - 205 mA, the return of VDD
-     - signoff_3, derived below
+     - release_1_0, derived below
    * - IOVDD
      - 4
      - 3.3 V (I/O corners 3.0 to 3.6 V)
@@ -149,7 +149,7 @@ TopMetal2 around the core joins the core supply pads.
      - the return of IOVDD
      -
 
-The sign-off power run of signoff_3 gives 246.23 mW at the typical corner
+The sign-off power run of release_1_0 gives 246.23 mW at the typical corner
 (1.20 V, 25 °C), with the switching activity of the chip bench's workload at
 133.3 MHz and 100 MS/s. Its report has no figure per rail. Its IR-drop
 analysis draws the whole 246.23 mW from VDD, and 246.23 mW / 1.2 V gives the
@@ -165,22 +165,22 @@ instance.
      - Source
    * - four tiles
      - 4 x 50.55 mW = 202.21 mW
-     - signoff_3
+     - release_1_0
    * - top logic, standard cells
      - 43.59 mW
-     - signoff_3
+     - release_1_0
    * - four delay SRAMs
      - 0.08 mW
-     - signoff_3
+     - release_1_0
    * - pad cells
      - 0.36 mW
-     - signoff_3
+     - release_1_0
    * - total
      - 246.23 mW
-     - signoff_3
+     - release_1_0
    * - static drop, fed at the supply pads
      - VDD 10.949 mV (0.91 %), VSS 7.609 mV (0.63 %)
-     - signoff_3
+     - release_1_0
 
 The IOVDD figure is an estimate from the board load of 10 pF, because the
 sign-off run does not analyse that rail. An output that toggles at the full
@@ -640,7 +640,7 @@ shift you set ``test_mode`` and ``scan_en`` to 1 and drive one 25 MHz clock on
      - chip constraints, shift mode
    * - worst hold at a scan link between clocks, 1 ns of skew
      - +18.890 ns (fast corner)
-     - signoff_3
+     - release_1_0
 
 Each top segment takes its flops clock by clock, with ``clk_core`` last. Each
 change of clock passes a retiming flop on the falling edge of the launching
@@ -716,7 +716,7 @@ drive it in the same window as the data.
      - 3,017
      - 3,016
 
-The lengths are those of signoff_3 (``make chip-check`` and
+The lengths are those of release_1_0 (``make chip-check`` and
 ``make scan-shift-chip`` on the final netlists). The 24,132 scan flops all
 lie on the chains, and all eight chains shifted correctly in simulation. A full
 load takes 3,017 cycles, 120.7 us at 25 MHz. Only the shift is specified and
@@ -758,23 +758,23 @@ band.
      - rtl_freeze
    * - orientation
      - R0 for ``u_tile0`` and ``u_tile2``, MX for ``u_tile1`` and ``u_tile3``
-     - signoff_3 (``make chip-check``)
+     - release_1_0 (``make chip-check``)
    * - lower-left corners
      - x 1,067.52 um, y 514.44, 1,069.86, 1,625.28 and 2,180.70 um
-     - signoff_3 database
+     - release_1_0 database
    * - channels between tiles
      - 30 um
-     - signoff_3 (``make chip-check``)
+     - release_1_0 (``make chip-check``)
    * - keep-out at the pin edge
      - 5 um of placement blockage along the west edge
-     - chip floorplan of signoff_3
+     - chip floorplan of release_1_0
    * - channels and the strips above and below the column
      - closed to cells
-     - chip floorplan of signoff_3
+     - chip floorplan of release_1_0
    * - chip routing over a tile
      - TopMetal2 only (the power grid), because the tile obstructs Metal1
        to TopMetal1
-     - tile LEF of signoff_3
+     - tile LEF of release_1_0
 
 Pins
 ----
@@ -829,7 +829,7 @@ In MX a pin at y lies at 525.22 - y.
      - Metal3
      - 261.56, 264.08
 
-The positions are from the tile LEF of signoff_3.
+The positions are from the tile LEF of release_1_0.
 
 Supply pins
 -----------
@@ -850,7 +850,7 @@ TopMetal1 over the tiles.
      - Source
    * - supply pins
      - VDD and VSS straps on TopMetal1
-     - tile LEF of signoff_3
+     - tile LEF of release_1_0
    * - signal routing inside the tile
      - Metal1 to Metal5
      - tile sign-off limits
@@ -859,11 +859,11 @@ TopMetal1 over the tiles.
      - chip specification, Power and routing
    * - static drop measured
      - 0.675 mV VDD, 0.698 mV VSS
-     - signoff_3 (``make ir-sum``)
+     - release_1_0 (``make ir-sum``)
    * - power at the tile sign-off's workload, also drawn at each tile in the
        chip's power run
      - 50.55 mW
-     - tile_signoff_4, signoff_3
+     - tile_signoff_4, release_1_0
 
 Port budgets
 ------------
@@ -988,7 +988,8 @@ Hand-off views
        ``cell_list.csv``
 
 The target writes every view from the build as it stands and starts no flow
-stage, so run it after ``make signoff``. It fails when a view is missing or
+stage, so run it after ``make signoff``. In release_1_0 it wrote all 24 views
+from the release build; the run's record lists each file with its size. It fails when a view is missing or
 empty, or when a timing model has no arcs.
 
 The chip's abstract gives the 3,220 um outline, the 81 bond pads as 70 x 70 um
@@ -1009,14 +1010,13 @@ to each clock, from its 7.5 ns maximum delay.
 Known limitations and open items
 ================================
 
-Both levels are signed off in run signoff_4 (commit 22e16b6), and the
-sign-off's pending list is empty. No release has been made. The open items are
-these, in the words of the project's status:
+Release 1.0 is commit 3942fed: its release run, release_1_0, passed the
+sign-off command in its ``--release`` form at both levels, and the
+sign-off's pending list is empty. The open item is this, in the words of the
+project's status:
 
 * The chip has 107,900 cells as placed, against the estimate of about 84,000.
   The plan's size table gives the reasons.
-* The timing-aware metal fill (run fill_timing_2) is in the flow, but no whole
-  sign-off run has been made with it yet.
 
 The runs also leave these limitations:
 
@@ -1028,26 +1028,30 @@ The runs also leave these limitations:
      - Source
    * - The kit's extra DRC rules were left out at the chip, as at a release of
        over 10,000 cells.
-     - signoff_4
+     - release_1_0
    * - The metal fill is not in the sign-off command's parasitics. With the
-       fill tied to ground, the least setup slack is +0.077 ns and the least
-       hold slack +0.030 ns at the chip, and +0.011 ns in flat timing.
-     - fill_timing_2
+       timing-aware fill tied to ground, the least setup slack is +0.077 ns
+       and the least hold slack +0.030 ns at the chip, and +0.011 ns in flat
+       timing. The kit's TopMetal1 fill and the fill over the tiles are not
+       timing-aware, and the Activ and GatPoly fill is not extracted.
+     - release_1_0 (``make fill-timing``)
    * - The chip's static VDD drop is 10.9 mV, set by the tiles' 202 mW drawn at
        their pin centres. Only the east and west pads are tied to the core ring.
-     - ir_1
+     - ir_1, release_1_0
    * - The thinnest hold margin is +0.030 ns at sign-off and +0.004 ns in flat
        timing (shift, slow corner).
-     - signoff_4
+     - release_1_0
    * - The hold of ``spi_cs_n`` through the SPI flops that it clears is
-       measured, not repaired: +0.376 ns at the fast corner.
-     - signoff_4
+       measured, not repaired: +0.376 ns at the fast corner. Hold repair with
+       the preset and clear arcs enabled stalls, because the reset nets then
+       become data paths that miss setup.
+     - release_1_0, arcs_1
    * - ``spi_miso`` and ``scan_out`` drive 10 pF, above the output pad's
        ``max_capacitance`` of 2.1 pF at the slow corner.
      - chip sign-off settings
    * - The IOVDD current and the supply current in shift were not analysed.
-     - signoff_4
+     - release_1_0
    * - Only the shift of the scan chains is specified and checked.
-     - signoff_4
+     - release_1_0
    * - Below 342 sweeps a frame cannot be read completely within the frame.
      - interface specification, Reading a frame

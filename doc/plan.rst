@@ -404,8 +404,9 @@ can add, extracts the chip and each tile with it, and times both modes at both
 corners, each tile alone and the flat chip. It fails on any negative slack.
 With fill that ignored timing, func setup at the slow corner fell from +0.249
 to -0.281 ns (run fill_timing_1). With the keep-out it is +0.077 ns, and the
-least hold is +0.030 ns at the chip and +0.011 ns flat (run fill_timing_2). The
-Activ and GatPoly fill is not in the extraction rules and is left out.
+least hold is +0.030 ns at the chip and +0.011 ns flat (runs fill_timing_2
+and release_1_0). The Activ and GatPoly fill is not in the extraction rules
+and is left out.
 
 The chip's drop is set by the tiles. Sign-off draws each tile's power (50.55
 mW in its own run) at the centres of the tile's 47 TopMetal1 supply pins, and

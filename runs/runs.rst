@@ -36,6 +36,8 @@ fill_timing_1        chip   c49478a    fill timing   -0.281     -0.29  +0.021   
 fill_timing_2        chip   f6fd1b8    fill timing   +0.077     0      +0.030        --        0      --
 signoff_4 tile       tile   22e16b6    sign-off      +0.415     0      +0.091        0         0      56.1 %
 signoff_4 chip       chip   22e16b6    sign-off      +0.249     0      +0.030        0         0      68.4 %
+release_1_0 tile     tile   3942fed    release       +0.415     0      +0.091        0         0      56.1 %
+release_1_0 chip     chip   3942fed    release       +0.249     0      +0.030        0         0      68.4 %
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

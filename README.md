@@ -10,7 +10,7 @@ at 133 MHz. The chip (`xcor_chip`) holds the pad ring, the top logic with four
 256x16 SRAMs, and four instances of one hardened tile (`xcor_tile`, 16x8 cells
 and two 256x32 SRAMs each).
 
-<img src="runs/signoff_4_chip.png" width="360" alt="xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
+<img src="runs/release_1_0_chip.png" width="360" alt="xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
 
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
@@ -18,20 +18,19 @@ is in doc/design_review.rst, and the run records are in runs/.
 
 ## Status
 
-The design is signed off at both levels in run signoff_4
-(runs/signoff_4.rst), one `make signoff` run from an empty build at commit
-22e16b6: `SIGNOFF PASS xcor_tile` (29 checks) and `SIGNOFF PASS xcor_chip` (30 checks),
-both recording their figures in runs/signoff.csv, with every own check and
-self-test passing. The RTL is frozen at 437f965 with the tile outline
-(runs/rtl_freeze.rst). No release has been made yet: a release run compares
-with the record and cannot write it, so it needs a run of its own.
+Release 1.0 is commit 3942fed. Its release run, release_1_0
+(runs/release_1_0.rst), started from a clean checkout of that commit and an
+empty build folder: `make signoff` with the sign-off command in its `--release`
+form, which allows no open item and holds each figure to the record in
+runs/signoff.csv, gave `SIGNOFF PASS xcor_tile` (30 checks) and
+`SIGNOFF PASS xcor_chip` (31 checks). Every own check and self-test passed, and
+`make handoff` then wrote all 24 hand-off views. The chip of that run carries
+the timing-aware metal fill. The commits after 3942fed change only run records
+and documents. The RTL is frozen at 437f965 with the tile outline
+(runs/rtl_freeze.rst).
 
-Since 22e16b6 the flow has gained `make fill-timing` and a timing-aware metal
-fill (runs/fill_timing_1.rst, runs/fill_timing_2.rst). With the fill tied to
-ground the signoff_4 chip misses func setup at the slow corner by 0.281 ns;
-with the timing-aware fill every slack is positive (+0.077 ns), and the
-sign-off command's drc and lvs pass on that GDS. No whole run has been made
-with it yet.
+The figures in runs/signoff.csv were recorded by run signoff_4 (commit
+22e16b6); the release run repeated each of them exactly.
 
 signoff/pending has no row.
 
@@ -40,28 +39,56 @@ lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_4 | 22e16b6 |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns; chip +0.249 ns at sign-off | signoff_4 | 22e16b6 |
-| hold, slow and fast | not negative | tile +0.091 ns; chip +0.030 ns at sign-off; flat +0.004 ns worst and +0.040 ns into the tiles at the fast corner (`make flat-timing`) | signoff_4 | 22e16b6 |
-| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | rtl_freeze | 437f965 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | signoff_4 | 22e16b6 |
-| cells as placed | about 84,000 (corrected in the plan's size table) | 107,900 placed: 4 x 17,714 in the tiles (15,130 synthesized, 2 scan, 2,582 repair buffers) and 37,044 in the top (30,026 synthesized, 10 scan, 6,678 repair buffers, 330 pad-ring cells); 120,672 routed, adding the clock trees (4 x 794 + 2,676), hold buffers (4 x 408 + 3,521), more repair buffers (4 x 48 + 58) and antenna diodes (4 x 197 + 729); no tap cells; SRAMs, tiles and filler not counted (`make cell-makeup`) | signoff_4 | 22e16b6 |
-| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_1 | 1b729c8 |
-| tile utilization | 56 % | 56.1 % routed | signoff_1 | 1b729c8 |
-| band utilization | about 60 % | 60.6 % placed, 68.4 % routed | signoff_4 | 22e16b6 |
-| channels between tiles | at most 30 um | 30 um | signoff_1 | 1b729c8 |
-| die | square | 3,220 um square | signoff_2 | 053997a |
-| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_4 | 22e16b6 |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.91 % VDD (10.949 mV) fed at its supply pads, set by the tiles' 202 mW (run ir_1); both levels added 0.969 % VDD and 0.692 % VSS (`make ir-sum`) | signoff_4 | 22e16b6 |
-| DRC, LVS, antennas | clean | tile clean; chip LVS clean, antennas pass in the sign-off command and in `make antenna-strict`, density passes, the kit's main deck finds no marker outside the pads' black boxes; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_4 | 22e16b6 |
-| benches | pass at both levels | tile 9 runs (signoff_1), chip 16 items, also on both final netlists (22 gate-level items at the chip) | signoff_4 | 22e16b6 |
-| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | rtl_freeze | 437f965 |
-| mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | rtl_freeze | 437f965 |
-| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_4 | 22e16b6 |
-| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,838 signal and clock nets of the routed chip: 419,168 segments and 357,635 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 452,807 global-route guides, none above TopMetal1 (`make chip-check`) | signoff_4 | 22e16b6 |
-| timing with metal fill | not negative | with the timing-aware fill, tied to ground: chip +0.077 ns setup and +0.030 ns hold, flat +0.011 ns hold, tiles alone +0.219 ns setup (`make fill-timing`); the sign-off command's drc and lvs pass on that GDS | fill_timing_2 | f6fd1b8 |
+| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | release_1_0 | 3942fed |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.415 ns; chip +0.249 ns at sign-off | release_1_0 | 3942fed |
+| hold, slow and fast | not negative | tile +0.091 ns; chip +0.030 ns at sign-off; flat +0.004 ns worst and +0.040 ns into the tiles at the fast corner (`make flat-timing`) | release_1_0 | 3942fed |
+| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | release_1_0 | 3942fed |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers (`make latency-check`) | release_1_0 | 3942fed |
+| cells as placed | about 84,000 (corrected in the plan's size table) | 107,900 placed: 4 x 17,714 in the tiles (15,130 synthesized, 2 scan, 2,582 repair buffers) and 37,044 in the top (30,026 synthesized, 10 scan, 6,678 repair buffers, 330 pad-ring cells); 120,672 routed, adding the clock trees (4 x 794 + 2,676), hold buffers (4 x 408 + 3,521), more repair buffers (4 x 48 + 58) and antenna diodes (4 x 197 + 729); no tap cells; SRAMs, tiles and filler not counted (`make cell-makeup`) | release_1_0 | 3942fed |
+| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | release_1_0 | 3942fed |
+| tile utilization | 56 % | 56.1 % routed | release_1_0 | 3942fed |
+| band utilization | about 60 % | 60.6 % placed, 68.4 % routed | release_1_0 | 3942fed |
+| channels between tiles | at most 30 um | 30 um | release_1_0 | 3942fed |
+| die | square | 3,220 um square | release_1_0 | 3942fed |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | release_1_0 | 3942fed |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.675 mV VDD, 0.698 mV VSS); chip 0.91 % VDD (10.949 mV) fed at its supply pads, set by the tiles' 202 mW (run ir_1 traced it); both levels added 0.969 % VDD and 0.692 % VSS (`make ir-sum`) | release_1_0 | 3942fed |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, antennas pass in the sign-off command and in `make antenna-strict`, density passes, the kit's main deck finds no marker outside the pads' black boxes; the extra rules are left out at the chip, as at a release of over 10,000 cells | release_1_0 | 3942fed |
+| benches | pass at both levels | tile 9 runs, chip 16 items, also on both final netlists (22 gate-level items at the chip) | release_1_0 | 3942fed |
+| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 99.13 % | release_1_0 | 3942fed |
+| mutants | 85 % of 30, 70 % of 20 | tile 29 of 30 and 20 of 20; chip 26 of 30 and 17 of 20 | release_1_0 | 3942fed |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | release_1_0 | 3942fed |
+| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,838 signal and clock nets of the routed chip: 419,168 segments and 357,635 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 452,807 global-route guides, none above TopMetal1 (`make chip-check`) | release_1_0 | 3942fed |
+| timing with metal fill | not negative | with the timing-aware fill of the signed-off GDS, tied to ground: chip +0.077 ns setup and +0.030 ns hold, flat +0.011 ns hold, tiles alone +0.219 ns setup (`make fill-timing`); the sign-off command's drc and lvs passed on that GDS | release_1_0 | 3942fed |
 
-Open: the cell count above the estimate, and a whole run with the timing-aware fill.
+Open: the chip has 107,900 cells as placed, against the estimate of about
+84,000. The plan's size table gives the reasons.
+
+Known limitations, each with the run that measured it:
+
+- The kit's extra DRC rules were left out at the chip, as at a release of over
+  10,000 cells (release_1_0).
+- The metal fill is not in the sign-off command's parasitics. With the
+  timing-aware fill tied to ground, the least setup slack is +0.077 ns and the
+  least hold slack +0.030 ns at the chip, and +0.011 ns in flat timing. The
+  kit's TopMetal1 fill and the fill over the tiles are not timing-aware, and
+  the Activ and GatPoly fill is not extracted (release_1_0, `make fill-timing`).
+- The chip's static VDD drop is 10.9 mV, set by the tiles' 202 mW drawn at
+  their pin centres. Only the east and west pads are tied to the core ring
+  (ir_1, release_1_0).
+- The thinnest hold margin is +0.030 ns at sign-off and +0.004 ns in flat
+  timing (shift, slow corner) (release_1_0).
+- The hold of `spi_cs_n` through the SPI flops that it clears is measured, not
+  repaired: +0.376 ns at the fast corner. Hold repair with the preset and clear
+  arcs enabled stalls, because the reset nets then become data paths that miss
+  setup (release_1_0, arcs_1).
+- `spi_miso` and `scan_out` drive 10 pF, above the output pad's
+  `max_capacitance` of 2.1 pF at the slow corner (chip sign-off settings).
+- The IOVDD current and the supply current in shift were not analysed
+  (release_1_0).
+- Only the shift of the scan chains is specified and checked (release_1_0).
+- Below 342 sweeps a frame cannot be read completely within the frame
+  (interface specification, Reading a frame).
+
 The integration notes (doc/integration.rst) cover the chip's use, test and
 hand-off views.
 
