@@ -91,3 +91,18 @@ against = "pin"
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 749
+
+# power on the functional workload at the typical corner, while the array integrates
+# (the bench's active window, before the readout), tiles at their own runs' figure
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "+test=workload"
+from_ns = "active_from_ns"
+to_ns = "active_to_ns"
+
+# release 1.1: clock gating, four tiles at 38 mW and the top below its 64.6 mW
+# (release 1.0 drew 266.8 mW in this window)
+[[goal]]
+figure = "power_mw"
+max = 215.0

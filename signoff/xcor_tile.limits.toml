@@ -31,3 +31,16 @@ min = 98976
 [[goal]]
 figure = "die_area_um2"
 max = 947020
+
+# power on the functional workload at the typical corner, from frame 0 (cycle 40) to the end
+[power]
+mode = "func"
+corner = "typ_1p20V_25C"
+workload = "+test=workload"
+from_ns = 300
+to_ns = 54000
+
+# release 1.1: clock gating of the array (release 1.0 drew 50.60 mW in this window)
+[[goal]]
+figure = "power_mw"
+max = 38.0
