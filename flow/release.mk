@@ -36,7 +36,7 @@ signoff-chip:
 # the synthesized netlists, and those that read the chip's final database
 TILE_SCRIPTS := tile-check check-selftest removed-selftest scan-shift-tile scan-shift-selftest fourstate-tile \
 	latency-check latency-selftest ir-sum-selftest antenna-strict-selftest chip-gds-selftest chip-metal-fill-selftest unit unit-selftest \
-	bench-selftest handoff-selftest
+	bench-selftest handoff-selftest power-breakdown-selftest
 CHIP_SCRIPTS := chip-check chip-check-selftest removed-check scan-shift-chip fourstate-chip fourstate-selftest flat-timing \
 	flat-timing-selftest clear-arcs clear-arcs-selftest scan-links scan-links-selftest antenna-strict cell-makeup \
 	fill-timing fill-timing-selftest
@@ -60,7 +60,7 @@ signoff:
 	step tile; \
 	step signoff-tile & step chip-gds; wait; \
 	step signoff-chip & step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); wait; \
-	step ir-sum
+	step ir-sum power-breakdown
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
@@ -164,3 +164,20 @@ images: $(TILE)/9_final.gds
 	$(PYTHON_EXE) flow/common/gds_image.py $(TILE)/9_final.gds $(TILE)/xcor_tile.png --width 1200 --tech $(LYP)
 	@[ -f $(CHIP_FINAL).gds ] || { echo "images: no chip GDS at $(CHIP_FINAL).gds"; exit 1; }
 	$(PYTHON_EXE) flow/common/gds_image.py $(CHIP_FINAL).gds $(or $(CHIP_BUILD),build/xcor_chip)/xcor_chip.png --width 1200 --tech $(LYP)
+
+# Power by group and by unit from each level's sign-off run
+POWER_TABLE = $(SIGNOFF_OUT)/$(1)/power/instances.tsv
+.PHONY: power-breakdown power-breakdown-selftest
+power-breakdown:
+	@mkdir -p build/targets
+	python3 flow/common/power_breakdown.py $(call POWER_TABLE,xcor_tile) --level tile | tee build/targets/power_tile.txt
+	python3 flow/common/power_breakdown.py $(call POWER_TABLE,xcor_chip) --level chip | tee build/targets/power_chip.txt
+
+power-breakdown-selftest: tests/cases/power/bad_row.tsv
+	@mkdir -p build/targets
+	@echo "power-breakdown-selftest: a row whose power is no number"
+	@if python3 flow/common/power_breakdown.py $< --level tile > build/targets/power_selftest.log 2>&1; then \
+		echo "power-breakdown-selftest: the table was read"; exit 1; fi
+	@grep -q "no power in 'nan-mW'" build/targets/power_selftest.log \
+		|| { echo "power-breakdown-selftest: wrong failure"; cat build/targets/power_selftest.log; exit 1; }
+	@echo "power-breakdown-selftest: the breakdown stopped as it must"
