@@ -198,3 +198,74 @@ The crossbar, prescaler and adder paths, the clock insertion across the
 hierarchy and the chip's share of the IR drop were not reached. They are left
 to the first placed runs of the tile and the chip, and their figures go into
 the run records in ``runs/``.
+
+
+Clock gating of the tile and the delay unit
+--------------------------------------------
+
+The clock gating of section Clock gating in the specification changed the
+tile's clocking, so it was reviewed the same way, against the requirements and
+the specification alone. The review worked a capture without ``tap_valid``, a
+capture without agreement, the cycle after a capture, a frame boundary, a
+reset in mid-frame and the first cycle after it, shift through every gate,
+hold on the gated branches at the fast corner, the enable's setup at the slow
+corner and the skew between gated and free flops of one path. Those cases
+held; the faults below were found in the section's figures and budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 15
+     - The section gave no area for 672 gates and their enables in an outline
+       that was frozen at 56.1 % routed. The gates alone take 20,725 um2, and
+       each nonzero test of a sweep or group register needs about ten cells.
+     - moderate
+     - The specification states the measured utilization in Sizes and margins.
+       The nonzero tests stay: they follow from the registers' own function,
+       and windows decoded from the strobes would be a second copy of the
+       sweep schedule.
+     - ``make tile-check`` (utilization) on the gated tile, and the tile's
+       sign-off run
+   * - 16
+     - The latest enable term is ``rst_n``, not the carry: it reaches the pin
+       3.0 ns after the mean clock and fans out to all 672 gates, whose clock
+       pins lie a gate delay ahead of the flops.
+     - minor
+     - The specification names ``rst_n`` as the latest enable term, ahead of
+       the group registers' nonzero test and the capture strobes.
+     - The tile's ``func`` setup at the slow corner in its sign-off run
+       (clock-gating checks)
+   * - 17
+     - Three counts disagreed: two group registers (20 bits, not about 40) leave
+       a column, a group register is open 32 cycles in 512, not 33, and the
+       table's rows read as one half of a register.
+     - minor
+     - Corrected, and the rows are labelled as tile totals.
+     - The synthesized flop and gate counts (2,560, 640 and 160 gated flops,
+       585 free, 672 gates)
+   * - 18
+     - The Liberty marks ``sg13g2_slgcp_1`` as ``dont_use``. Had the generated
+       list kept that flag, every gate would count as a removed cell.
+     - minor
+     - The specification states that the list approves it as the clock gate
+       and that it stands only inside ``xcor_clock_gate``.
+     - ``make removed-check``: 0 removed cells at every stage of both levels
+
+The cases that held are covered as follows. A capture in a cycle without
+``tap_valid`` loads 0 and one without agreement loads 0: the tile cases
+restart prescalers 2,062 times without ``tap_valid`` (tile ``test=edges``) and
+1,369 times without agreement (tile ``test=workload``) in words that the bench
+compares exactly (``python3 model/capture_census.py`` lists every case). The
+cycle after a capture, the frame boundary and a reset in mid-frame are
+covered by the same exact words in tile ``test=frame_len1``,
+``test=reset_mid`` and ``test=reset_start``. Shift through every gate is
+covered by ``make scan-shift-tile`` and ``make scan-shift-chip`` on the final
+netlists. Hold on the gated branches, the enables' setup and the skew between
+gated and free flops are covered by the sign-off command's timing at both
+corners and by ``make flat-timing``.

@@ -194,11 +194,100 @@ width is chosen after the first synthesis to bring the chip nearest to 84,000
 placed cells.
 
 The sweep mux is pipelined and spread through each column, with a mux level
-beside each pair of cells and another for each group of eight. About 40 bits
-per column reach the east end instead of 320 (16 cells x 2 prescalers x 10
+beside each pair of cells and another for each group of eight. Two group
+registers, 20 bits a column, reach the east end instead of 320 (16 cells x 2 prescalers x 10
 bits). Wiring all 2,560 prescaler bits of a tile to its east end would need
 that many horizontal tracks across a 525 um cut. Metal3 and Metal5 offer
 2 x 525 / 0.42 = 2,500, and about 2,200 once the Metal5 straps are taken out.
+
+
+Clock gating
+============
+
+The tile clocks a register only in the cycles in which it can change. In
+release 1.0 every one of the tile's 3,945 flops was clocked in every core
+cycle, and the clock pins and the leaf buffers that drive them drew about two
+thirds of the tile's power (run power_1). The prescalers, the sweep registers
+and the group registers hold 3,360 of those flops, and on sky noise each of
+them changes in fewer than two cycles in five. They now sit behind 672 clock
+gates.
+
+Every gate is an ``xcor_clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` on
+its test enable, so in ``shift`` every gate passes the clock and every chain
+shifts as before. Every enable also includes ``rst_n`` low, so that the gates
+are open during a reset and the first clock edge in reset reaches every flop
+whatever the gate held before. A gate drives five flops, within the kit's
+fanout limit of 8, so that no gated net needs a buffer.
+
+==========================  ======  =====  ==========================================  ===========
+Registers (tile totals)     Flops   Gates  Enable (any of)                             Open cycles
+==========================  ======  =====  ==========================================  ===========
+prescalers, bits 4 to 0     1,280   256    agreement bit, capture strobe               about 0.38
+prescalers, bits 9 to 5     1,280   256    capture strobe, agreement bit with bits     about 0.014
+                                           4 to 0 all ones (carry)
+64 sweep registers          640     128    next value nonzero, present value nonzero   8 in 512
+16 group registers          160     32     next value nonzero, present value nonzero   32 in 512
+==========================  ======  =====  ==========================================  ===========
+
+Each sweep and group register has two gates, one for each half of its bits.
+
+The open cycles are for random sky noise with ``tap_valid`` three cycles in
+four, where an agreement bit is 1 in 3/8 of the cycles. With ``PRESCALE_BITS``
+above 10 the low half takes ``PRESCALE_BITS`` / 2 bits and the high half the
+rest.
+
+No enable loses an update, for these reasons:
+
+* A prescaler's next value differs from its present value only when its
+  agreement bit is 1 (count up) or its capture strobe is 1 (restart from the
+  agreement bit). A capture therefore opens both gates whatever the agreement,
+  and the clear-and-increment stays in one cycle. A capture in a cycle without
+  ``tap_valid`` or without agreement loads 0, because the agreement register
+  is qualified by ``tap_valid``.
+* The high half changes only on a capture (to 0) or on a carry out of the low
+  half, which needs an agreement with the low half at all ones.
+* A sweep or group register loads the OR of its captured inputs, which is
+  zero in every cycle without a capture. It changes only when the next value
+  or the present value is nonzero, so it is clocked in a capture cycle of a
+  nonzero count and in the cycle after, when it returns to zero before the
+  pair's next capture two cycles later. A zero count needs no clock, since the
+  register already reads zero.
+
+The gated registers keep the logic of release 1.0 behind their gates (the
+count adds the agreement bit, the sweep register loads the OR), so with every
+gate open the tile behaves as before. The enables only choose the cycles in
+which the clock reaches the flops.
+
+The agreement registers, the port registers, the capture strobes and sweep
+control, and the integrator pipeline stay on the free clock. The agreement
+register changes with the data in most valid cycles, and an enable on
+``tap_valid`` would count a held agreement twice. The strobes are one-hot
+shift patterns that change every cycle, and the integrator pipeline is busy in
+every cycle of a running sweep.
+
+The gate is ``sg13g2_slgcp_1``, which the Liberty marks ``dont_use``. The
+generated cell list approves it as the clock gate, because only latches
+outside clock gates are removed, and it stands only inside
+``xcor_clock_gate``. It has no other drive, and no flow step sizes, clones or
+buffers it.
+
+The clock tree takes each gate as one sink of the ``clk_core`` tree. The tree
+above the gates then drives 672 gates, 585 free flops and the two SRAM clock
+pins instead of 3,945 flops and the two pins, in leaf clusters of at most 8.
+A gate sits beside its five flops in the cell's area, and its gated net is
+routed as a short clock net. The gate's enable is timed as a clock-gating
+setup check at the gate's clock pin, one gate delay ahead of its flops. The
+latest enable term is ``rst_n``, which reaches the tile pin 3.0 ns after the
+mean clock arrival and then fans out to all 672 gates. It is followed by the
+group registers' nonzero test and by the capture strobes, which cross the
+array. The data-derived enables of the sweep and group registers cost more
+logic than windows decoded from the strobes would, but they follow from the
+registers' own function and need no second copy of the sweep schedule.
+
+The delay unit in the top gates the same way. Each of its 64 window slots
+clocks its claim bit, its even tag and its two valid flags only at a grant or
+a clear, and its odd tag only at a grant, through two more gates a slot. These
+flops change once for each word that the slot fetches.
 
 
 Integrator banks and readout
