@@ -24,6 +24,8 @@
     "rtl/xcor_tile_cell.v",
     "rtl/xcor_tile_column.v",
     "rtl/xcor_tile_pair.v",
+    "rtl/xcor_tile_prescaler.v",
+    "rtl/xcor_tile_sweep_stage.v",
     "rtl/xcor_transport.v"
   ],
   "inc": [],

@@ -4,9 +4,12 @@
     "rtl/xcor_tile.v",
     "rtl/xcor_tile_column.v",
     "rtl/xcor_tile_pair.v",
+    "rtl/xcor_tile_prescaler.v",
+    "rtl/xcor_tile_sweep_stage.v",
     "rtl/xcor_tile_cell.v",
     "rtl/xcor_tile_bank.v",
-    "rtl/xcor_sram_256x32.v"
+    "rtl/xcor_sram_256x32.v",
+    "rtl/xcor_clock_gate.v"
   ],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 7.5, "target_ns": 7.5}],

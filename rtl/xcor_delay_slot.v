@@ -76,26 +76,50 @@ module xcor_delay_slot (
   // Tags change at the grant and data three cycles later, so a word in flight
   // is never asked for twice. The bank reads the claimed tag in the next
   // cycle, so a tag follows the grant even while the slot is cleared.
-  reg claim_odd;
+  reg  claim_odd;
+  wire claim_clk;
+  wire tag_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Gate the claim, the tags and the valid flags
+  // They change only at a grant, once for each word fetched, or at a clear. The
+  // gates are open during reset, as are the window words' gates.
+  xcor_clock_gate u_claim_gate (
+    .clk         (clk),
+    .enable      (grant | clear | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (claim_clk)
+  );
+
+  xcor_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (grant | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (tag_clk)
+  );
+
+  always @(posedge claim_clk or negedge rst_n) begin
     if (!rst_n) begin
       claim_odd <= 1'b0;
       tag_even  <= 4'd0;
-      tag_odd   <= 4'd0;
     end else if (grant) begin
       claim_odd <= fetch_odd;
-      if (fetch_odd) begin
-        tag_odd <= need_odd;
-      end else begin
+      if (!fetch_odd) begin
         tag_even <= need_even;
       end
     end
   end
 
+  always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_odd <= 4'd0;
+    end else if (grant & fetch_odd) begin
+      tag_odd <= need_odd;
+    end
+  end
+
   assign fetch_word = claim_odd ? {tag_odd, 1'b1} : {tag_even, 1'b0};
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge claim_clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_even <= 1'b0;
       valid_odd  <= 1'b0;

@@ -166,6 +166,7 @@ module xcor_tile #(
       ) u_column (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .a              (cell_a),
         .b_i            (cell_b_i),
         .b_q            (cell_b_q),

@@ -5,6 +5,7 @@ module xcor_tile_cell #(
 ) (
   input                      clk,
   input                      rst_n,
+  input                      scan_en,
   input                      a,
   input                      b_i,
   input                      b_q,
@@ -15,10 +16,8 @@ module xcor_tile_cell #(
   output [PRESCALE_BITS-1:0] count_iq
 );
 
-  reg                     agree_ii;
-  reg                     agree_iq;
-  reg [PRESCALE_BITS-1:0] prescale_ii;
-  reg [PRESCALE_BITS-1:0] prescale_iq;
+  reg agree_ii;
+  reg agree_iq;
 
   // Agreement register
   always @(posedge clk or negedge rst_n) begin
@@ -33,23 +32,26 @@ module xcor_tile_cell #(
 
   // Prescalers
   // The capture cycle restarts the count with that cycle's agreement bit, so no agreement is lost.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      prescale_ii <= {PRESCALE_BITS{1'b0}};
-      prescale_iq <= {PRESCALE_BITS{1'b0}};
-    end else begin
-      if (capture_ii)
-        prescale_ii <= {{(PRESCALE_BITS-1){1'b0}}, agree_ii};
-      else
-        prescale_ii <= prescale_ii + {{(PRESCALE_BITS-1){1'b0}}, agree_ii};
-      if (capture_iq)
-        prescale_iq <= {{(PRESCALE_BITS-1){1'b0}}, agree_iq};
-      else
-        prescale_iq <= prescale_iq + {{(PRESCALE_BITS-1){1'b0}}, agree_iq};
-    end
-  end
+  xcor_tile_prescaler #(
+    .BITS (PRESCALE_BITS)
+  ) u_prescale_ii (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .agree   (agree_ii),
+    .capture (capture_ii),
+    .count   (count_ii)
+  );
 
-  assign count_ii = prescale_ii;
-  assign count_iq = prescale_iq;
+  xcor_tile_prescaler #(
+    .BITS (PRESCALE_BITS)
+  ) u_prescale_iq (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .agree   (agree_iq),
+    .capture (capture_iq),
+    .count   (count_iq)
+  );
 
 endmodule

@@ -5,14 +5,15 @@ module xcor_tile_column #(
 ) (
   input                          clk,
   input                          rst_n,
+  input                          scan_en,
   input  [15:0]                  a,
   input  [15:0]                  b_i,
   input  [15:0]                  b_q,
   input                          valid,
   input                          capture_column,
   input  [31:0]                  capture_row,
-  output reg [PRESCALE_BITS-1:0] group_low,
-  output reg [PRESCALE_BITS-1:0] group_high
+  output [PRESCALE_BITS-1:0]     group_low,
+  output [PRESCALE_BITS-1:0]     group_high
 );
 
   wire [PRESCALE_BITS-1:0] pair_value [0:7];
@@ -26,6 +27,7 @@ module xcor_tile_column #(
       ) u_pair (
         .clk            (clk),
         .rst_n          (rst_n),
+        .scan_en        (scan_en),
         .a              (a[2*p+1:2*p]),
         .b_i            (b_i[2*p+1:2*p]),
         .b_q            (b_q[2*p+1:2*p]),
@@ -38,14 +40,24 @@ module xcor_tile_column #(
   endgenerate
 
   // Group registers, rows 0-7 and 8-15
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      group_low  <= {PRESCALE_BITS{1'b0}};
-      group_high <= {PRESCALE_BITS{1'b0}};
-    end else begin
-      group_low  <= pair_value[0] | pair_value[1] | pair_value[2] | pair_value[3];
-      group_high <= pair_value[4] | pair_value[5] | pair_value[6] | pair_value[7];
-    end
-  end
+  xcor_tile_sweep_stage #(
+    .BITS (PRESCALE_BITS)
+  ) u_group_low (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .next    (pair_value[0] | pair_value[1] | pair_value[2] | pair_value[3]),
+    .value   (group_low)
+  );
+
+  xcor_tile_sweep_stage #(
+    .BITS (PRESCALE_BITS)
+  ) u_group_high (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .next    (pair_value[4] | pair_value[5] | pair_value[6] | pair_value[7]),
+    .value   (group_high)
+  );
 
 endmodule

@@ -5,13 +5,14 @@ module xcor_tile_pair #(
 ) (
   input                          clk,
   input                          rst_n,
+  input                          scan_en,
   input  [1:0]                   a,
   input  [1:0]                   b_i,
   input  [1:0]                   b_q,
   input                          valid,
   input                          capture_column,
   input  [3:0]                   capture_row,
-  output reg [PRESCALE_BITS-1:0] sweep_value
+  output [PRESCALE_BITS-1:0]     sweep_value
 );
 
   wire [3:0]               capture;
@@ -25,6 +26,7 @@ module xcor_tile_pair #(
   ) u_cell0 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .a          (a[0]),
     .b_i        (b_i[0]),
     .b_q        (b_q[0]),
@@ -40,6 +42,7 @@ module xcor_tile_pair #(
   ) u_cell1 (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .a          (a[1]),
     .b_i        (b_i[1]),
     .b_q        (b_q[1]),
@@ -52,14 +55,17 @@ module xcor_tile_pair #(
 
   // Sweep register
   // At most one prescaler of the pair is captured in a cycle, and the register reads zero otherwise.
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      sweep_value <= {PRESCALE_BITS{1'b0}};
-    else
-      sweep_value <= (count[0] & {PRESCALE_BITS{capture[0]}})
-                   | (count[1] & {PRESCALE_BITS{capture[1]}})
-                   | (count[2] & {PRESCALE_BITS{capture[2]}})
-                   | (count[3] & {PRESCALE_BITS{capture[3]}});
-  end
+  xcor_tile_sweep_stage #(
+    .BITS (PRESCALE_BITS)
+  ) u_sweep (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .next    ((count[0] & {PRESCALE_BITS{capture[0]}})
+            | (count[1] & {PRESCALE_BITS{capture[1]}})
+            | (count[2] & {PRESCALE_BITS{capture[2]}})
+            | (count[3] & {PRESCALE_BITS{capture[3]}})),
+    .value   (sweep_value)
+  );
 
 endmodule
