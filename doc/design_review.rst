@@ -205,7 +205,8 @@ Clock gating of the tile and the delay unit
 
 The clock gating of section Clock gating in the specification changed the
 tile's clocking, so it was reviewed the same way, against the requirements and
-the specification alone. The review worked a capture without ``tap_valid``, a
+the specification alone. The tile's gates were reviewed first, and the delay
+unit's slot gates in a second review of the revised section. The review worked a capture without ``tap_valid``, a
 capture without agreement, the cycle after a capture, a frame boundary, a
 reset in mid-frame and the first cycle after it, shift through every gate,
 hold on the gated branches at the fast corner, the enable's setup at the slow
@@ -256,6 +257,34 @@ held; the faults below were found in the section's figures and budgets.
      - The specification states that the list approves it as the clock gate
        and that it stands only inside ``xcor_clock_gate``.
      - ``make removed-check``: 0 removed cells at every stage of both levels
+
+   * - 19
+     - The section did not say when a slot's claim bit falls. Read as a
+       claim that must fall after the bank's read, it would stay set behind a
+       closed gate, and two grants in one bank in consecutive cycles would read
+       the wrong word.
+     - serious as read, none in the design
+     - The claim bit only records the parity of the last grant and keeps it
+       until the next grant, which is the only time that it is read. The
+       specification now states every register's set and clear events.
+     - chip ``test=workload`` and ``test=delay_change``: all eight receivers of
+       a bank at different delays, against the model
+   * - 20
+     - The section did not define a missing word. Had a valid flag meant "the
+       entry holds the needed word", it would have to fall when the position
+       moves on, in a cycle without a grant or a clear.
+     - serious as read, none in the design
+     - A word is missing when its valid flag is clear or its tag differs from
+       the needed address, so the flags change only at a grant or a clear. The
+       specification now says so.
+     - chip ``test=delay_change`` (changes in consecutive frames, delays 0 and
+       480) and ``test=workload``, against the model
+
+The second review also worked a grant and a clear in the same cycle, a clear
+without a grant, the cycle after a grant, a delay change with refill reads,
+reset and the first cycle after it, and shift through the new gates, and found
+them to hold. It could not decide the enables' timing from the specification,
+which the sign-off command's timing of the chip covers.
 
 The cases that held are covered as follows. A capture in a cycle without
 ``tap_valid`` loads 0 and one without agreement loads 0: the tile cases

@@ -284,10 +284,23 @@ array. The data-derived enables of the sweep and group registers cost more
 logic than windows decoded from the strobes would, but they follow from the
 registers' own function and need no second copy of the sweep schedule.
 
-The delay unit in the top gates the same way. Each of its 64 window slots
-clocks its claim bit, its even tag and its two valid flags only at a grant or
-a clear, and its odd tag only at a grant, through two more gates a slot. These
-flops change once for each word that the slot fetches.
+The delay unit in the top gates the same way, through two more gates in each
+of its 64 window slots. A slot's registers change only at these events:
+
+* At a grant to the slot, the tag of the fetched parity loads the needed word
+  address, that parity's valid flag is set, and the claim bit records the
+  parity. The bank forms the read address from the claim bit and the claimed
+  tag in the cycle after the grant, and the claim bit then keeps its value
+  until the slot's next grant, since nothing else reads it.
+* At a clear (a new delay set), both valid flags fall.
+
+A word is missing when its valid flag is clear or its tag differs from the
+needed word address, so the flags mean "fetched since the last clear" and
+never change when the position moves on. The first gate (enable: grant or
+clear) clocks the claim bit, the even tag and both valid flags, seven flops.
+The second (enable: grant) clocks the four bits of the odd tag. The grant comes
+from the bank's round-robin arbiter over the slots' registered requests in the
+same cycle, so it is the latest enable term of these gates.
 
 
 Integrator banks and readout

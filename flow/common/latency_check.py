@@ -10,6 +10,9 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_shift_netlist import Netlist, NetlistError, flatten, read_liberty, read_macro_names
 
+# The kit's clock gate takes its functional enable on GATE and its test enable on SCE.
+CLOCK_GATE_ENABLE = "GATE"
+
 
 # Register stages of a flat netlist
 # Every R register owns one bit of the masks that are carried from stage to stage.
@@ -28,6 +31,31 @@ class Stages:
                 self.kinds[name] = (model.kind, None)
         for bit, (name, _, _) in netlist.drivers.items():
             self.outputs.setdefault(name, []).append(bit)
+
+        # Find the flops behind each clock gate
+        # Data at a gate's enable decides whether its flops load at the next edge, so it
+        # reaches them in the same stage as their data pins.
+        self.gated = {}
+        for name, (kind, _) in self.kinds.items():
+            if kind == "clock_gate":
+                self.gated[name] = self.clocked_flops(name)
+
+    def clocked_flops(self, gate):
+        flops = set()
+        work = list(self.outputs.get(gate, []))
+        seen = set(work)
+        while work:
+            bit = work.pop()
+            for name, pin, _ in self.netlist.loads.get(bit, []):
+                kind, data_pins = self.kinds[name]
+                if kind == "flop" and pin not in data_pins:
+                    flops.add(name)
+                elif kind == "comb":
+                    for driven in self.outputs.get(name, []):
+                        if driven not in seen:
+                            seen.add(driven)
+                            work.append(driven)
+        return flops
 
     # Carry the masks from register outputs through logic to the next register inputs
     def advance(self, frontier):
@@ -57,6 +85,9 @@ class Stages:
                         merge(driven, mask)
                 elif kind == "macro" or (kind == "flop" and pin in data_pins):
                     reached[name] = reached.get(name, 0) | mask
+                elif kind == "clock_gate" and pin == CLOCK_GATE_ENABLE and self.gated[name]:
+                    for flop in self.gated[name]:
+                        reached[flop] = reached.get(flop, 0) | mask
                 elif kind != "flop":
                     other[name] = other.get(name, 0) | mask
         return reached, other
@@ -76,7 +107,7 @@ def main():
     parser.add_argument("--verilog-lib", action="append", default=[])
     parser.add_argument("--reader", default=r"u_delay\.g_bank\[(?P<bank>\d+)\]\.u_bank\.g_tap\[(?P<tap>\d+)\]\.u_tap\.sample_(?P<lane>[iq])_reg$",
                         help="pattern of the R registers, with the groups bank, tap and lane")
-    parser.add_argument("--count", default=r"^u_tile\d+\..*\.(u_pair\.count\[\d+\]|u_cell[01]\.prescale_i[iq])\[\d+\]_reg$",
+    parser.add_argument("--count", default=r"^u_tile\d+\..*\.(u_pair\.count\[\d+\]|u_cell[01]\.prescale_i[iq]|u_prescale_i[iq]\.count_(low|high))\[\d+\]_reg$",
                         help="pattern of the C registers")
     parser.add_argument("--prescalers", type=int, default=1024, help="prescalers in all tiles")
     parser.add_argument("--receivers", type=int, default=32)
@@ -182,7 +213,7 @@ def main():
         print(f"latency: also reached: {name} ({text})")
     for name in sorted(others):
         if not name.startswith("port "):
-            failures.append(f"R reaches {name}, a latch or clock gate, which the check does not follow")
+            failures.append(f"R reaches {name}, a latch or a clock gate pin other than its enable, which the check does not follow")
     if frontier:
         print(f"latency: {len(frontier)} registers reached at depth {max(hits)} were not followed further")
     print(f"latency: check took {time.time() - start_time:.0f} s")
