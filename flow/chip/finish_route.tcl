@@ -6,7 +6,7 @@ source flow/common/antenna_rounds.tcl
 # The route and ECO stages set stage and drc_report. A tile's input gets no diode, since
 # it has its own from global routing.
 lassign [antenna_rounds -rounds 4 -top_layers Metal4-TopMetal1 -stage $stage -prefix route_diode -new_batch 1 \
-    -diode_at center -skip_master xcor_tile -verbose 1 -drc_report $drc_report] markers antennas
+    -diode_at center -skip_master xcor_tile -room_from 3 -verbose 1 -drc_report $drc_report] markers antennas
 
 # Stop on router markers or antenna violations
 puts "route: $markers router markers, $antennas antenna violations"

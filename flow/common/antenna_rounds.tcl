@@ -5,7 +5,7 @@
 # net after rerouting, so every input on a violating net gets a diode and the net is routed
 # again. Each diode goes to its pin, since an SRAM's corner lies hundreds of microns away.
 proc antenna_rounds {args} {
-  array set option {-skip_master "" -new_batch 0 -diode_at corner -verbose 0}
+  array set option {-skip_master "" -new_batch 0 -diode_at corner -verbose 0 -room_from 0}
   array set option $args
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5
@@ -34,6 +34,7 @@ proc antenna_rounds {args} {
     }
     set prefix $option(-prefix)_$batch
     set diodes 0
+    set targets {}
     foreach {match name} [regexp -all -inline -line {^Net: (\S+)} $violations] {
       set net [$block findNet $name]
       $net setDoNotTouch 0
@@ -51,6 +52,7 @@ proc antenna_rounds {args} {
         }
         $diode setLocation $x $y
         $diode setPlacementStatus PLACED
+        lappend targets $x $y
         incr diodes
       }
       odb::dbWire_destroy [$net getWire]
@@ -58,10 +60,45 @@ proc antenna_rounds {args} {
     puts "antenna: round $round, $diodes diodes"
     global_connect
 
+    # Make room beside the pins from round -room_from on
+    # Where the rows around a pin are full, the legalizer puts the diode tens of microns
+    # away, where its wire can climb above the violating layer and protect nothing. The
+    # logic cells within 10 um of the pin are then freed to move, and their nets routed again.
+    set freed [dict create]
+    if {$option(-room_from) > 0 && $round >= $option(-room_from)} {
+      set reach [expr {10 * [$block getDbUnitsPerMicron]}]
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} continue
+        if {[string match ${prefix}_* [$inst getName]]} continue
+        set clocked 0
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { set clocked 1 }
+        }
+        if {$clocked} continue
+        lassign [$inst getLocation] inst_x inst_y
+        foreach {x y} $targets {
+          if {abs($inst_x - $x) < $reach && abs($inst_y - $y) < $reach} {
+            dict set freed $inst 1
+            break
+          }
+        }
+      }
+      foreach inst [dict keys $freed] {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+      puts "antenna: round $round, [dict size $freed] cells freed beside the diodes"
+    }
+
     # Lock the routed cells while the diodes are legalized, so that no wire loses its pin
     set locked {}
     foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match ${prefix}_* [$inst getName]] && ![dict exists $freed $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
