@@ -72,7 +72,8 @@
       "+test=swap_readout",
       "+test=restart",
       "+test=overflow +core_ns=12",
-      "+test=late_fetch +core_ns=25"
+      "+test=late_fetch +core_ns=25",
+      "+test=same_receiver"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1050,8 +1050,30 @@ def late_fetch():
     return case
 
 
+def same_receiver():
+    case = Case("same_receiver", 0x5A3E0017)
+    case.write(0x0003, 8)
+
+    # Rows 0 to 5 of tile 0 on the I tap of receiver 17, which column 1 also takes
+    # Cells (0..5, 1) then agree in every valid cycle, so each of their I-I prescalers
+    # holds about 384 a sweep, and the sweep registers and group registers carry bit 8.
+    case.write(0x0200, [17] * 6)
+    run = case.start_run([8] * 3, "run")
+    case.at_mark(run, 2)
+    case.status()
+    case.tile(run, 1, 0, 32, 12)
+    case.status()
+    case.stop_run(run)
+
+    # Last frame after the stop
+    case.after_idle(run)
+    case.tile(run, 2, 0, 32, 12)
+    case.status()
+    return case
+
+
 SCENARIOS = [workload, spi, resets, delay_change, select_change, short_frames, swap_readout, sample_reset,
-             restart, overflow, late_fetch]
+             restart, overflow, late_fetch, same_receiver]
 
 
 def main(argv):

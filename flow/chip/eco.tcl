@@ -51,9 +51,12 @@ foreach net [$block getNets] {
 puts "eco: $split clock nets split"
 
 # Repair design rules and timing
+# The repair times the nets it changes by estimate, and one delay-unit path that it left
+# within 0.05 ns came out 0.052 ns short once rerouted, through wires of 0.73 and 0.76 ns
+# slew. Wires from 0.6 ns on are buffered, and setup is repaired with 0.15 ns of margin.
 eco_start
 buffer_slew_violators sg13g2_buf_4
-buffer_slow_path_wires 0.1 0.8 sg13g2_buf_4
+buffer_slow_path_wires 0.1 0.6 sg13g2_buf_4
 
 # Buffer from buf_4 up
 # repair_design sizes its buffers by wire load models here, and a buf_2 in the reset tree
@@ -61,7 +64,7 @@ buffer_slow_path_wires 0.1 0.8 sg13g2_buf_4
 set_dont_use [get_lib_cells */sg13g2_buf_2]
 repair_design
 unset_dont_use [get_lib_cells */sg13g2_buf_2]
-repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -setup -setup_margin 0.15 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 eco_legalize
 
