@@ -34,7 +34,7 @@ define chip_stage
 endef
 
 .PHONY: chip chip-synth chip-floorplan chip-scan chip-pdn chip-place chip-groute chip-early chip-clean \
-	chip-cts chip-repair chip-route-global chip-route chip-eco chip-eco-shift chip-fill chip-final chip-gds chip-gds-selftest \
+	chip-cts chip-repair chip-route-global chip-route chip-eco chip-eco-size chip-eco-shift chip-fill chip-final chip-gds chip-gds-selftest \
 	chip-metal-fill-selftest
 
 chip: chip-groute
@@ -49,6 +49,7 @@ chip-repair: $(CHIP_BUILD)/7_repair.odb
 chip-route-global: $(CHIP_BUILD)/8_groute.odb
 chip-route: $(CHIP_BUILD)/9_route.odb
 chip-eco: $(CHIP_BUILD)/9_eco.odb
+chip-eco-size: $(CHIP_BUILD)/9_eco_size.odb
 chip-eco-shift: $(CHIP_BUILD)/9_eco_shift.odb
 chip-fill: $(CHIP_BUILD)/10_fill.odb
 chip-final: $(CHIP_BUILD)/6_final.odb
@@ -149,8 +150,16 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/9_route.odb flow/chip/eco.tcl flow/chip/e
 	@grep -E '^(eco:|antenna:|route:|worst slack|count_removed:)|RSZ-00(32|40|59|60|62|64)' $(CHIP_BUILD)/logs/9_eco.log
 	$(call chip_timing,9_eco,$@,spef)
 
+# Setup is repaired once more by sizing alone, on the wiring of the first ECO.
+$(CHIP_BUILD)/9_eco_size.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/eco_size.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl \
+		flow/chip/timing.tcl $(CHIP_DEPENDS)
+	$(call chip_stage,9_eco_size,$(CHIP_ENV) CORNERS="slow fast" \
+		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco_size.log flow/chip/eco_size.tcl > /dev/null)
+	@grep -E '^(eco:|antenna:|route:|worst slack|count_removed:)|RSZ-00(32|40|51|59|60|62|64)' $(CHIP_BUILD)/logs/9_eco_size.log
+	$(call chip_timing,9_eco_size,$@,spef)
+
 # Hold is repaired once more in shift on the extracted wiring, which func's repair leaves out.
-$(CHIP_BUILD)/9_eco_shift.odb: $(CHIP_BUILD)/9_eco.odb flow/chip/eco_shift.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl \
+$(CHIP_BUILD)/9_eco_shift.odb: $(CHIP_BUILD)/9_eco_size.odb flow/chip/eco_shift.tcl flow/chip/eco_common.tcl flow/chip/finish_route.tcl flow/common/antenna_rounds.tcl \
 		flow/chip/timing.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
 	$(call chip_stage,9_eco_shift,$(CHIP_ENV) CORNERS="slow fast" \
 		$(CHIP_OPENROAD) -log $(CHIP_BUILD)/logs/9_eco_shift.log flow/chip/eco_shift.tcl > /dev/null)

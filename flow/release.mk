@@ -3,7 +3,7 @@
 SIGNOFF_OUT := build/signoff
 HANDOFF := build/handoff
 TILE_STAGES := 1_synth,2_floorplan,3_scan,4_pdn,5_place,6_cts,7_groute,8_route,8_hold,9_final
-CHIP_STAGES ?= synth,2_scan,place,cts,repair,groute_tree,9_route,9_eco,9_eco_shift,fill,final
+CHIP_STAGES ?= synth,2_scan,place,cts,repair,groute_tree,9_route,9_eco,9_eco_size,9_eco_shift,fill,final
 CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
 CHECK_REMOVED = python3 flow/common/check_removed.py
 

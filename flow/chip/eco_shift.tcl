@@ -4,13 +4,13 @@ source flow/chip/setup.tcl
 source flow/chip/eco_common.tcl
 
 # Time the repaired chip in shift
-load_chip_stage $build/9_eco.odb
+load_chip_stage $build/9_eco_size.odb
 set ::clock_tree_built 1
 read_constraints $::env(CHIP_SHIFT_SDC)
 set_propagated_clock [all_clocks]
 add_tile_hold_margin
 foreach corner {slow fast} {
-    read_corner_spef $build/9_eco.spef $corner [list -corner $corner]
+    read_corner_spef $build/9_eco_size.spef $corner [list -corner $corner]
 }
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
