@@ -282,7 +282,11 @@ mean clock arrival and then fans out to all 672 gates. It is followed by the
 group registers' nonzero test and by the capture strobes, which cross the
 array. The data-derived enables of the sweep and group registers cost more
 logic than windows decoded from the strobes would, but they follow from the
-registers' own function and need no second copy of the sweep schedule.
+registers' own function and need no second copy of the sweep schedule. In
+the tile's sign-off the path from ``rst_n`` to a sweep register's gate is the
+worst setup path, with +0.170 ns at the slow corner, and the tile draws
+28.16 mW in its power window against 50.60 mW without the gates (runs
+signoff_5 and power_1).
 
 The delay unit in the top gates the same way, through two more gates in each
 of its 64 window slots. A slot's registers change only at these events:
@@ -531,13 +535,18 @@ flops, because every flop becomes a scan flop.
 Item                        Plan estimate                      Measured
 ==========================  =================================  =================================
 tile cells                  about 16,500                       14,916 synthesized, 17,716 placed
-                                                               (signoff_1)
-tile flops                  about 3,500                        3,945
+                                                               (signoff_1); with the clock gates
+                                                               17,327 synthesized (signoff_5)
+tile flops                  about 3,500                        3,945, and 672 clock gates
 tile cell area              0.37 mm2                           0.38 mm2 placed, 0.42 mm2 after
-                                                               the clock tree
+                                                               the clock tree; with the gates
+                                                               0.42 mm2 placed, 0.44 mm2 routed
+                                                               (signoff_5)
 tile SRAM area              2 x 49,489 um2 = 0.099 mm2         the same
 tile outline                1,600 x 525 um at 56 %             1,802.40 x 525.42 um (frozen),
-                                                               56.1 % routed (signoff_1)
+                                                               56.1 % routed (signoff_1); with
+                                                               the gates 56.0 % placed and
+                                                               58.5 % routed (signoff_5)
 top cells                   about 17,500                       29,532 synthesized, 37,052 placed
                                                                (signoff_2)
 top flops                   about 4,400                        8,352 (signoff_2)
