@@ -9,8 +9,16 @@ and four instances of the hardened array tile ``xcor_tile`` in a column along
 the east side. The behaviour at the ports is specified to the cycle in the XCOR
 interface specification, and the structure, floorplan and clocking in the XCOR
 correlator chip specification (called the chip specification below). Each
-figure here names the run record or the section that sets it. The latest whole
-run is release_1_0, the release run of release 1.0 (commit 3942fed).
+figure here names the run record or the section that sets it. These notes
+describe release 1.0 (commit 3942fed) and its release run, release_1_0, which
+made the hand-off views.
+
+Release 1.1 adds clock gates to the tile and to the delay unit (chip
+specification, Clock gating) and keeps the tile's outline, pins and the chip's
+floorplan. Its recording run, signoff_5, measured 172.60 mW for the chip
+while the array integrates, against 266.78 mW for release 1.0 in the same
+window (run power_1), so the VDD current falls from about 222 mA to about
+144 mA there. Release 1.1 has no release run and no hand-off views yet.
 
 
 Package and board

@@ -38,6 +38,10 @@ signoff_4 tile       tile   22e16b6    sign-off      +0.415     0      +0.091   
 signoff_4 chip       chip   22e16b6    sign-off      +0.249     0      +0.030        0         0      68.4 %
 release_1_0 tile     tile   3942fed    release       +0.415     0      +0.091        0         0      56.1 %
 release_1_0 chip     chip   3942fed    release       +0.249     0      +0.030        0         0      68.4 %
+power_1              both   1d8ad61    power         --         --     --            --        --     --
+tile_gating_1        tile   9a613b9    clock tree    +0.131     0      +0.063 fast   0         --     58.2 %
+signoff_5 tile       tile   ecb5338    sign-off      +0.170     0      +0.093        0         0      58.5 %
+signoff_5 chip       chip   ecb5338    sign-off      +0.073     0      +0.032        0         0      68.9 %
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

@@ -2,8 +2,9 @@ tile_gating_1: the gated tile through its clock tree
 =====================================================
 
 The first gated tile (commit 7361c28, 672 clock gates) was taken through the
-tile flow at eight threads. Synthesis gave 17,329 cells and 433,341 um2
-(release 1.0: 14,916 and about 397,000 um2), and placement 56.0 % utilization.
+tile flow at eight threads, and its last clock tree is that of 9a613b9.
+Synthesis gave 17,329 cells and 433,341 um2 (release 1.0: 14,916 and about
+397,000 um2), and placement 56.0 % utilization.
 
 The clock tree step then built a tree for every gated net as well as for the
 clock port, because ``clock_tree_synthesis`` was given no net list. Each gated
