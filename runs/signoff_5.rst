@@ -250,6 +250,9 @@ mutants 26 of 30 and 20 of 20; chip lines 100 %, branches 98.85 % (344 of
 348), mutants 26 of 30 and 16 of 20. The chip's mutant check took 68 minutes
 of its 4,103 s run. Every own check and self-test passed.
 
+The layout pictures signoff_5_chip.png and signoff_5_tile.png were drawn from
+the GDS of each level of this run by ``make images``.
+
 Not run
 -------
 
