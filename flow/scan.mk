@@ -172,11 +172,14 @@ latency-check:
 	@set -o pipefail; $(LATENCY_CHECK) --netlist $(LATENCY_TILE_NETLIST) --netlist $(LATENCY_CHIP_NETLIST) \
 		--json $(LATENCY_BUILD)/netlist.json --table $(LATENCY_BUILD)/readers.txt | tee $(LATENCY_BUILD)/check.log
 
-# Check a chip netlist with one register stage more or less: name, edit, failure, its number of R lines
+# Check a netlist with one register stage more or less: name, edit, failure, its number of
+# R lines, and the netlist edited (chip, or tile for the tiles' netlist)
+latency_edited = $(if $(filter tile,$(5)),$(LATENCY_TILE_NETLIST),$(LATENCY_CHIP_NETLIST))
+latency_netlists = $(if $(filter tile,$(5)),$(LATENCY_BUILD)/$(1).v $(LATENCY_CHIP_NETLIST),$(LATENCY_TILE_NETLIST) $(LATENCY_BUILD)/$(1).v)
 define latency_expect_failure
 	@echo "latency-selftest: $(1)"
-	@python3 tests/cases/latency/edit_stage.py $(LATENCY_CHIP_NETLIST) $(LATENCY_BUILD)/$(1).v $(2)
-	@$(LATENCY_CHECK) --netlist $(LATENCY_TILE_NETLIST) --netlist $(LATENCY_BUILD)/$(1).v \
+	@python3 tests/cases/latency/edit_stage.py $(call latency_edited,$(1),$(2),$(3),$(4),$(5)) $(LATENCY_BUILD)/$(1).v $(2)
+	@$(LATENCY_CHECK) $(addprefix --netlist ,$(call latency_netlists,$(1),$(2),$(3),$(4),$(5))) \
 		--json $(LATENCY_BUILD)/$(1).json --table $(LATENCY_BUILD)/$(1)_readers.txt > $(LATENCY_BUILD)/$(1).log; \
 	status=$$?; grep -E '^latency: +[0-9]|FAIL' $(LATENCY_BUILD)/$(1).log | head -n 14 | cut -c 1-160 | sed 's/^/  /'; \
 	if [ $$status -eq 0 ]; then echo "latency-selftest: the check passed $(1)"; exit 1; fi; \
@@ -186,12 +189,16 @@ define latency_expect_failure
 endef
 
 # The extra stage follows receiver 13 (bank 1, tap 5), lane Q. Without X for row 20 of the
-# crossbar, every R reaches the C registers of that row in tile 1 one cycle early.
+# crossbar, every R reaches the C registers of that row in tile 1 one cycle early. The
+# enable stage delays one prescaler's low-half gate in every tile, so the R registers
+# behind that gate's agreement reach its flops at depth 6 as well.
 LATENCY_EXTRA_REGISTER ?= u_delay.g_bank[1].u_bank.g_tap[5].u_tap.sample_q_reg
 LATENCY_BYPASS_REGISTER ?= u_crossbar.row_x[20]_reg
+LATENCY_ENABLE_GATE ?= g_column[0].u_column.g_pair[0].u_pair.u_cell0.u_prescale_ii.u_low_gate.u_cell
 
 latency-selftest: tests/cases/latency/edit_stage.py
 	@mkdir -p $(LATENCY_BUILD)
 	$(call latency_expect_failure,extra_stage,--extra '$(LATENCY_EXTRA_REGISTER)',R receiver 13 Q reaches C at depth 6$$,1)
 	$(call latency_expect_failure,bypass,--bypass '$(LATENCY_BYPASS_REGISTER)',R receiver [0-9]* [IQ] reaches C at depth 4.5$$,64)
-	@echo "latency-selftest: the check failed on both edited netlists"
+	$(call latency_expect_failure,enable_stage,--extra-enable '$(LATENCY_ENABLE_GATE)',R receiver [0-9]* [IQ] reaches C at depth 5.6$$,64,tile)
+	@echo "latency-selftest: the check failed on all three edited netlists"

@@ -16,13 +16,15 @@ def find_instance(text, name):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="add or remove one register stage in a gate netlist")
+    parser = argparse.ArgumentParser(description="add or remove one register stage in a gate netlist, or add one ahead of a clock gate's enable")
     parser.add_argument("netlist")
     parser.add_argument("output")
     group = parser.add_mutually_exclusive_group(required=True)
     group.add_argument("--extra", help="register to follow with one more stage")
     group.add_argument("--bypass", help="register to replace by a buffer")
+    group.add_argument("--extra-enable", help="clock gate whose enable gets one more register stage")
     parser.add_argument("--buffer", default="sg13g2_buf_1")
+    parser.add_argument("--flop", default="sg13g2_dfrbpq_1")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -39,6 +41,16 @@ def main():
         header = re.search(r"^module\s+\w+\s*\(.*?\);", text, re.M | re.S)
         text = text[:header.end()] + "\n  wire latency_extra_stage;" + text[header.end():]
         print(f"edit_stage: {args.output}: one more register after {args.extra}")
+    elif args.extra_enable:
+        # Register the gate's enable once more, clocked ahead of the gate
+        match, pins = find_instance(text, args.extra_enable)
+        body = match.group(0).replace(f".GATE({pins['GATE']})", ".GATE(latency_enable_stage)")
+        flop = (f"\n  {args.flop} latency_enable_stage_reg (\n    .CLK({pins['CLK']}),\n    .D({pins['GATE']}),"
+                f"\n    .Q(latency_enable_stage),\n    .RESET_B(1'b1)\n  );")
+        text = text[:match.start()] + body + flop + text[match.end():]
+        header = re.search(r"^module\s+\w+\s*\(.*?\);", text, re.M | re.S)
+        text = text[:header.end()] + "\n  wire latency_enable_stage;" + text[header.end():]
+        print(f"edit_stage: {args.output}: one more register ahead of the enable of {args.extra_enable}")
     else:
         # Replace the register by a buffer from its input to its output
         match, pins = find_instance(text, args.bypass)
