@@ -100,7 +100,14 @@ Known limitations, each with the run that measured it:
 - Mutants fell to 26 of 30 at the tile and 16 of 20 in the chip's control
   draw. The tile's survivors are lost resets of an agreement and a sweep flop,
   which the locked bench cannot show because it holds `rst_n` low over at
-  least one clock edge, and the tile SRAM's clock inverted. Among the chip's
+  least one clock edge, and the tile SRAM's clock inverted. Read from the RTL
+  (no run shows it): a tile reads one macro only in alternate cycles
+  (integration reads two cycles after a capture strobe, host reads in read
+  slots of the same parity, writes in the other cycles), and the macro's model
+  changes its output only on a read, so the word sampled the cycle after a
+  read is the same on either clock edge. Only sweep marks less than 512 cycles
+  apart, which the timer never issues (interface specification, Sweeps, frames
+  and load points), could show it. Among the chip's
   are a prescaler carry held at 1, which only a gate that opens without a
   capture or a carry could show, and an integrator bit that needs long runs
   (signoff_5).
