@@ -10,15 +10,19 @@ the east side. The behaviour at the ports is specified to the cycle in the XCOR
 interface specification, and the structure, floorplan and clocking in the XCOR
 correlator chip specification (called the chip specification below). Each
 figure here names the run record or the section that sets it. These notes
-describe release 1.0 (commit 3942fed) and its release run, release_1_0, which
+describe release 1.1 (commit 49dff0a) and its release run, release_1_1, which
 made the hand-off views.
 
 Release 1.1 adds clock gates to the tile and to the delay unit (chip
-specification, Clock gating) and keeps the tile's outline, pins and the chip's
-floorplan. Its recording run, signoff_5, measured 172.60 mW for the chip
-while the array integrates, against 266.78 mW for release 1.0 in the same
-window (run power_1), so the VDD current falls from about 222 mA to about
-144 mA there. Release 1.1 has no release run and no hand-off views yet.
+specification, Clock gating). It keeps the tile's outline and pins, and the
+chip's pin plan and grid. While the array integrates the chip draws
+172.60 mW, against 266.78 mW for release 1.0 in the same window (run
+power_1), so the VDD current falls from about 222 mA to about 144 mA there.
+The die grew from 3,220 to 3,222 um, because the floorplan sizes the band
+from the top's synthesized cells, which the delay unit's gates added to. The
+signal pads and the east side's pads kept their positions; the supply pads of
+the north, south and west sides moved by 1 to 2 um, and the tiles by 1.92 um
+to the east. Release 1.0 is commit 3942fed (run release_1_0).
 
 
 Package and board
@@ -41,12 +45,12 @@ pad instances are named ``u_pad_<port>``, with the bit appended for buses
      - Value
      - Source
    * - die
-     - 3,220 um square
-     - release_1_0
+     - 3,222 um square (3,220 um in release 1.0)
+     - release_1_1
    * - pads
      - 81, of which 57 signal and 24 supply pads (north 22, east 14, south 23,
        west 22)
-     - release_1_0
+     - release_1_1
    * - I/O cell
      - 80 x 180 um, corner cells ``sg13g2_Corner`` of 180 x 180 um
      - chip specification, Floorplan
@@ -56,15 +60,15 @@ pad instances are named ``u_pad_<port>``, with the bit appended for buses
    * - bond pad position
      - 70 to 140 um from the die edge, between the 70 um seal-ring offset
        and the I/O cell, centred on the cell
-     - chip specification, Sizes and margins, and release_1_0
+     - chip specification, Sizes and margins, and release_1_1
    * - signal pad pitch
      - 80 um
-     - release_1_0
+     - release_1_1
 
 The table gives the pad order. A position is the centre of the pad and of its
 bond pad along its side, in um from the south-west corner of the die. It is x
 on the north and south sides and y on the east and west sides. The positions
-were read from the database of release_1_0 with the pad order script of
+were read from the database of release_1_1 with the pad order script of
 ``make handoff``.
 
 .. list-table::
@@ -78,7 +82,7 @@ were read from the database of release_1_0 with the pad order script of
      - 360 to 1,560
      - ``sample_in[0]`` to ``sample_in[15]``, 80 um apart
    * - west
-     - 1,708, 1,925, 2,142, 2,358, 2,575, 2,792
+     - 1,709, 1,926, 2,143, 2,360, 2,577, 2,794
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS
    * - south
      - 360
@@ -87,7 +91,7 @@ were read from the database of release_1_0 with the pad order script of
      - 440 to 1,640
      - ``sample_in[16]`` to ``sample_in[31]``, 80 um apart
    * - south
-     - 1,782, 1,985, 2,188, 2,392, 2,595, 2,798
+     - 1,782, 1,986, 2,189, 2,393, 2,597, 2,800
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS
    * - north
      - 360 to 1,560
@@ -95,7 +99,7 @@ were read from the database of release_1_0 with the pad order script of
        ``spi_miso``, ``test_mode``, ``scan_en``, ``scan_in[0]`` to
        ``scan_in[7]``, 80 um apart
    * - north
-     - 1,708, 1,925, 2,142, 2,358, 2,575, 2,792
+     - 1,709, 1,926, 2,143, 2,360, 2,577, 2,794
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS
    * - east
      - 732, 822
@@ -138,13 +142,14 @@ TopMetal2 around the core joins the core supply pads.
    * - VDD
      - 8
      - 1.2 V (sign-off corners 1.08 to 1.32 V)
-     - 205 mA, about 26 mA a pad if the eight pads share it evenly
-     - release_1_0, derived below
+     - 144 mA while the array integrates, about 18 mA a pad if the eight
+       pads share it evenly
+     - release_1_1, derived below
    * - VSS
      - 8
      - 0 V
-     - 205 mA, the return of VDD
-     - release_1_0, derived below
+     - 144 mA, the return of VDD
+     - release_1_1, derived below
    * - IOVDD
      - 4
      - 3.3 V (I/O corners 3.0 to 3.6 V)
@@ -157,12 +162,14 @@ TopMetal2 around the core joins the core supply pads.
      - the return of IOVDD
      -
 
-The sign-off power run of release_1_0 gives 246.23 mW at the typical corner
+The sign-off power run of release_1_1 gives 172.60 mW at the typical corner
 (1.20 V, 25 °C), with the switching activity of the chip bench's workload at
-133.3 MHz and 100 MS/s. Its report has no figure per rail. Its IR-drop
-analysis draws the whole 246.23 mW from VDD, and 246.23 mW / 1.2 V gives the
-205 mA above. The split below is the sum of the run's power table by
-instance.
+133.3 MHz and 100 MS/s, over the 184 us in which the array integrates
+(11,735 to 196,055 ns of the bench); the readout that follows is not counted.
+Its report has no figure per rail. Its IR-drop analysis draws the whole power
+from VDD, and 172.60 mW / 1.2 V gives the 144 mA above. The split below is the
+sum of the run's power table by instance. Release 1.0 drew 266.78 mW in the
+same window (run power_1).
 
 .. list-table::
    :header-rows: 1
@@ -172,23 +179,23 @@ instance.
      - Power
      - Source
    * - four tiles
-     - 4 x 50.55 mW = 202.21 mW
-     - release_1_0
+     - 4 x 28.16 mW = 112.64 mW
+     - release_1_1
    * - top logic, standard cells
-     - 43.59 mW
-     - release_1_0
+     - 56.98 mW
+     - release_1_1
    * - four delay SRAMs
-     - 0.08 mW
-     - release_1_0
+     - 2.77 mW
+     - release_1_1
    * - pad cells
-     - 0.36 mW
-     - release_1_0
+     - 0.22 mW
+     - release_1_1
    * - total
-     - 246.23 mW
-     - release_1_0
+     - 172.60 mW
+     - release_1_1
    * - static drop, fed at the supply pads
-     - VDD 10.949 mV (0.91 %), VSS 7.609 mV (0.63 %)
-     - release_1_0
+     - VDD 7.885 mV (0.66 %), VSS 5.060 mV (0.42 %)
+     - release_1_1
 
 The IOVDD figure is an estimate from the board load of 10 pF, because the
 sign-off run does not analyse that rail. An output that toggles at the full
@@ -647,8 +654,8 @@ shift you set ``test_mode`` and ``scan_en`` to 1 and drive one 25 MHz clock on
      - valid 0 ns (min) to 16 ns (max) after the test clock, into 10 pF
      - chip constraints, shift mode
    * - worst hold at a scan link between clocks, 1 ns of skew
-     - +18.890 ns (fast corner)
-     - release_1_0
+     - +18.954 ns (fast corner)
+     - release_1_1
 
 Each top segment takes its flops clock by clock, with ``clk_core`` last. Each
 change of clock passes a retiming flop on the falling edge of the launching
@@ -711,10 +718,10 @@ drive it in the same window as the data.
      - 3,016
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
-     - 1,045 (1 retiming)
+     - 1,044
      - ``u_tile3`` 0
      - 1,973
-     - 3,018
+     - 3,017
      - 3,017
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
@@ -724,7 +731,7 @@ drive it in the same window as the data.
      - 3,017
      - 3,016
 
-The lengths are those of release_1_0 (``make chip-check`` and
+The lengths are those of release_1_1 (``make chip-check`` and
 ``make scan-shift-chip`` on the final netlists). The 24,132 scan flops all
 lie on the chains, and all eight chains shifted correctly in simulation. A full
 load takes 3,017 cycles, 120.7 us at 25 MHz. Only the shift is specified and
@@ -766,23 +773,24 @@ band.
      - rtl_freeze
    * - orientation
      - R0 for ``u_tile0`` and ``u_tile2``, MX for ``u_tile1`` and ``u_tile3``
-     - release_1_0 (``make chip-check``)
+     - release_1_1 (``make chip-check``)
    * - lower-left corners
-     - x 1,067.52 um, y 514.44, 1,069.86, 1,625.28 and 2,180.70 um
-     - release_1_0 database
+     - x 1,069.44 um (1,067.52 um in release 1.0), y 514.44, 1,069.86,
+       1,625.28 and 2,180.70 um
+     - release_1_1 database
    * - channels between tiles
      - 30 um
-     - release_1_0 (``make chip-check``)
+     - release_1_1 (``make chip-check``)
    * - keep-out at the pin edge
      - 5 um of placement blockage along the west edge
-     - chip floorplan of release_1_0
+     - chip floorplan of release_1_1
    * - channels and the strips above and below the column
      - closed to cells
-     - chip floorplan of release_1_0
+     - chip floorplan of release_1_1
    * - chip routing over a tile
      - TopMetal2 only (the power grid), because the tile obstructs Metal1
        to TopMetal1
-     - tile LEF of release_1_0
+     - tile LEF of release_1_1
 
 Pins
 ----
@@ -837,7 +845,8 @@ In MX a pin at y lies at 525.22 - y.
      - Metal3
      - 261.56, 264.08
 
-The positions are from the tile LEF of release_1_0.
+The positions are from the tile LEF of release_1_1, whose PIN sections equal
+release_1_0's.
 
 Supply pins
 -----------
@@ -858,7 +867,7 @@ TopMetal1 over the tiles.
      - Source
    * - supply pins
      - VDD and VSS straps on TopMetal1
-     - tile LEF of release_1_0
+     - tile LEF of release_1_1
    * - signal routing inside the tile
      - Metal1 to Metal5
      - tile sign-off limits
@@ -866,12 +875,12 @@ TopMetal1 over the tiles.
      - 1 % (12 mV)
      - chip specification, Power and routing
    * - static drop measured
-     - 0.675 mV VDD, 0.698 mV VSS
-     - release_1_0 (``make ir-sum``)
+     - 0.702 mV VDD, 0.656 mV VSS
+     - release_1_1 (``make ir-sum``)
    * - power at the tile sign-off's workload, also drawn at each tile in the
        chip's power run
-     - 50.55 mW
-     - tile_signoff_4, release_1_0
+     - 28.16 mW (50.55 mW in release 1.0)
+     - release_1_1
 
 Port budgets
 ------------
@@ -996,11 +1005,11 @@ Hand-off views
        ``cell_list.csv``
 
 The target writes every view from the build as it stands and starts no flow
-stage, so run it after ``make signoff``. In release_1_0 it wrote all 24 views
+stage, so run it after ``make signoff``. In release_1_1 it wrote all 24 views
 from the release build; the run's record lists each file with its size. It fails when a view is missing or
 empty, or when a timing model has no arcs.
 
-The chip's abstract gives the 3,220 um outline, the 81 bond pads as 70 x 70 um
+The chip's abstract gives the 3,222 um outline, the 81 bond pads as 70 x 70 um
 pins on TopMetal2, and blockages on Metal1 to TopMetal2 over the rest of the
 die. The chip's timing models are written by OpenROAD's ``write_timing_model``
 from the routed chip and its extracted parasitics, one corner a session. Their
@@ -1018,12 +1027,12 @@ to each clock, from its 7.5 ns maximum delay.
 Known limitations and open items
 ================================
 
-Release 1.0 is commit 3942fed: its release run, release_1_0, passed the
+Release 1.1 is commit 49dff0a: its release run, release_1_1, passed the
 sign-off command in its ``--release`` form at both levels, and the
 sign-off's pending list is empty. The open item is this, in the words of the
 project's status:
 
-* The chip has 107,900 cells as placed, against the estimate of about 84,000.
+* The chip has 119,081 cells as placed, against the estimate of about 84,000.
   The plan's size table gives the reasons.
 
 The runs also leave these limitations:
@@ -1036,30 +1045,31 @@ The runs also leave these limitations:
      - Source
    * - The kit's extra DRC rules were left out at the chip, as at a release of
        over 10,000 cells.
-     - release_1_0
+     - release_1_1
    * - The metal fill is not in the sign-off command's parasitics. With the
-       timing-aware fill tied to ground, the least setup slack is +0.077 ns
-       and the least hold slack +0.030 ns at the chip, and +0.011 ns in flat
-       timing. The kit's TopMetal1 fill and the fill over the tiles are not
+       timing-aware fill tied to ground, the least setup slack is +0.052 ns
+       and the least hold slack +0.031 ns at the chip, and +0.014 ns in flat
+       timing. Each tile alone keeps only +0.019 ns of setup under the fill
+       over it. The kit's TopMetal1 fill and the fill over the tiles are not
        timing-aware, and the Activ and GatPoly fill is not extracted.
-     - release_1_0 (``make fill-timing``)
-   * - The chip's static VDD drop is 10.9 mV, set by the tiles' 202 mW drawn at
+     - release_1_1 (``make fill-timing``)
+   * - The chip's static VDD drop is 7.9 mV, set by the tiles' 113 mW drawn at
        their pin centres. Only the east and west pads are tied to the core ring.
-     - ir_1, release_1_0
-   * - The thinnest hold margin is +0.030 ns at sign-off and +0.004 ns in flat
-       timing (shift, slow corner).
-     - release_1_0
+     - ir_1, release_1_1
+   * - The thinnest hold margin is +0.032 ns at sign-off and +0.016 ns in flat
+       timing (fast corner, both modes).
+     - release_1_1
    * - The hold of ``spi_cs_n`` through the SPI flops that it clears is
-       measured, not repaired: +0.376 ns at the fast corner. Hold repair with
+       measured, not repaired: +0.361 ns at the fast corner. Hold repair with
        the preset and clear arcs enabled stalls, because the reset nets then
        become data paths that miss setup.
-     - release_1_0, arcs_1
+     - release_1_1, arcs_1
    * - ``spi_miso`` and ``scan_out`` drive 10 pF, above the output pad's
        ``max_capacitance`` of 2.1 pF at the slow corner.
      - chip sign-off settings
    * - The IOVDD current and the supply current in shift were not analysed.
-     - release_1_0
+     - release_1_1
    * - Only the shift of the scan chains is specified and checked.
-     - release_1_0
+     - release_1_1
    * - Below 342 sweeps a frame cannot be read completely within the frame.
      - interface specification, Reading a frame

@@ -547,19 +547,22 @@ tile outline                1,600 x 525 um at 56 %             1,802.40 x 525.42
                                                                56.1 % routed (signoff_1); with
                                                                the gates 56.0 % placed and
                                                                58.5 % routed (signoff_5)
-top cells                   about 17,500                       29,532 synthesized, 37,052 placed
-                                                               (signoff_2)
-top flops                   about 4,400                        8,352 (signoff_2)
+top cells                   about 17,500                       29,536 synthesized, 37,101 placed
+                                                               (release_1_1)
+top flops                   about 4,400                        8,352 (release_1_1)
 top SRAM area               4 x 28,127 um2 = 0.113 mm2         4 x 419.95 x 136.97 um = 0.230 mm2
                                                                (two-port banks)
-band                        540 um at about 60 %               717.6 um wide (717.1 x 2,517.5 um
-                                                               of rows), 60.6 % placed, 68.4 %
-                                                               routed (signoff_3)
-chip as placed              about 84,000 cells, 12 SRAMs       107,916 instances placed and
-                                                               120,688 routed, pad ring included
-                                                               (signoff_3), 12 SRAMs
-core                        about 2.2 x 2.2 mm                 2,520 um square (signoff_2)
-die                         about 2.65 mm                      3,220 um square (signoff_2)
+band                        540 um at about 60 %               719.6 um wide (719.0 x 2,517.5 um
+                                                               of rows), 60.7 % placed, 68.9 %
+                                                               routed (release_1_1)
+chip as placed              about 84,000 cells, 12 SRAMs       119,081 cells placed and 130,325
+                                                               routed, pad ring included, SRAMs,
+                                                               tiles and filler not counted
+                                                               (release_1_1), 12 SRAMs
+core                        about 2.2 x 2.2 mm                 2,522 um square (release_1_1;
+                                                               2,520 um through release 1.0)
+die                         about 2.65 mm                      3,222 um square (release_1_1;
+                                                               3,220 um through release 1.0)
 ==========================  =================================  =================================
 
 The outline of the tile follows from its synthesized area, the growth of the

@@ -42,6 +42,8 @@ power_1              both   1d8ad61    power         --         --     --       
 tile_gating_1        tile   9a613b9    clock tree    +0.131     0      +0.063 fast   0         --     58.2 %
 signoff_5 tile       tile   ecb5338    sign-off      +0.170     0      +0.093        0         0      58.5 %
 signoff_5 chip       chip   ecb5338    sign-off      +0.073     0      +0.032        0         0      68.9 %
+release_1_1 tile     tile   49dff0a    release       +0.170     0      +0.093        0         0      58.5 %
+release_1_1 chip     chip   49dff0a    release       +0.073     0      +0.032        0         0      68.9 %
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

@@ -10,7 +10,7 @@ at 133 MHz. The chip (`xcor_chip`) holds the pad ring, the top logic with four
 256x16 SRAMs, and four instances of one hardened tile (`xcor_tile`, 16x8 cells
 and two 256x32 SRAMs each).
 
-<img src="runs/release_1_0_chip.png" width="360" alt="xcor_chip: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
+<img src="runs/signoff_5_chip.png" width="360" alt="xcor_chip, release 1.1: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
 
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
@@ -18,25 +18,24 @@ is in doc/design_review.rst, and the run records are in runs/.
 
 ## Status
 
-Release 1.0 is commit 3942fed, and it stands: its release run, release_1_0
-(runs/release_1_0.rst), started from a clean checkout of that commit and an
-empty build folder and gave `SIGNOFF PASS xcor_tile` (30 checks) and
-`SIGNOFF PASS xcor_chip` (31 checks) in the sign-off command's `--release`
-form, with every own check and self-test passing and all 24 hand-off views
-written. A checkout of 3942fed still builds release 1.0.
-
-Release 1.1 cuts power by clock gating (doc/plan.rst, section Clock gating)
-and is not released yet. Its recording run, signoff_5 (runs/signoff_5.rst),
-built both levels from an empty build at commit ecb5338 and gave
-`SIGNOFF PASS xcor_tile` (28 checks) and `SIGNOFF PASS xcor_chip` (30 checks), with
-every own check and self-test passing, and recorded runs/signoff.csv. In the specification's power
-windows the tile draws 28.16 mW and the chip 172.60 mW, against 50.60 and
-266.78 mW for release 1.0 (run power_1) and the goals of 38.0 and 215.0 mW.
-The release run of 1.1 (`make signoff` with `--release` from a clean
-checkout, then `make handoff`) is still to be made; the commits after ecb5338
-change only run records and documents. The tile keeps the outline
+Release 1.1 is commit 49dff0a. It cuts power by clock gating (doc/plan.rst,
+section Clock gating). Its release run, release_1_1 (runs/release_1_1.rst),
+started from a clean checkout of that commit and an empty build folder and
+gave `SIGNOFF PASS xcor_tile` (30 checks) and `SIGNOFF PASS xcor_chip`
+(31 checks) in the sign-off command's `--release` form, with every own check
+and self-test passing and all 24 hand-off views written. Every figure equals
+that of the recording run signoff_5 (runs/signoff_5.rst, commit ecb5338,
+whose flow, RTL and constraints 49dff0a keeps), which recorded
+runs/signoff.csv. In the specification's power windows the tile draws
+28.16 mW and the chip 172.60 mW, against 50.60 and 266.78 mW for release 1.0
+(run power_1) and the goals of 38.0 and 215.0 mW. The tile keeps the outline
 and pins frozen at 437f965 (runs/rtl_freeze.rst); its RTL changed for the
-gates.
+gates. The chip's die grew from 3,220 to 3,222 um, because the band is sized
+from the top's synthesized cells, which the delay unit's gates added to; the
+signal pads stayed where they were.
+
+Release 1.0 is commit 3942fed (run release_1_0, runs/release_1_0.rst), and a
+checkout of 3942fed still builds it.
 
 signoff/pending has no row.
 
@@ -45,56 +44,58 @@ lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_5 | ecb5338 |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.170 ns; chip +0.073 ns at sign-off; flat +0.134 ns (`make flat-timing`) | signoff_5 | ecb5338 |
-| hold, slow and fast | not negative | tile +0.093 ns; chip +0.032 ns at sign-off; flat +0.016 ns worst and +0.043 ns into the tiles at the fast corner (`make flat-timing`) | signoff_5 | ecb5338 |
-| power, func, typical corner, the workload's window | tile at most 38.0 mW, chip at most 215.0 mW | tile 28.16 mW, chip 172.60 mW (release 1.0: 50.60 and 266.78 mW in the same windows, run power_1) | signoff_5 | ecb5338 |
-| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | signoff_5 | ecb5338 |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers, the gates' enables followed to their flops (`make latency-check`) | signoff_5 | ecb5338 |
-| cells as placed | about 84,000 (corrected in the plan's size table) | 119,081 placed: 4 x 20,495 in the tiles (17,543 synthesized with 672 clock gates, 2 scan, 2,950 repair buffers) and 37,101 in the top (30,060 synthesized, 10 scan, 6,700 repair buffers, 331 pad-ring cells); 130,325 routed, adding the clock trees (4 x 483 + 2,816), hold buffers (4 x 494 + 3,269), more repair buffers (4 x 20 + 70) and antenna diodes (4 x 90 + 741); SRAMs, tiles and filler not counted (`make cell-makeup`) | signoff_5 | ecb5338 |
-| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_5 | ecb5338 |
-| tile utilization | 56 % | 56.0 % placed, 58.5 % routed with the clock gates (56.1 % routed in release 1.0) | signoff_5 | ecb5338 |
-| band utilization | about 60 % | 60.7 % placed, 68.9 % routed | signoff_5 | ecb5338 |
-| channels between tiles | at most 30 um | 30 um | signoff_5 | ecb5338 |
-| die | square | 3,220 um square | signoff_5 | ecb5338 |
-| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_5 | ecb5338 |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.702 mV VDD, 0.656 mV VSS); chip 0.66 % VDD (7.885 mV) fed at its supply pads, set by the tiles' 113 mW; both levels add 0.716 % VDD and 0.476 % VSS (`make ir-sum`) | signoff_5 | ecb5338 |
-| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_5 | ecb5338 |
-| benches | pass at both levels | tile 9 runs, chip 12 runs (17 items), also on both final netlists (18 gate-level items at the tile, 24 at the chip) | signoff_5 | ecb5338 |
-| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 98.85 % (the hold branch of the slots' gated claim register is never taken, since its gate opens only at a grant or a clear) | signoff_5 | ecb5338 |
-| mutants | 85 % of 30, 70 % of 20 | tile 26 of 30 and 20 of 20; chip 26 of 30 and 16 of 20 (release 1.0: tile 29 and 20, chip 26 and 17) | signoff_5 | ecb5338 |
-| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly through every gate on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_5 | ecb5338 |
-| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,876 signal and clock nets of the routed chip: 418,433 segments and 356,457 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 450,471 global-route guides, none above TopMetal1 (`make chip-check`) | signoff_5 | ecb5338 |
-| timing with metal fill | not negative | with the timing-aware fill of the signed-off GDS, tied to ground: chip +0.052 ns setup and +0.031 ns hold, flat +0.114 ns setup and +0.014 ns hold, each tile alone at least +0.019 ns setup (u_tile0) (`make fill-timing`) | signoff_5 | ecb5338 |
+| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | release_1_1 | 49dff0a |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.170 ns; chip +0.073 ns at sign-off; flat +0.134 ns (`make flat-timing`) | release_1_1 | 49dff0a |
+| hold, slow and fast | not negative | tile +0.093 ns; chip +0.032 ns at sign-off; flat +0.016 ns worst and +0.043 ns into the tiles at the fast corner (`make flat-timing`) | release_1_1 | 49dff0a |
+| power, func, typical corner, the workload's window | tile at most 38.0 mW, chip at most 215.0 mW | tile 28.16 mW, chip 172.60 mW (release 1.0: 50.60 and 266.78 mW in the same windows, run power_1) | release_1_1 | 49dff0a |
+| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | release_1_1 | 49dff0a |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers, the gates' enables followed to their flops (`make latency-check`) | release_1_1 | 49dff0a |
+| cells as placed | about 84,000 (corrected in the plan's size table) | 119,081 placed: 4 x 20,495 in the tiles (17,543 synthesized with 672 clock gates, 2 scan, 2,950 repair buffers) and 37,101 in the top (30,060 synthesized, 10 scan, 6,700 repair buffers, 331 pad-ring cells); 130,325 routed, adding the clock trees (4 x 483 + 2,816), hold buffers (4 x 494 + 3,269), more repair buffers (4 x 20 + 70) and antenna diodes (4 x 90 + 741); SRAMs, tiles and filler not counted (`make cell-makeup`) | release_1_1 | 49dff0a |
+| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | release_1_1 | 49dff0a |
+| tile utilization | 56 % | 56.0 % placed, 58.5 % routed with the clock gates (56.1 % routed in release 1.0) | release_1_1 | 49dff0a |
+| band utilization | about 60 % | 60.7 % placed, 68.9 % routed | release_1_1 | 49dff0a |
+| channels between tiles | at most 30 um | 30 um | release_1_1 | 49dff0a |
+| die | square | 3,222 um square (3,220 um in release 1.0; the band is sized from the top's synthesized cells) | release_1_1 | 49dff0a |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | release_1_1 | 49dff0a |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.702 mV VDD, 0.656 mV VSS); chip 0.66 % VDD (7.885 mV) fed at its supply pads, set by the tiles' 113 mW; both levels add 0.716 % VDD and 0.476 % VSS (`make ir-sum`) | release_1_1 | 49dff0a |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells | release_1_1 | 49dff0a |
+| benches | pass at both levels | tile 9 runs, chip 12 runs (17 items), also on both final netlists (18 gate-level items at the tile, 24 at the chip) | release_1_1 | 49dff0a |
+| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 98.85 % (the hold branch of the slots' gated claim register is never taken, since its gate opens only at a grant or a clear) | release_1_1 | 49dff0a |
+| mutants | 85 % of 30, 70 % of 20 | tile 26 of 30 and 20 of 20; chip 26 of 30 and 16 of 20 (release 1.0: tile 29 and 20, chip 26 and 17) | release_1_1 | 49dff0a |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly through every gate on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | release_1_1 | 49dff0a |
+| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,876 signal and clock nets of the routed chip: 418,433 segments and 356,457 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 450,471 global-route guides, none above TopMetal1 (`make chip-check`) | release_1_1 | 49dff0a |
+| timing with metal fill | not negative | with the timing-aware fill of the signed-off GDS, tied to ground: chip +0.052 ns setup and +0.031 ns hold, flat +0.114 ns setup and +0.014 ns hold, each tile alone at least +0.019 ns setup (u_tile0) (`make fill-timing`) | release_1_1 | 49dff0a |
 
 Open: the chip has 119,081 cells as placed, against the estimate of about
 84,000. The plan's size table gives the reasons.
 
 Known limitations, each with the run that measured it:
 
-- Release 1.1 has no release run and no hand-off views yet; the views of
-  release 1.0 stand (signoff_5).
+- Release 1.1 moved the chip's outline: the die is 3,222 um square, 2 um more
+  than release 1.0's, and the north, south and west supply pads moved by 1 to
+  2 um; the signal pads and the east side's pads kept their positions
+  (release_1_1, pad_order.csv of both releases).
 - The kit's extra DRC rules were left out at the chip, as at a release of over
-  10,000 cells (signoff_5).
+  10,000 cells (release_1_1).
 - The metal fill is not in the sign-off command's parasitics. With the
   timing-aware fill tied to ground, the least setup slack is +0.052 ns and the
   least hold slack +0.031 ns at the chip, and +0.014 ns of hold in flat
   timing. Each tile alone keeps only +0.019 ns of setup under the fill over it,
   which is not timing-aware. The kit's TopMetal1 fill is not timing-aware
-  either, and the Activ and GatPoly fill is not extracted (signoff_5,
+  either, and the Activ and GatPoly fill is not extracted (release_1_1,
   `make fill-timing`).
 - The tile's worst setup path runs from `rst_n` to a sweep register's clock
   gate, +0.170 ns at sign-off, and its clock-pin slew at the typical corner is
-  145 ps against the limit of 150 ps (signoff_5).
+  145 ps against the limit of 150 ps (release_1_1).
 - The chip's static VDD drop is 7.9 mV, set by the tiles' 113 mW drawn at
   their pin centres. Only the east and west pads are tied to the core ring
-  (ir_1, signoff_5).
+  (ir_1, release_1_1).
 - The thinnest hold margin is +0.032 ns at sign-off and +0.016 ns in flat
-  timing (fast corner, both modes) (signoff_5).
+  timing (fast corner, both modes) (release_1_1).
 - The hold of `spi_cs_n` through the SPI flops that it clears is measured, not
   repaired: +0.361 ns at the fast corner. Hold repair with the preset and clear
   arcs enabled stalls, because the reset nets then become data paths that miss
-  setup (signoff_5, arcs_1).
+  setup (release_1_1, arcs_1).
 - `spi_miso` and `scan_out` drive 10 pF, above the output pad's
   `max_capacitance` of 2.1 pF at the slow corner (chip sign-off settings).
 - Mutants fell to 26 of 30 at the tile and 16 of 20 in the chip's control
@@ -110,14 +111,14 @@ Known limitations, each with the run that measured it:
   and load points), could show it. Among the chip's
   are a prescaler carry held at 1, which only a gate that opens without a
   capture or a carry could show, and an integrator bit that needs long runs
-  (signoff_5).
+  (release_1_1).
 - Of the top's registers, release 1.1 gates only the window slots' claim, tag
   and valid flops beyond the gates of release 1.0; the slots' next-position
   registers (2.6 mW in power_1) and the other free registers were left on the
   free clock.
 - The IOVDD current and the supply current in shift were not analysed
-  (signoff_5).
-- Only the shift of the scan chains is specified and checked (signoff_5).
+  (release_1_1).
+- Only the shift of the scan chains is specified and checked (release_1_1).
 - Below 342 sweeps a frame cannot be read completely within the frame
   (interface specification, Reading a frame).
 
