@@ -1,0 +1,38 @@
+# Correlator chip, ECO 1: constant row select on release 1.1's routed chip
+include = ["signoff/xcor_chip_eco1.limits.toml", "signoff/xcor_chip_settings.toml"]
+design = "designs/xcor_chip_eco1.json"
+
+[files]
+synth = "build/xcor_chip_eco1/1_synth.v"
+odb = "build/xcor_chip_eco1/6_final.odb"
+gds = "build/xcor_chip_eco1/6_final.gds"
+
+# Release 1.1's routed chip is the start. The new cells take free sites alone, so no release
+# cell moves. Fill is not compared, and the fill under the new cells is removed.
+[frozen]
+start = "build/xcor_chip/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_21061_", "_40117_", "_40118_", "_40119_", "_40120_", "_40121_", "_40122_", "_40123_", "_40124_",
+    "_40125_", "place11461"]
+reason = "the old next-state logic of read_data[6], removed once the new cone drives the register"
+
+# The ECO's own targets, from the edit (specification, section Functional ECO 1)
+# The edit adds 631 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
+# copies and 16 fanout buffers. The repair stages may add up to 49 buffers and diodes.
+[[goal]]
+figure = "cells_added"
+max = 680
+
+# the 11 cells of read_data[6]'s old next-state logic
+[[goal]]
+figure = "cells_removed"
+max = 11
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# The edit touches 1,052 nets, new ones included, and the repair stages a few tens more.
+[[goal]]
+figure = "nets_rerouted"
+max = 1100
