@@ -102,14 +102,15 @@ Address            Name                 Access  Reset         Bits
 0x0003             ``FRAME_LEN``        RW      1024          [22:0] sweeps per frame
 0x0100 + r         ``DELAY[r]``         RW      0             [8:0] delay of receiver r in samples,
                                                               r = 0 to 31
-0x0200 + 16t + i   ``ROW_SEL[t][i]``    RW      see below     [5] tap (0 I, 1 Q), [4:0] receiver,
+0x0200 + 16t + i   ``ROW_SEL[t][i]``    RW      see below     [6] ``ONE`` (from release 1.2),
+                                                              [5] tap (0 I, 1 Q), [4:0] receiver,
                                                               tile t, row i
 0x0300 + 8t + j    ``COL_SEL[t][j]``    RW      see below     [4:0] receiver, tile t, column j
 0x1000 + 256t + a  tile word            RO      undefined     integrator word a of tile t's
                                                               readout bank
 =================  ===================  ======  ============  =====================================
 
-The select reset values give all 496 baselines:
+The select reset values give all 496 baselines, with ``ONE`` at 0:
 
 =====  ===================================  ===================================  ==============
 Tile   ``ROW_SEL`` i = 0 to 7               ``ROW_SEL`` i = 8 to 15              ``COL_SEL`` j
@@ -255,6 +256,31 @@ where x_r is the sample stream of receiver r and d_r is the frame's
 ``ROW_SEL[t][i]``, and ``col_tap_i[j]``, ``col_tap_q[j]`` as ``tap_i`` and
 ``tap_q`` of receiver ``COL_SEL[t][j]``. ``tap_valid`` is 1 for exactly these
 samples.
+
+While the frame's ``ROW_SEL[t][i]`` has ``ONE`` set, ``row_tap[i]`` is a
+constant 1 in place of the selected tap, and ``tap_valid`` is unchanged. The
+rule holds per agreement word, over the word's own window: a word whose two
+operands (a and b_i for I-I, a and b_q for I-Q, see Cell operands) include one
+constant row counts the ones of the other operand, a word with both operands
+constant counts every valid sample, and a word without a constant operand is
+unchanged. In a square tile, cell (i, c) counts the ones of ``col_tap_i[c]`` in
+its I-I word and of ``col_tap_q[c]`` in its I-Q word. In a folded tile with row
+k (0 to 7) constant, these words change:
+
+=====================================  ================================  ================================
+Cell                                   I-I word counts                   I-Q word counts
+=====================================  ================================  ================================
+(k+8, c), c > k                        ones of ``row_tap[c]``            unchanged
+(k+8, k), the diagonal                 every valid sample, as before     ones of ``row_tap[k+8]``
+(r, k), r = 8 to k+7                   ones of ``row_tap[r-8]``          ones of ``row_tap[r]``
+(k, c), upper half                     ones of ``col_tap_i[c]``          ones of ``col_tap_q[c]``
+=====================================  ================================  ================================
+
+With row m = k+8 constant, the I-Q word of cell (m, c), c >= k, counts the ones
+of ``row_tap[c]`` and its I-I word is unchanged. Release 1.1 ignores ``ONE``
+and reads it back as 0, which tells host software whether a chip has the bit.
+A write of ``ONE`` counts for ``CHANGED`` like any other ``ROW_SEL`` write, so
+probe for the bit while the frame timer is in IDLE.
 
 Word a = 32c + 2r + type of tile t in frame f counts the agreements of cell
 (r, c) (I-I for type 0, I-Q for type 1, see Tile behaviour) over the samples
