@@ -56,22 +56,28 @@ $(CELLS)/dont_use.txt $(CELLS)/removed.txt $(CELLS)/approved.txt &: flow/common/
 	python3 flow/common/cell_list.py $(CELL_LIBERTY) --out $(CELLS)
 
 # Count the cells of each level as placed and as routed, by the step that added them
+# Each chip database is reported under its file name, so an ECO's placement keeps its own stage.
 MAKEUP_CHIP := $(or $(CHIP_BUILD),build/xcor_chip)
+MAKEUP_CHIP_PLACED ?= $(MAKEUP_CHIP)/4_place.odb
+MAKEUP_CHIP_ROUTED ?= $(MAKEUP_CHIP)/6_final.odb
+MAKEUP_PLACED_STAGE = $(basename $(notdir $(MAKEUP_CHIP_PLACED)))
+MAKEUP_ROUTED_STAGE = $(basename $(notdir $(MAKEUP_CHIP_ROUTED)))
+MAKEUP_BUILD ?= build/targets
 .PHONY: cell-makeup
 cell-makeup:
-	@mkdir -p build/targets
-	@rm -f build/targets/cell_makeup.txt
+	@mkdir -p $(MAKEUP_BUILD)
+	@rm -f $(MAKEUP_BUILD)/cell_makeup.txt
 	@for entry in xcor_tile:5_place:$(TILE)/5_place.odb xcor_tile:9_final:$(TILE)/9_final.odb \
-		xcor_chip:4_place:$(MAKEUP_CHIP)/4_place.odb xcor_chip:6_final:$(MAKEUP_CHIP)/6_final.odb; do \
+		xcor_chip:$(MAKEUP_PLACED_STAGE):$(MAKEUP_CHIP_PLACED) xcor_chip:$(MAKEUP_ROUTED_STAGE):$(MAKEUP_CHIP_ROUTED); do \
 		IFS=: read level stage db <<< "$$entry"; \
 		LEVEL=$$level STAGE=$$stage IN_DB=$$db openroad -no_init -no_splash -exit flow/common/cell_makeup.tcl \
-			> build/targets/cell_makeup_$$stage.log 2>&1 || { tail -n 3 build/targets/cell_makeup_$$stage.log; exit 1; }; \
-		grep '^makeup:' build/targets/cell_makeup_$$stage.log >> build/targets/cell_makeup.txt; \
+			> $(MAKEUP_BUILD)/cell_makeup_$$stage.log 2>&1 || { tail -n 3 $(MAKEUP_BUILD)/cell_makeup_$$stage.log; exit 1; }; \
+		grep '^makeup:' $(MAKEUP_BUILD)/cell_makeup_$$stage.log >> $(MAKEUP_BUILD)/cell_makeup.txt; \
 	done
 	@awk '$$4 == "cells" { cells[$$3] = $$5 } \
 		END { printf "cell-makeup: placed %d (4 x %d + %d), routed %d (4 x %d + %d), SRAMs and tiles not counted\n", \
-		4 * cells["5_place"] + cells["4_place"], cells["5_place"], cells["4_place"], \
-		4 * cells["9_final"] + cells["6_final"], cells["9_final"], cells["6_final"] }' build/targets/cell_makeup.txt
+		4 * cells["5_place"] + cells["$(MAKEUP_PLACED_STAGE)"], cells["5_place"], cells["$(MAKEUP_PLACED_STAGE)"], \
+		4 * cells["9_final"] + cells["$(MAKEUP_ROUTED_STAGE)"], cells["9_final"], cells["$(MAKEUP_ROUTED_STAGE)"] }' $(MAKEUP_BUILD)/cell_makeup.txt
 
 # The views are made in a second pass, so that they come from the routed tile.
 tile: tile-gds
@@ -207,12 +213,18 @@ tile-check: $(TILE)/5_place.odb $(CHECK) flow/common/chain_trace.tcl flow/tile/t
 # The chip check reads the chip's placement, global route and routed database as
 # they stand and never starts the chip flow. Each of them must exist, so the check
 # fails rather than skips a stage that was not built.
-CHIP_CHECK_INPUTS = IN_DB=$(CHECK_CHIP)/4_place.odb TARGETS=flow/chip/targets.tcl
+# CHIP_CHECK_ROUTING_SCRIPTS names the scripts of a chip ECO whose routing layers are
+# checked beside those of the chip flow.
+CHIP_CHECK_PLACE_DB ?= $(CHECK_CHIP)/4_place.odb
+CHIP_CHECK_GROUTE_DB ?= $(CHECK_CHIP)/8_groute.odb
+CHIP_CHECK_FINAL_DB ?= $(CHECK_CHIP)/6_final.odb
+CHIP_CHECK_ROUTING_SCRIPTS ?=
+CHIP_CHECK_INPUTS = IN_DB=$(CHIP_CHECK_PLACE_DB) TARGETS=flow/chip/targets.tcl$(if $(CHIP_CHECK_ROUTING_SCRIPTS), ROUTING_SCRIPTS="$(CHIP_CHECK_ROUTING_SCRIPTS)")
 
 chip-check: $(CHECK) flow/common/chain_trace.tcl flow/chip/targets.tcl
-	@[ -f $(CHECK_CHIP)/4_place.odb ] || { echo "chip-check: no chip placement at $(CHECK_CHIP)/4_place.odb"; exit 1; }
+	@[ -f $(CHIP_CHECK_PLACE_DB) ] || { echo "chip-check: no chip placement at $(CHIP_CHECK_PLACE_DB)"; exit 1; }
 	@mkdir -p $(CHECK_BUILD)
-	$(CHIP_CHECK_INPUTS) GROUTE_DB=$(CHECK_CHIP)/8_groute.odb FINAL_DB=$(CHECK_CHIP)/6_final.odb \
+	$(CHIP_CHECK_INPUTS) GROUTE_DB=$(CHIP_CHECK_GROUTE_DB) FINAL_DB=$(CHIP_CHECK_FINAL_DB) \
 		$(CHECK_OPENROAD) $(CHECK) | tee $(CHECK_BUILD)/chip_check.log
 
 # run the chip check on a faulty input: name, global route, routed database, the target it must fail
@@ -227,15 +239,15 @@ define expect_chip_violation
 endef
 
 chip-check-selftest: $(CHECK) flow/common/chain_trace.tcl flow/chip/targets.tcl tests/cases/targets/chip_faults.tcl
-	@[ -f $(CHECK_CHIP)/6_final.odb ] || { echo "chip-check-selftest: no routed chip at $(CHECK_CHIP)/6_final.odb"; exit 1; }
+	@[ -f $(CHIP_CHECK_FINAL_DB) ] || { echo "chip-check-selftest: no routed chip at $(CHIP_CHECK_FINAL_DB)"; exit 1; }
 	@mkdir -p $(CHECK_BUILD)
-	@echo "chip-check-selftest: writing faulty copies of $(CHECK_CHIP)/6_final.odb"
-	@IN_DB=$(CHECK_CHIP)/6_final.odb OUT_DIR=$(CHECK_BUILD) $(CHECK_OPENROAD) tests/cases/targets/chip_faults.tcl \
+	@echo "chip-check-selftest: writing faulty copies of $(CHIP_CHECK_FINAL_DB)"
+	@IN_DB=$(CHIP_CHECK_FINAL_DB) OUT_DIR=$(CHECK_BUILD) $(CHECK_OPENROAD) tests/cases/targets/chip_faults.tcl \
 		| tee $(CHECK_BUILD)/selftest_chip_faults.log | sed 's/^/  /'
-	$(call expect_chip_violation,wire_topmetal2,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_wire_topmetal2.odb,routed)
-	$(call expect_chip_violation,pin_off_pad,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_pin_off_pad.odb,routed)
-	$(call expect_chip_violation,final_missing,$(CHECK_CHIP)/8_groute.odb,$(CHECK_BUILD)/chip_no_final.odb,routed)
-	$(call expect_chip_violation,groute_missing,$(CHECK_BUILD)/chip_no_groute.odb,$(CHECK_CHIP)/6_final.odb,routing)
+	$(call expect_chip_violation,wire_topmetal2,$(CHIP_CHECK_GROUTE_DB),$(CHECK_BUILD)/chip_wire_topmetal2.odb,routed)
+	$(call expect_chip_violation,pin_off_pad,$(CHIP_CHECK_GROUTE_DB),$(CHECK_BUILD)/chip_pin_off_pad.odb,routed)
+	$(call expect_chip_violation,final_missing,$(CHIP_CHECK_GROUTE_DB),$(CHECK_BUILD)/chip_no_final.odb,routed)
+	$(call expect_chip_violation,groute_missing,$(CHECK_BUILD)/chip_no_groute.odb,$(CHIP_CHECK_FINAL_DB),routing)
 	@echo "chip-check-selftest: the check failed on all 4 faulty inputs"
 
 # run the check on a faulty input: name, database, targets, global route, the target it must fail
@@ -272,3 +284,4 @@ include flow/links.mk
 include flow/release.mk
 include flow/antenna.mk
 include flow/fill.mk
+include flow/eco1.mk

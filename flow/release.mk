@@ -5,14 +5,16 @@ HANDOFF := build/handoff
 TILE_STAGES := 1_synth,2_floorplan,3_scan,4_pdn,5_place,6_cts,7_groute,8_route,8_hold,9_final
 CHIP_STAGES ?= synth,2_scan,place,cts,repair,groute_tree,9_route,9_eco,9_eco_size,9_eco_shift,fill,final
 CHIP_FINAL ?= $(or $(CHIP_BUILD),build/xcor_chip)/6_final
+CHIP_REMOVED_CSV ?= $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv
 CHECK_REMOVED = python3 flow/common/check_removed.py
 
-.PHONY: signoff signoff-tile signoff-chip signoff-scripts removed-check removed-selftest handoff handoff-selftest images
+.PHONY: signoff signoff-tile signoff-chip signoff-eco1 signoff-scripts signoff-eco1-scripts removed-check removed-selftest handoff \
+	handoff-selftest images
 
 # removed-cell counts of every stage at both levels
 removed-check:
 	$(CHECK_REMOVED) --level xcor_tile $(TILE_REPORTS)/removed_cells.csv $(TILE_STAGES) \
-		--level xcor_chip $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv $(CHIP_STAGES)
+		--level xcor_chip $(CHIP_REMOVED_CSV) $(CHIP_STAGES)
 
 removed-selftest: tests/cases/removed/tile_bad.csv
 	@echo "removed-selftest: two removed cells and a missing stage"
@@ -31,6 +33,9 @@ signoff-tile:
 
 signoff-chip:
 	signoff run -j $(THREADS) signoff/xcor_chip.toml --out $(SIGNOFF_OUT)/xcor_chip $(SIGNOFF_FLAGS)
+
+signoff-eco1:
+	signoff run -j $(THREADS) signoff/xcor_chip_eco1.toml --out $(SIGNOFF_OUT)/xcor_chip_eco1 $(SIGNOFF_FLAGS)
 
 # the project's own checks, each with its self-test: those that read only the tile or
 # the synthesized netlists, and those that read the chip's final database
@@ -59,11 +64,58 @@ signoff:
 	done; }; \
 	step tile; \
 	step signoff-tile & step chip-gds; wait; \
-	step signoff-chip & step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); wait; \
-	step ir-sum power-breakdown
+	step signoff-chip & step eco1-gds; step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); wait; \
+	step signoff-eco1 & step ir-sum power-breakdown; wait; \
+	step signoff-eco1-scripts
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
+
+# Own checks of chip ECO 1
+# The ECO's chip reads the release's tile, so the tile's views, run and reports stay those of
+# build/xcor_tile. Every check writes under the ECO's build or into build/handoff_eco1, so the
+# release's outputs stay as they are. The ECO has no global route checkpoint: it routes its
+# nets incrementally on the release's routed chip, and its final database holds the guides.
+# The chain trace requires the edit stage's stitcher report, as the ECO's chains are longer
+# than those of reports/4_scan_chains.txt.
+ECO1_STAGES := eco1_synth,eco1_edit,eco1_place,eco1_route,eco1_repair,eco1_repair_shift,eco1_antenna,eco1_fill,final
+ECO1_SCRIPTS := flat-timing fill-timing ir-sum scan-shift-chip scan-links removed-check chip-check latency-check \
+	fourstate-chip cell-makeup antenna-strict handoff
+ECO1_FINAL = $(ECO1)/6_final
+ECO1_CHECKS = $(ECO1)/checks
+ECO1_ROUTING_SCRIPTS := flow/eco1/route.tcl flow/eco1/repair.tcl flow/eco1/antenna.tcl
+ECO1_SCRIPT_VARIABLES = CHIP_NETLIST=$(ECO1_FINAL).v CHIP_SPEF=$(ECO1_FINAL).spef CHIP_DB=$(ECO1_FINAL).odb \
+	FOURSTATE_CHIP_DB=$(ECO1_FINAL).odb TILE_NETLIST=$(TILE)/9_final.v \
+	IR_TILE_RUN=$(SIGNOFF_OUT)/xcor_tile IR_CHIP_RUN=$(SIGNOFF_OUT)/xcor_chip_eco1 \
+	FILL_CHIP_STEM=$(ECO1_FINAL) ANTENNA_GDS=$(ECO1_FINAL).gds LATENCY_CHIP_NETLIST=$(ECO1_FINAL).v \
+	CHIP_REMOVED_CSV=$(ECO1)/removed_cells.csv CHIP_STAGES=$(ECO1_STAGES) \
+	CHIP_SCAN_REPORT=$(ECO1)/reports/2_edit_scan_chains.txt SCAN_REPORTS_REQUIRED=1 \
+	CHIP_CHECK_PLACE_DB=$(ECO1)/3_place.odb CHIP_CHECK_GROUTE_DB=$(ECO1_FINAL).odb \
+	CHIP_CHECK_FINAL_DB=$(ECO1_FINAL).odb CHIP_CHECK_ROUTING_SCRIPTS="$(ECO1_ROUTING_SCRIPTS)" \
+	MAKEUP_CHIP_PLACED=$(ECO1)/3_place.odb MAKEUP_CHIP_ROUTED=$(ECO1_FINAL).odb \
+	CHIP_FINAL=$(ECO1_FINAL) HANDOFF_CHIP=$(ECO1) HANDOFF=build/handoff_eco1 \
+	STA_BUILD=$(ECO1_CHECKS)/sta FILL_BUILD=$(ECO1_CHECKS)/fill_timing SCAN_BUILD=$(ECO1_CHECKS)/scan_shift \
+	LATENCY_BUILD=$(ECO1_CHECKS)/latency SCAN_LINKS_BUILD=$(ECO1_CHECKS)/scan_links CHECK_BUILD=$(ECO1_CHECKS)/targets \
+	MAKEUP_BUILD=$(ECO1_CHECKS)/targets FOURSTATE_BUILD=$(ECO1_CHECKS)/fourstate ANTENNA_BUILD=$(ECO1_CHECKS)/antenna
+ECO1_SIGNOFF_LOGS = $(SIGNOFF_OUT)/eco1
+ECO1_SUMMARY = $(SIGNOFF_OUT)/eco1_summary.txt
+
+# Run every own check on the ECO's chip, each step even after a failed one
+signoff-eco1-scripts:
+	@[ -n "$(ECO1)" ] || { echo "signoff-eco1: no ECO build folder, ECO1 is not set"; exit 1; }
+	@mkdir -p $(ECO1_SIGNOFF_LOGS)
+	@rm -f $(ECO1_SUMMARY)
+	@step() { for name in "$$@"; do \
+		echo "signoff-eco1: $$name"; start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$name $(ECO1_SCRIPT_VARIABLES) > $(ECO1_SIGNOFF_LOGS)/$$name.log 2>&1; status=$$?; \
+		tail -n 2 $(ECO1_SIGNOFF_LOGS)/$$name.log | sed "s/^/  $$name: /"; \
+		printf "%-22s %-4s %6d s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
+			>> $(ECO1_SUMMARY); \
+	done; }; \
+	step $(ECO1_SCRIPTS)
+	@cat $(ECO1_SUMMARY)
+	@failed=$$(grep -c ' FAIL ' $(ECO1_SUMMARY)); \
+	if [ $$failed -gt 0 ]; then echo "signoff-eco1: $$failed steps failed"; exit 1; fi; echo "signoff-eco1: every step passed"
 
 # Hand-off views of both levels
 # The views are written from the builds as they stand. The target starts no flow stage,
@@ -91,7 +143,8 @@ define handoff_session
 endef
 
 # builds that the hand-off folder must neither hold nor lie in
-HANDOFF_KEPT = $(abspath $(TILE)) $(abspath $(or $(CHIP_BUILD),build/xcor_chip)) $(abspath $(CELLS))
+HANDOFF_CHIP ?= $(or $(CHIP_BUILD),build/xcor_chip)
+HANDOFF_KEPT = $(abspath $(TILE)) $(abspath $(HANDOFF_CHIP)) $(abspath $(CELLS))
 
 handoff:
 	@target="$(abspath $(HANDOFF))/"; case "$(CURDIR)/" in "$$target"*) echo "handoff: $(HANDOFF) holds the project"; exit 1 ;; esac; \
@@ -112,7 +165,7 @@ handoff:
 	cp $(CHIP_FINAL).gds $(HANDOFF)/xcor_chip/xcor_chip.gds
 	cp $(CHIP_FINAL).v $(HANDOFF)/xcor_chip/xcor_chip.v
 	cp $(CHIP_FINAL).spef $(HANDOFF)/xcor_chip/xcor_chip.spef
-	cp $(or $(CHIP_BUILD),build/xcor_chip)/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
+	cp $(HANDOFF_CHIP)/removed_cells.csv $(HANDOFF)/xcor_chip/removed_cells.csv
 	$(call handoff_session,chip_pad_order,IN_DB=$(CHIP_FINAL).odb OUT_CSV=$(HANDOFF)/xcor_chip/pad_order.csv \
 		$(OPENROAD) flow/common/pad_order.tcl)
 	$(call handoff_session,chip_lef,$(HANDOFF_CHIP_ENV) VIEW=lef OUT_VIEW=$(HANDOFF)/xcor_chip/xcor_chip.lef \

@@ -8,6 +8,11 @@ CHIP_NETLIST ?= build/xcor_chip/9_final.v
 TILE_SCAN_REPORT ?= $(dir $(TILE_NETLIST))reports/5_scan_chains.txt
 CHIP_SCAN_REPORT ?= $(dir $(CHIP_NETLIST))reports/4_scan_chains.txt
 
+# A netlist without a stitcher report beside it is traced without comparing chain lengths,
+# unless SCAN_REPORTS_REQUIRED is set; then a missing report fails the trace.
+SCAN_REPORTS_REQUIRED ?=
+scan_report = $(if $(or $(SCAN_REPORTS_REQUIRED),$(wildcard $(2))),$(1) $(2))
+
 SCAN_PLATFORM ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SCAN_STD_LIB ?= $(SCAN_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_PAD_LIB ?= $(SCAN_PLATFORM)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
@@ -84,7 +89,7 @@ $(SCAN_BUILD)/tile/obj/Vscan_shift_tile_tb: $(SCAN_BUILD)/tile/inputs.md5 tb/sca
 	$(call scan_verilate,tile/obj,scan_shift_tile_tb,$(TILE_NETLIST),$(SCAN_BUILD)/tile/verilator.log)
 
 scan-shift-tile-trace:
-	$(call scan_trace,tile,--netlist $(TILE_NETLIST) $(if $(wildcard $(TILE_SCAN_REPORT)),--report $(TILE_SCAN_REPORT)))
+	$(call scan_trace,tile,--netlist $(TILE_NETLIST) $(call scan_report,--report,$(TILE_SCAN_REPORT)))
 
 scan-shift-tile: scan-shift-tile-trace $(SCAN_BUILD)/tile/obj/Vscan_shift_tile_tb
 	$(call scan_run,$(SCAN_BUILD)/tile/obj/Vscan_shift_tile_tb,$(SCAN_BUILD)/tile/chains.args,$(SCAN_BUILD)/tile/shift)
@@ -100,8 +105,8 @@ $(SCAN_BUILD)/chip/obj/Vscan_shift_chip_tb: $(SCAN_BUILD)/chip/inputs.md5 tb/sca
 
 scan-shift-chip-trace:
 	$(call scan_trace,chip,--netlist $(TILE_NETLIST) --netlist $(CHIP_NETLIST) \
-		$(if $(wildcard $(CHIP_SCAN_REPORT)),--report $(CHIP_SCAN_REPORT)) \
-		$(if $(wildcard $(TILE_SCAN_REPORT)),--tile-report $(TILE_SCAN_REPORT)))
+		$(call scan_report,--report,$(CHIP_SCAN_REPORT)) \
+		$(call scan_report,--tile-report,$(TILE_SCAN_REPORT)))
 
 scan-shift-chip: scan-shift-chip-trace $(SCAN_BUILD)/chip/obj/Vscan_shift_chip_tb
 	$(call scan_run,$(SCAN_BUILD)/chip/obj/Vscan_shift_chip_tb,$(SCAN_BUILD)/chip/chains.args,$(SCAN_BUILD)/chip/shift)

@@ -50,6 +50,7 @@ unit-selftest: $(SIM_BUILD)/regs_short_arm/xcor_regs_tb
 # four-state reset simulation
 # The chip netlist is written from the chip database unless a netlist is given.
 FOURSTATE = python3 flow/common/fourstate.py
+FOURSTATE_BUILD ?= $(SIM_BUILD)/fourstate
 FOURSTATE_TILE_NETLIST ?= build/xcor_tile/9_final.v
 FOURSTATE_CHIP_DB ?= $(or $(CHIP_BUILD),build/xcor_chip)/10_fill.odb
 FOURSTATE_CHIP_NETLIST ?=
@@ -60,14 +61,14 @@ FOURSTATE_TILE_FAULT ?= rd_data[0]_reg
 FOURSTATE_CHIP_FAULT ?= u_frame_timer.state[1]_reg
 
 fourstate-tile:
-	$(FOURSTATE) tile --tile-netlist $(FOURSTATE_TILE_NETLIST) --build $(SIM_BUILD)/fourstate/tile
+	$(FOURSTATE) tile --tile-netlist $(FOURSTATE_TILE_NETLIST) --build $(FOURSTATE_BUILD)/tile
 
 fourstate-chip:
-	$(FOURSTATE) chip --tile-netlist $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_CHIP_INPUT) --build $(SIM_BUILD)/fourstate/chip
+	$(FOURSTATE) chip --tile-netlist $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_CHIP_INPUT) --build $(FOURSTATE_BUILD)/chip
 
 fourstate-selftest:
-	$(FOURSTATE) tile --tile-netlist $(FOURSTATE_TILE_NETLIST) --build $(SIM_BUILD)/fourstate/tile_fault \
+	$(FOURSTATE) tile --tile-netlist $(FOURSTATE_TILE_NETLIST) --build $(FOURSTATE_BUILD)/tile_fault \
 		--tie-reset '$(FOURSTATE_TILE_FAULT)' --expect-fail
 	$(FOURSTATE) chip --tile-netlist $(FOURSTATE_TILE_NETLIST) $(FOURSTATE_CHIP_INPUT) \
-		--build $(SIM_BUILD)/fourstate/chip_fault --tie-reset '$(FOURSTATE_CHIP_FAULT)' --expect-fail
+		--build $(FOURSTATE_BUILD)/chip_fault --tie-reset '$(FOURSTATE_CHIP_FAULT)' --expect-fail
 	@echo "fourstate-selftest: both faulty netlists failed"

@@ -35,15 +35,23 @@ set chain_balance 1.0
 set first_stage_pattern *meta*
 set unstitched_chains_allowed 1
 
-# routing layers as every placing and routing script sets them
+# routing layers as every placing and routing script sets them, and those of a chip ECO's scripts
 set top_signal_layer TopMetal1
-set routing_settings [dict create]
-foreach script {place.tcl groute.tcl route_global.tcl route_global_shift.tcl route.tcl eco.tcl eco_shift.tcl} {
-  set handle [open $::env(FLOW_DIR)/chip/$script]
+proc script_signal_layers {script} {
+  set handle [open $script]
   set layers ""
   regexp {set_routing_layers\s+-signal\s+(\S+)} [read $handle] -> layers
-  dict set routing_settings flow/chip/$script $layers
   close $handle
+  return $layers
+}
+set routing_settings [dict create]
+foreach script {place.tcl groute.tcl route_global.tcl route_global_shift.tcl route.tcl eco.tcl eco_shift.tcl} {
+  dict set routing_settings flow/chip/$script [script_signal_layers $::env(FLOW_DIR)/chip/$script]
+}
+if {[info exists ::env(ROUTING_SCRIPTS)]} {
+  foreach script $::env(ROUTING_SCRIPTS) {
+    dict set routing_settings $script [script_signal_layers $script]
+  }
 }
 
 # routed signal and clock wires, the pads' TopMetal2 pins left aside
