@@ -3,10 +3,11 @@
 CI_OUT := build/ci
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: ci ci-function ci-tile-function ci-chip-function ci-own ci-tile-flow ci-chip-flow ci-latency
+.PHONY: ci ci-function ci-tile-function ci-chip-function ci-own ci-tile-flow ci-chip-flow ci-latency ci-eco1-function \
+	ci-eco1-flow
 
-ci: ci-function ci-own ci-tile-flow ci-chip-flow ci-latency
-	@echo "ci: 8 passed, 0 failed"
+ci: ci-function ci-own ci-tile-flow ci-chip-flow ci-latency ci-eco1-function ci-eco1-flow
+	@echo "ci: 10 passed, 0 failed"
 
 ci-function: ci-tile-function ci-chip-function
 
@@ -31,3 +32,11 @@ ci-chip-flow: chip-synth $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(
 # Reader-to-count latency on both synthesized netlists
 ci-latency: chip-synth tile-synth
 	$(MAKE) --no-print-directory latency-check latency-selftest LATENCY_TILE_NETLIST=$(TILE)/1_synth.v
+
+# ECO 1: its patched sources, then lock, design, bench, coverage and mutants of its own configuration
+ci-eco1-function: eco1-sources
+	$(SIGNOFF) signoff/xcor_chip_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco1_function
+
+# ECO 1's constraints on its resynthesized netlist, with the tile's views from its placement
+ci-eco1-flow: eco1-synth $(TILE)/xcor_tile.lef $(foreach corner,slow typ fast,$(TILE)/xcor_tile_$(corner).lib)
+	$(SIGNOFF) signoff/xcor_chip_eco1.toml --early $(ECO1)/1_synth.v --out $(CI_OUT)/eco1_early
