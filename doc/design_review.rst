@@ -298,3 +298,135 @@ covered by ``make scan-shift-tile`` and ``make scan-shift-chip`` on the final
 netlists. Hold on the gated branches, the enables' setup and the skew between
 gated and free flops are covered by the sign-off command's timing at both
 corners and by ``make flat-timing``.
+
+
+Functional ECO 1: constant row select
+-------------------------------------
+
+The ECO of the specification's section Functional ECO 1 changes the function and
+the register map, so it was reviewed against the requirements, the
+specification and the interface specification alone. Rows 21 to 25 are the
+faults found in the job's own definition before the work began, and rows 26 to
+31 those that the review of the plan found. The review worked a ``ONE`` write
+in mid-frame, in the load-point cycle and in the frame mark's cycle,
+``CHANGED`` and ``FIRST``, a stop and restart, a reset in mid-frame and an
+access in the first cycle after it, readback of every ``ROW_SEL`` with bit 6
+set and clear, a folded tile's row that is both a and b of a cell, shift
+through every chain, and the new logic's setup at the slow corner and hold at
+the fast corner. Writes cannot land in the load-point cycle, because writes are
+held 16 cycles either side of it, and a write in the frame mark's cycle
+reaches only the pending bit. The other cases held as well, apart from the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The chip testbench reads its cases from tests/cases/chip/, so a patched
+       copy of it would still read release 1.1's cases. The ``spi`` case
+       writes all ones to a ``ROW_SEL`` and expects 0x3F, and the ECO returns
+       0x7F. The testbench already has twelve runs, the most that the
+       sign-off command allows.
+     - serious
+     - The patched model regenerates every chip case into
+       build/xcor_chip_eco1/tests/cases/chip/, and the patched testbench reads
+       them there. The new checks go into the cases of existing runs.
+     - ECO testbench on RTL and both netlists in the ECO's sign-off run, all
+       twelve runs timed together against 40 s
+   * - 22
+     - Without a design file of its own, the ECO's configuration would judge
+       release 1.1's RTL in ``rtl``, bench, coverage and mutants. A design
+       file that names copies under build/ fails ``design`` in a clean
+       checkout unless the patches are applied first.
+     - serious
+     - designs/xcor_chip_eco1.json names the patched RTL, testbench, cases and
+       model, and CI runs ``make eco1-sources`` before the ECO's sign-off runs.
+     - CI (``ci-eco1-function``), ``rtl`` and ``equiv`` of the ECO's sign-off
+       run
+   * - 23
+     - The 192 new flops fail chip-check off the chains, and on one segment
+       they make it 1,236 flops against 1,044.
+     - serious
+     - The new flops go into the ``clk_core`` part of all eight top segments,
+       25 and 7 x 24.
+     - ``make chip-check``, ``scan-shift-chip`` and ``scan-links`` on the ECO
+       chip
+   * - 24
+     - From its third round the chip's antenna repair frees and legalizes
+       unchanged cells within 10 um of a violating pin, so they move, and the
+       routed database has fill in every free site.
+     - serious
+     - The ECO's antenna stage adds diodes only, on free sites, and frees no
+       cell. Fill is removed only under new cells, and a target holds the
+       moved cells at 0.
+     - ``[frozen]`` placement and ``cells_moved`` in the ECO's sign-off run
+   * - 25
+     - CI would run only lock, design and bench of the ECO, so a mutant draw
+       that the patch moves below the bar would show only in the hours-long
+       ``make signoff``.
+     - moderate
+     - CI also runs coverage, mutants and ``--early`` of the ECO's
+       configuration.
+     - CI (``ci-eco1-function``, ``ci-eco1-flow``)
+   * - 26
+     - A free site was defined only as a site that holds fill. A release
+       wire's pin-access patch or via on Metal1 can reach over such a site, and
+       a new cell placed there shorts it, while only touched nets are routed
+       again.
+     - serious
+     - Signals are routed on Metal2 and above, so only pin-access shapes can
+       reach a fill site. The detailed router checks the regions of every
+       touched net, new cells' pins included, and each ECO stage stops on a
+       router marker.
+     - 0 router markers in every ECO routing stage, and ``drc`` and ``lvs``
+       of the ECO's sign-off run
+   * - 27
+     - The copied leaf buffers load the gated trees' parent nets, and a split
+       buffer adds a stage to the release loads that it takes. Both change
+       release paths, which the repair may not touch.
+     - moderate
+     - The sign-off command times every path of the ECO chip in both modes at
+       both corners. A release path that missed would have its nets opened to
+       the repair. The plan now states where the copies and split buffers are
+       placed.
+     - ``slack`` of the ECO's sign-off run, ``make flat-timing`` on the ECO
+       chip
+   * - 28
+     - The ECO section named no verification and gave chain lengths from an
+       older run.
+     - moderate
+     - The section now lists the ECO's checks, and the chain lengths come
+       from the ECO's own stitcher report.
+     - the ECO's sign-off run and own checks (runs/eco1_1.rst)
+   * - 29
+     - The rule that a cell with a constant row counts the ones of its other
+       operand holds per agreement word, not per cell. On a folded tile's
+       diagonal, cell (k+8, k) has row k as a and b_i, so its I-I word still
+       counts every valid sample and its I-Q word counts the ones of
+       ``row_tap[k+8]``.
+     - minor
+     - The interface specification gives the rule per word, with the folded
+       cases in a table.
+     - chip cases with ``ONE`` on rows of a square and a folded tile, exact
+       words against the model
+   * - 30
+     - Host software that finds out whether a chip has ``ONE`` by writing and
+       reading it back flags the next frame as ``CHANGED`` when it does so in
+       RUN.
+     - minor
+     - The interface specification says to probe while the frame timer is in
+       IDLE.
+     - the ``spi`` case, readback of bit 6 set and clear
+   * - 31
+     - The plan said that the OR and the row mux add two gates to the row
+       paths' margin, where they take from it, and only the OR is in series
+       with the 64:1 multiplexer.
+     - minor
+     - The plan now states it, with the slack after the ECO.
+     - ``slack`` of the ECO's sign-off run

@@ -635,3 +635,160 @@ lanes                  T clock-to-output 0.45, wire and driver 0.25,     input
 Inputs and the clock are driven by ``sg13g2_buf_4`` and outputs see 20 fF. In
 ``func``, ``scan_en`` is held at 0 by case analysis, and in ``shift`` at 1.
 The same budgets stand in signoff/xcor_tile.toml and the tile's SDC.
+
+
+Functional ECO 1: constant row select
+=====================================
+
+Release 1.2 adds bit 6 (``ONE``) to every ``ROW_SEL`` register as an ECO on
+release 1.1's routed chip. While a frame's configuration has it set, the row
+carries a constant 1 in place of its selected tap, so each cell that takes the
+row as an operand counts the ones of its other operand over the frame's valid
+samples. That is each receiver's fraction of ones, which the usual correction of
+a normalized one-bit correlation for comparator offsets needs. The tile is not
+changed, and its release 1.1 views are used. The released RTL, model, bench,
+cases and flow scripts stay as they are, so ``make`` still builds release 1.1.
+The change is a set of patches in eco/, which ``make eco1-sources`` applies to
+a copy in build/xcor_chip_eco1/, and a flow of its own in flow/eco1/ that runs
+on release 1.1's routed chip database.
+
+Logic change
+------------
+
+Each of the 64 rows gains three one-bit registers beside its 6-bit select:
+``row_one_pending``, ``row_one_next`` and ``row_one_active``. They take the same
+gated clocks and enables as the select (a bus write to the row's address, the
+load point and the frame mark), and they reset to 0. The row output register
+``row_x`` takes ``one_select | taps[select]``, with ``one_select`` formed from
+the next or active bit exactly as ``select`` is formed from the next or active
+select, so the constant follows the select's timing to the cycle. The read
+data of a row address gains bit 6 from the pending bit. Every existing register
+keeps its name and width.
+
+================================  ===========================================
+Register change                   Cells in the routed chip
+================================  ===========================================
+192 select bits                   new scan flops on the select register's
+                                  gated clocks
+read data bit 6 of the crossbar   new scan flop on ``clk_core`` (release 1.1
+                                  had no flop for the constant 0)
+64 row output registers           ``sg13g2_mux2_1`` and ``sg13g2_or2_1`` ahead
+                                  of the D pin
+``read_data[6]``                  new next-state cone, the old one removed
+================================  ===========================================
+
+Netlist edit
+------------
+
+No tool computes a functional patch, so the edit is derived from the patched
+RTL. The patched RTL is synthesized with the release's script and settings.
+Its netlist holds the release's 8,352 registers under the same names and 193
+new ones. ``flow/eco1/cones.py`` finds every register whose next state reads a
+new register: the 64 row output registers and ``read_data[6]``. The edit
+script (``flow/eco1/edit.tcl``) then works on the routed database:
+
+#. It creates the 193 new registers as scan flops (``sg13g2_sdfrbpq_1``).
+#. It copies the fan-in cones of the new registers and of ``read_data[6]``
+   from the new netlist, up to registers, pads and macros. Register names
+   match in both netlists, so each cone input is found by the name of the
+   register that drives it.
+#. It removes the old next-state logic of ``read_data[6]`` once it drives
+   nothing.
+#. It puts the mux and the OR ahead of each row output register, with the
+   mux's select on the frame mark (the net on the D pin of the crossbar's
+   registered frame mark). A copy of the 64:1 multiplexer per row would have
+   added about 4,000 cells.
+#. It joins every new load on a release net to that net's buffer tree, at the
+   nearest net with room under the fanout limit of 8. Where no net within
+   200 um has room, the shallowest full net within reach is split by a new
+   ``sg13g2_buf_4`` that takes half its loads.
+
+Clock nets, reset nets and the scan enable are found the same way: by the
+name of the register's clock and reset nets in the new netlist, and behind the
+``scan_en`` pad. The script stops when a sibling flop's net is not on the tree
+it found.
+
+Placement
+---------
+
+Each new flop is placed beside bit 0 of its row's select register of the same
+stage, and the read bit beside read bit 5. Each OR goes beside its row output
+register and each row mux between the row's next and active bits. Cone logic
+starts at the mean of its neighbours and is moved, round by round, to the mean
+of the cells and release drivers on its nets. Cells are then placed in turn on
+the free sites nearest their targets: flops first, then logic. A free site is
+one that holds fill. The fill cells under a new cell are removed, and the
+gaps beside it are filled again at the end under names of their own
+(``ECO1_FILL_*``). No legalizer runs, so no release cell can move, which the
+``[frozen]`` placement item and the cells-moved target of 0 check.
+
+Clocks
+------
+
+The new select bits take the gated clocks of their stage. A leaf net of the
+gated trees already drives eight flops, the fanout limit. Each group of up to
+eight new flops, taken in order of height, therefore gets a copy of the
+nearest leaf buffer of its gate (``sg13g2_buf_16``) on that leaf's parent net,
+which had room on every gate. The new flops then sit at the depth of the flops
+beside them. The three gated trees gain eight leaf buffers each, and the
+``clk_core`` tree one for the read bit.
+
+Scan
+----
+
+The 193 new flops go on the chains in the ``clk_core`` part of the eight top
+segments, split by height into groups of 25 and 7 x 24, lowest first. Group k
+enters segment k ahead of the segment's ``clk_core`` flop nearest to the
+group, after the scan link's own hold buffers, and the group is walked nearest
+first. The segments grow from 1,044 to 1,045 flops to 1,068 to 1,070, so the
+chains stay balanced. The crossbar lies in the band's north third, so the
+links of the southern segments run up to 1.6 mm and are buffered by the repair
+stage.
+
+Routing and repair
+------------------
+
+Only the nets that the edit touched are routed again, by incremental global
+routing and detailed routing. The incremental global router routes only the
+nets whose changes it saw in its own session, and the detailed router skips a
+net without guides, so the routing stage reconnects every touched net and
+creates each net of the edit again. It stops if a touched net is left without
+wires. The repair stages hold every cell and every net
+that the ECO did not touch, so that design rules, setup (``func``) and hold
+(``func``, then ``shift``, both corners) are repaired on the ECO's nets alone,
+and each repair buffer goes to free sites like the edit's cells. The antenna
+stage adds diodes only, on free sites, and frees no cell. The chip's final,
+GDS and view steps then run unchanged on the result.
+
+Before the edit, release 1.1's worst setup slack on the crossbar's row paths
+(the frame mark and the taps through the row multiplexer into ``row_x``) was
++1.834 ns at the slow corner. Only the OR is in series with the 64:1
+multiplexer and takes from that margin. The row mux works beside the select
+muxes on a shorter path, and the new select bits reach the row registers as
+the release's select bits do. The new logic therefore goes beside the row
+registers and the select registers, and the crossbar's placement is kept.
+
+The copied leaf buffers and the split buffers add a load to release clock and
+signal nets, and a split buffer adds a stage ahead of the release loads that it
+takes. Each copy is placed at the centre of its group of flops and each split
+buffer between its loads. These release paths are not repaired, so the
+sign-off command's timing of every path in both modes at both corners judges
+them.
+
+Verification
+------------
+
+The ECO is judged by its own sign-off configuration,
+signoff/xcor_chip_eco1.toml, with the chip's limits unchanged. Its design file
+names the patched RTL, testbench, cases and model, so the testbench, gate-level
+simulation, coverage and mutants judge the ECO's function. Equivalence proves
+the ECO's netlist against the resynthesized patched RTL, and ``rtl`` against
+the patched RTL. The ``[frozen]`` table holds ports, pins, pin order, outline
+and placement to release 1.1's routed chip, with the fill under the new cells
+and the removed next-state cells of ``read_data[6]`` excepted. The ECO's
+targets (cells added, cells removed, nets rerouted, and no cell moved) are
+goals of that configuration. Every own check of the chip runs on the ECO chip
+as well (``make signoff-eco1-scripts``): flat timing, timing with metal fill,
+the IR sum, scan shift through every chain, the scan links, the removed-cell
+count of each ECO stage, chip-check, the latency check, the four-state
+simulation, the cell make-up, the strict antenna deck and the hand-off views.

@@ -35,9 +35,44 @@ from the top's synthesized cells, which the delay unit's gates added to; the
 signal pads stayed where they were.
 
 Release 1.0 is commit 3942fed (run release_1_0, runs/release_1_0.rst), and a
-checkout of 3942fed still builds it.
+checkout of 3942fed still builds it. The sources of release 1.1 are unchanged
+since 49dff0a, so `make tile chip-gds` on later commits still builds it.
 
-signoff/pending has no row.
+### Release 1.2: ECO 1, constant row select (not released)
+
+Release 1.1 stands, and release 1.2 is not released. ECO 1 adds bit 6 (`ONE`)
+to every `ROW_SEL` register: while a frame's configuration has it set, the row
+carries a constant 1, so each cell that takes it counts the ones of its other
+operand, which is each receiver's fraction of ones for offset correction
+(doc/interface.rst, Taps, lanes and results). A chip on which the bit is never
+written behaves as release 1.1, and release 1.1 reads the bit back as 0. The
+change is made as an ECO on release 1.1's routed chip (doc/plan.rst, section
+Functional ECO 1): the RTL, model, testbench and case changes are patches in
+eco/ that `make eco1-sources` applies to a copy in build/xcor_chip_eco1/, and
+`make eco1-gds` runs the ECO's stages (resynthesis, netlist edit, placement on
+free sites, incremental routing, repair of the ECO's nets, antennas, fill,
+final and GDS). Its sign-off configuration is signoff/xcor_chip_eco1.toml.
+
+The ECO's function passes its own configuration's design, bench, coverage and
+mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20). Its
+layout is not finished: the first build left the edit's new nets unrouted,
+which the sign-off command's parasitics check found, and the last build's
+repair stage had not converged in detailed routing when the work stopped
+(runs/eco1_1.rst). The ECO's sign-off run, its own checks on a complete
+database, the recording run and the release run have not been made.
+
+| ECO target | Value | Measured (first build, run eco1_1) |
+|---|---|---|
+| cells added | at most 680 (631 from the edit, up to 49 from repair) | 656 |
+| cells removed | at most 11 (the old next-state logic of `read_data[6]`) | 11 |
+| cells moved | 0 | 0 |
+| nets rerouted | at most 1,100 (1,052 touched by the edit) | 767 |
+| chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % |
+| setup and hold | not negative | +0.050 ns setup, +0.027 ns hold at route (flow's timing, not sign-off) |
+
+signoff/pending lists what is open for the ECO: its parasitics (no complete
+database), its record, and chip-check's utilization window, which is a
+placement target and reads 69.9 % on the ECO's database, a routed chip.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
@@ -137,7 +172,15 @@ make ci THREADS=8
 - the register unit bench and the bench self-test on faulty copies (`make unit unit-selftest bench-selftest`);
 - the tile flow through placement, its target check and the check's self-test;
 - `signoff run --early` on the placed tile and on the synthesized chip;
-- the reader-to-count latency check and its self-test on both synthesized netlists.
+- the reader-to-count latency check and its self-test on both synthesized netlists;
+- `make eco1-sources`, then `signoff run --only lock,design,bench,coverage,mutants` of
+  ECO 1's configuration and `signoff run --early` on its resynthesized netlist.
+
+CI took about 57 minutes before ECO 1's checks were added; its coverage and
+mutants alone took 74 minutes on this machine, so CI now takes about two hours
+(not yet measured in CI itself), against the requirements' aim of 20 minutes.
+The chip testbench's twelve runs take about 198 s together in release 1.1 and
+208 s in ECO 1, against the 40 s that the sign-off command asks for.
 
 ## Other targets
 
@@ -160,6 +203,8 @@ make ci THREADS=8
 | `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers, and at the chip the global-route guides and every routed signal wire |
 | `make images` | layout pictures from the GDS of each level |
 | `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
+| `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from release 1.1's routed chip to GDS |
+| `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip |
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
 
 Every own check has a target of the same name with `-selftest`, which runs it on
@@ -178,6 +223,7 @@ a faulty input from `tests/cases/` and requires the failure.
 | KLayout | GDS streaming, seal ring and fill, the strict antenna deck and layout pictures |
 | Python 3 | cell list, removed-cell count, reference model, case generators |
 | GNU make | the flow |
+| GNU patch | ECO 1's patches |
 
 The IHP SG13G2 kit is read in place from `$PDK_ROOT/ihp-sg13g2` and
 `$FLOW_HOME/platforms/ihp-sg13g2`; no kit file is copied into the repository.
