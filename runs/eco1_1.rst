@@ -67,7 +67,12 @@ back the size of any release cell that it resized.
 Build 3: repair routing not converged
 -------------------------------------
 
-The repair stage's rerouting of its changed nets still had 88 router markers
-at its 18th search and repair iteration (Metal2 shorts and spacing) when the
-work stopped, so no ECO database was finished. The ECO's sign-off run and its
+The repair stage added 21 fanout buffers and 8 hold buffers in build 1, and
+in build 3 it placed 18 cells on free sites and rerouted 29 nets. Its detailed
+routing still had 88 markers at the 18th search and repair iteration (Metal2
+shorts and spacing) and 10 from the 20th to the 25th, when the work stopped,
+so no ECO database was finished. The route stage's own routing of the edit's
+1,052 nets had reached 0 markers only after 25 iterations, with 6 markers
+standing from the 13th to the 24th, which suggests a few cells placed where
+their pins are hard to reach. The markers' places have not been read. The ECO's sign-off run and its
 own checks on a complete database were not made.

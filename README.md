@@ -57,7 +57,8 @@ The ECO's function passes its own configuration's design, bench, coverage and
 mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20). Its
 layout is not finished: the first build left the edit's new nets unrouted,
 which the sign-off command's parasitics check found, and the last build's
-repair stage had not converged in detailed routing when the work stopped
+repair stage still had 10 router markers after 25 iterations when the work
+stopped
 (runs/eco1_1.rst). The ECO's sign-off run, its own checks on a complete
 database, the recording run and the release run have not been made.
 
