@@ -50,7 +50,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     place_new_cells $targets $report
     global_route -end_incremental
-    detailed_route -output_drc $drc_report -verbose 1
+    route_rounds $drc_report [eco_cell_names] $report 3
 }
 
 # Stop on router markers or antenna violations

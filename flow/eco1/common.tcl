@@ -2,6 +2,10 @@
 
 set max_fanout 8
 set eco_prefix eco1
+# The detailed router's last search-and-repair iteration in each ECO routing round; markers
+# that stand after it are mended by route_rounds. Boxes that new cells keep clear of.
+set drt_iterations 30
+set avoid {}
 
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -77,6 +81,26 @@ proc read_touched {file} {
     close $handle
 }
 
+# Name the ECO's own cells
+# They are those that the edit created and those that the later stages placed, as their
+# reports list them.
+proc eco_cell_names {} {
+    set names [dict create]
+    set handle [open $::env(REPORTS)/2_edit_targets.txt]
+    foreach line [split [string trim [read $handle]] "\n"] {
+        dict set names [lindex $line 0] 1
+    }
+    close $handle
+    foreach file [glob -nocomplain $::env(REPORTS)/eco1_*.txt] {
+        set handle [open $file]
+        foreach {match name} [regexp -all -inline -line {^place (\S+)} [read $handle]] {
+            dict set names $name 1
+        }
+        close $handle
+    }
+    return $names
+}
+
 # Count the router's markers
 proc router_markers {drc_report} {
     if {![file exists $drc_report]} {
@@ -137,6 +161,17 @@ proc index_free_sites {} {
     }
 }
 
+# Tell whether a box meets one that new cells keep clear of
+proc meets_avoided {x0 y0 x1 y1} {
+    foreach box $::avoid {
+        lassign $box a0 b0 a1 b1
+        if {$x1 > $a0 && $x0 < $a1 && $y1 > $b0 && $y0 < $b1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Place a new cell on the nearest free sites and remove the fill under it
 proc place_in_fill {inst x y} {
     set block [ord::get_db_block]
@@ -154,6 +189,7 @@ proc place_in_fill {inst x y} {
                 if {$x1 - $x0 < $width} continue
                 set left [expr {$x0 + int(round(double($x - $width / 2 - $x0) / $site)) * $site}]
                 set left [expr {max($x0, min($x1 - $width, $left))}]
+                if {[meets_avoided $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]} continue
                 set cost [expr {abs($left + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
                 if {$cost < $best_cost} {
                     set best_cost $cost
@@ -230,4 +266,166 @@ proc place_new_cells {targets report} {
     puts [format "eco: %d cells placed in free sites, at most %.1f um from their targets, %d fill cells removed" \
         $placed [expr {double($worst) / $dbu}] [llength $::fill_removed]]
     global_connect
+}
+
+# Read the router's markers
+# Each marker is its type, its sources (net:, inst:, iterm:, bterm: and obstruction:), its box in microns and its
+# layer. A marker that cannot be read stops the stage.
+proc read_markers {drc_report} {
+    if {![file exists $drc_report]} {
+        return {}
+    }
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set markers {}
+    set type ""
+    set srcs {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*violation type:\s*(.*)$} $line -> type]} {
+            set type [string trim $type]
+            set srcs {}
+        } elseif {[regexp {^\s*srcs:\s*(.*)$} $line -> found]} {
+            set srcs [string trim $found]
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $line -> x0 y0 x1 y1 layer]} {
+            lappend markers [list $type $srcs [list $x0 $y0 $x1 $y1] $layer]
+        }
+    }
+    if {[llength $markers] != [router_markers $drc_report]} {
+        stop "$drc_report: [router_markers $drc_report] markers, of which [llength $markers] could be read"
+    }
+    return $markers
+}
+
+# Route in detail, then mend what the router leaves, round by round
+# Markers that stand after the router's iterations are mended before the next detailed route:
+# an ECO cell at a marker moves to other free sites, away from every marker so far, and each
+# signal net at a marker loses its wires and gets new guides. Release cells never move.
+# movable names the cells that may move; rounds bounds the mending rounds.
+proc route_rounds {drc_report movable report rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {$dbu}]
+    set ::avoid {}
+    detailed_route -output_drc $drc_report -droute_end_iter $::drt_iterations -verbose 1
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set markers [read_markers $drc_report]
+        puts "route: [llength $markers] router markers before mending round $round"
+        if {![llength $markers]} break
+        file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
+
+        # Find the ECO cells and the nets at each marker
+        set move [dict create]
+        set free [dict create]
+        foreach marker $markers {
+            lassign $marker type srcs box layer
+            lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+            set x0 [expr {$x0 - $margin}]
+            set y0 [expr {$y0 - $margin}]
+            set x1 [expr {$x1 + $margin}]
+            set y1 [expr {$y1 + $margin}]
+            lappend ::avoid [list $x0 $y0 $x1 $y1]
+            set found {}
+            foreach token $srcs {
+                if {[regexp {^net:(.+)$} $token -> name]} {
+                    set net [$block findNet $name]
+                    if {$net eq "NULL"} {
+                        set net [$block findNet [db_name $name]]
+                    }
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+                        dict set free [$net getName] $net
+                        lappend found "net [$net getName]"
+                    }
+                } elseif {([regexp {^inst:(.+)$} $token -> name] || [regexp {^iterm:(.+)/[^/]+$} $token -> name])
+                        && [dict exists $movable $name]} {
+                    dict set move $name 1
+                    lappend found "cell $name"
+                }
+            }
+            foreach name [dict keys $movable] {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL"} continue
+                set cell [$inst getBBox]
+                if {[$cell xMax] > $x0 && [$cell xMin] < $x1 && [$cell yMax] > $y0 && [$cell yMin] < $y1} {
+                    dict set move $name 1
+                    lappend found "cell $name"
+                }
+            }
+            puts [format "route: marker %s on %s at (%s %s) sources {%s}: %s" $type $layer \
+                [lindex $box 0] [lindex $box 1] $srcs [expr {[llength $found] ? [join [lsort -unique $found] ", "] : "nothing to mend"}]]
+        }
+        if {![dict size $move] && ![dict size $free]} {
+            puts "route: no ECO cell and no signal net at the markers, so mending stops"
+            break
+        }
+
+        # Move the cells, then free every net at a marker or on a moved cell
+        global_route -start_incremental
+        set targets {}
+        foreach name [dict keys $move] {
+            set inst [$block findInst $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set free [$net getName] $net
+                }
+            }
+            lassign [inst_xy $inst] x y
+            $inst setPlacementStatus NONE
+            lappend targets $name $x $y
+        }
+        if {[llength $targets]} {
+            place_new_cells $targets $report
+        }
+        dict for {name net} $free {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
+            touch $net
+        }
+        puts "route: round $round moved [dict size $move] cells and freed [dict size $free] nets"
+        global_route -end_incremental
+        detailed_route -output_drc $drc_report -droute_end_iter $::drt_iterations -verbose 1
+    }
+}
+
+# Free the changed nets for routing
+# As the chip's eco_reroute, without its detailed route: each net whose pins changed, or
+# whose cell is new, resized or moved, loses its wires, and the incremental global route ends.
+proc reroute_changed {} {
+    set block [ord::get_db_block]
+    set changed [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {![dict exists $::eco_pins $name] || [dict get $::eco_pins $name] ne [net_pins $net]} {
+            dict set changed $name $net
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::eco_instances $name]
+            && [dict get $::eco_instances $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set changed [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: [dict size $changed] nets rerouted"
+    global_route -end_incremental
 }

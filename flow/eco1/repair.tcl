@@ -25,19 +25,7 @@ eco_record
 # Keep the repair to the ECO's nets and cells
 # Every release cell stays as it is, and only the nets that the ECO touched can take
 # buffers. The ECO's own cells are those that the edit placed and the earlier repairs added.
-set eco_cells [dict create]
-set handle [open $::env(REPORTS)/2_edit_targets.txt]
-foreach line [split [string trim [read $handle]] "\n"] {
-    dict set eco_cells [lindex $line 0] 1
-}
-close $handle
-foreach file [glob -nocomplain $::env(REPORTS)/eco1_repair*.txt] {
-    set handle [open $file]
-    foreach {match name} [regexp -all -inline -line {^place (\S+)} [read $handle]] {
-        dict set eco_cells $name 1
-    }
-    close $handle
-}
+set eco_cells [eco_cell_names]
 # A release cell whose only pins on ECO nets are inputs stays open, so that a buffer can
 # go ahead of its pin, and any resizing of it is undone below.
 set held_insts {}
@@ -134,7 +122,9 @@ foreach inst [$block getInsts] {
 set drc_report $::env(REPORTS)/${stage}_drc.rpt
 file delete $drc_report
 if {$changed} {
-    eco_reroute $drc_report
+    reroute_changed
+    route_rounds $drc_report [dict merge $eco_cells [dict create {*}[lmap {name x y} $targets {list $name 1}]]] \
+        $report 3
 } else {
     puts "route: the repair changed nothing, so no net is routed again"
 }

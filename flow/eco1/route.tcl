@@ -47,7 +47,8 @@ global_route -end_incremental
 
 # Route them in detail
 set drc_report $::env(REPORTS)/${stage}_drc.rpt
-detailed_route -output_drc $drc_report -verbose 1
+file delete $::env(REPORTS)/${stage}.txt
+route_rounds $drc_report [eco_cell_names] $::env(REPORTS)/${stage}.txt 3
 set markers [router_markers $drc_report]
 set open [unrouted_nets [dict keys $touched]]
 puts "route: $markers router markers, [llength $open] touched nets without wires"

@@ -177,9 +177,10 @@ make ci THREADS=8
 - `make eco1-sources`, then `signoff run --only lock,design,bench,coverage,mutants` of
   ECO 1's configuration and `signoff run --early` on its resynthesized netlist.
 
-CI took about 57 minutes before ECO 1's checks were added; its coverage and
-mutants alone took 74 minutes on this machine, so CI now takes about two hours
-(not yet measured in CI itself), against the requirements' aim of 20 minutes.
+CI took about 57 minutes before ECO 1's checks were added. With them it took
+7,284 s (121 minutes) in CI's own run of commit 3ba0a87, against the
+requirements' aim of 20 minutes; the ECO's coverage and mutants are most of
+the difference (74 minutes on this machine).
 The chip testbench's twelve runs take about 198 s together in release 1.1 and
 208 s in ECO 1, against the 40 s that the sign-off command asks for.
 
