@@ -753,7 +753,12 @@ routing and detailed routing. The incremental global router routes only the
 nets whose changes it saw in its own session, and the detailed router skips a
 net without guides, so the routing stage reconnects every touched net and
 creates each net of the edit again. It stops if a touched net is left without
-wires. The repair stages hold every cell and every net
+wires. Each routing round of the ECO (routing, repair and antenna stages) stops
+the detailed router after 30 search-and-repair iterations; a marker that stands
+then is mended before the next round, up to three rounds: an ECO cell at a
+marker moves to free sites clear of every marker so far, and each signal net
+at a marker loses its wires and gets new guides. Release cells never move. A
+stage that ends with a marker stops. The repair stages hold every cell and every net
 that the ECO did not touch, so that design rules, setup (``func``) and hold
 (``func``, then ``shift``, both corners) are repaired on the ECO's nets alone,
 and each repair buffer goes to free sites like the edit's cells. The antenna

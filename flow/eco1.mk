@@ -63,6 +63,19 @@ define eco1_timing
 	done; done
 endef
 
+# Slack of the changed paths in release 1.1's chip and in the ECO's, one session a corner
+.PHONY: eco1-changed-slack
+eco1-changed-slack: $(CHIP_BUILD)/6_final.odb $(ECO1)/6_final.odb flow/eco1/changed_slack.tcl
+	@rm -f $(ECO1)/reports/changed_slack.txt
+	@for db in $(CHIP_BUILD)/6_final.odb $(ECO1)/6_final.odb; do \
+		echo "$$db" >> $(ECO1)/reports/changed_slack.txt; \
+		for corner in slow fast; do \
+			$(CHIP_ENV) REPORTS=$(ECO1)/reports CORNERS=$$corner IN_DB=$$db OUT_REPORT=$(ECO1)/reports/changed_slack.txt \
+				$(CHIP_OPENROAD) -log $(ECO1)/logs/changed_slack_$$corner.log flow/eco1/changed_slack.tcl > /dev/null || exit 1; \
+		done; \
+	done
+	@cat $(ECO1)/reports/changed_slack.txt
+
 # The GDS step below builds the ECO as the chip's build folder, which its rules then serve.
 ifneq ($(abspath $(CHIP_BUILD)),$(abspath $(ECO1)))
 

@@ -52,6 +52,7 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 # Build both levels, sign them off and run every own check
 # Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
 # it reads the tile's verdict and power from the tile's run folder, which a run empties first.
+# The ECO's build runs beside the chip's sign-off and the own checks of both levels.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
@@ -64,7 +65,7 @@ signoff:
 	done; }; \
 	step tile; \
 	step signoff-tile & step chip-gds; wait; \
-	step signoff-chip & step eco1-gds; step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); wait; \
+	{ step signoff-chip; step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); } & step eco1-gds; wait; \
 	step signoff-eco1 & step ir-sum power-breakdown; wait; \
 	step signoff-eco1-scripts
 	@cat $(SIGNOFF_OUT)/summary.txt
