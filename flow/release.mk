@@ -53,6 +53,8 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 # Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
 # it reads the tile's verdict and power from the tile's run folder, which a run empties first.
 # The ECO's build runs beside the chip's sign-off and the own checks of both levels.
+# Its step loop calls $(MAKE), so even make -n runs it, each step as a dry run that
+# overwrites that step's log and adds a line to the summary: read the recipe instead.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt

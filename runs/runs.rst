@@ -45,6 +45,7 @@ signoff_5 chip       chip   ecb5338    sign-off      +0.073     0      +0.032   
 release_1_1 tile     tile   49dff0a    release       +0.170     0      +0.093        0         0      58.5 %
 release_1_1 chip     chip   49dff0a    release       +0.073     0      +0.032        0         0      68.9 %
 eco1_1               chip   --         ECO route     +0.050     0      +0.027 (s)    --        --     69.9 %
+eco1_2               chip   e86ec7c    ECO route     +0.048     0      +0.029 (s)    --        --     --
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
@@ -56,4 +57,4 @@ DRC is the sign-off deck's marker count.
 
 (f) from the flow's own timing at the fast corner; the sign-off run's hold check passed.
 
-(s) in ``shift`` at the fast corner, from the flow's own timing; eco1_1 has no sign-off figure.
+(s) in ``shift`` at the fast corner, from the flow's own timing; eco1_1 and eco1_2 have no sign-off figure.

@@ -50,7 +50,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     place_new_cells $targets $report
     global_route -end_incremental
-    route_rounds $drc_report [eco_cell_names] $report 3
+    route_rounds $drc_report [eco_cell_names] $report $::mend_rounds
 }
 
 # Stop on router markers or antenna violations

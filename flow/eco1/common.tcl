@@ -4,7 +4,11 @@ set max_fanout 8
 set eco_prefix eco1
 # The detailed router's last search-and-repair iteration in each ECO routing round; markers
 # that stand after it are mended by route_rounds. Boxes that new cells keep clear of.
-set drt_iterations 30
+# ECO1_DRT_ITERATIONS and ECO1_ROUTE_ROUNDS set them for a probe of the router. New cells
+# keep ECO1_CELL_GAP free sites on each side within their free run.
+set drt_iterations [env_or ECO1_DRT_ITERATIONS 30]
+set mend_rounds [env_or ECO1_ROUTE_ROUNDS 3]
+set cell_gap [env_or ECO1_CELL_GAP 0]
 set avoid {}
 
 proc db_name {name} {
@@ -186,6 +190,8 @@ proc place_in_fill {inst x y} {
             if {abs($row_y + $height / 2 - $y) > $reach} continue
             foreach run $runs {
                 lassign $run x0 x1
+                set x0 [expr {$x0 + $::cell_gap * $site}]
+                set x1 [expr {$x1 - $::cell_gap * $site}]
                 if {$x1 - $x0 < $width} continue
                 set left [expr {$x0 + int(round(double($x - $width / 2 - $x0) / $site)) * $site}]
                 set left [expr {max($x0, min($x1 - $width, $left))}]

@@ -124,7 +124,7 @@ file delete $drc_report
 if {$changed} {
     reroute_changed
     route_rounds $drc_report [dict merge $eco_cells [dict create {*}[lmap {name x y} $targets {list $name 1}]]] \
-        $report 3
+        $report $::mend_rounds
 } else {
     puts "route: the repair changed nothing, so no net is routed again"
 }

@@ -48,7 +48,7 @@ global_route -end_incremental
 # Route them in detail
 set drc_report $::env(REPORTS)/${stage}_drc.rpt
 file delete $::env(REPORTS)/${stage}.txt
-route_rounds $drc_report [eco_cell_names] $::env(REPORTS)/${stage}.txt 3
+route_rounds $drc_report [eco_cell_names] $::env(REPORTS)/${stage}.txt $::mend_rounds
 set markers [router_markers $drc_report]
 set open [unrouted_nets [dict keys $touched]]
 puts "route: $markers router markers, [llength $open] touched nets without wires"

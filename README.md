@@ -55,21 +55,25 @@ final and GDS). Its sign-off configuration is signoff/xcor_chip_eco1.toml.
 
 The ECO's function passes its own configuration's design, bench, coverage and
 mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20). Its
-layout is not finished: the first build left the edit's new nets unrouted,
-which the sign-off command's parasitics check found, and the last build's
-repair stage still had 10 router markers after 25 iterations when the work
-stopped
-(runs/eco1_1.rst). The ECO's sign-off run, its own checks on a complete
-database, the recording run and the release run have not been made.
+layout is not finished. The first build left the edit's new nets unrouted,
+which the sign-off command's parasitics check found (runs/eco1_1.rst). In run
+eco1_2 (runs/eco1_2.rst), which rebuilt release 1.1 from an empty build with
+the same sign-off figures, the ECO's route stage ended with 0 router markers
+and every net routed, but its repair stage's routing was still at 456 markers
+after 8 iterations when the run was stopped. Each detailed route of the ECO
+re-routes the whole chip from its guides, about an hour a round. The ECO's
+sign-off run, its own checks on a complete database, the recording run and
+the release run have not been made.
 
-| ECO target | Value | Measured (first build, run eco1_1) |
+| ECO target | Value | Measured (run eco1_1; setup and hold, run eco1_2) |
 |---|---|---|
 | cells added | at most 680 (631 from the edit, up to 49 from repair) | 656 |
 | cells removed | at most 11 (the old next-state logic of `read_data[6]`) | 11 |
 | cells moved | 0 | 0 |
 | nets rerouted | at most 1,100 (1,052 touched by the edit) | 767 |
 | chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % |
-| setup and hold | not negative | +0.050 ns setup, +0.027 ns hold at route (flow's timing, not sign-off) |
+| setup and hold | not negative | +0.048 ns setup, +0.029 ns hold (shift, fast) at route (flow's timing, not sign-off) |
+| changed paths, func | not negative | row outputs +1.065 ns setup (slow), +0.247 ns hold (fast); read_data[6] +0.269 ns setup; at route |
 
 signoff/pending lists what is open for the ECO: its parasitics (no complete
 database), its record, and chip-check's utilization window, which is a
@@ -207,6 +211,9 @@ The chip testbench's twelve runs take about 198 s together in release 1.1 and
 | `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
 | `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from release 1.1's routed chip to GDS |
 | `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip |
+| `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in release 1.1's chip and ECO 1's, one session a corner |
+
+The ECO's routing rounds take `ECO1_DRT_ITERATIONS` (the router's last iteration in a round, 30), `ECO1_ROUTE_ROUNDS` (mending rounds, 3) and `ECO1_CELL_GAP` (free sites kept on each side of a new cell, 0) from the environment, for probes of the router; the build uses the defaults.
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
 
 Every own check has a target of the same name with `-selftest`, which runs it on
