@@ -110,13 +110,37 @@ stopped after 6 iterations and no mending round (``ECO1_DRT_ITERATIONS=6
 ECO1_ROUTE_ROUNDS=0``): probe A as the flow stands, probe B with one free site
 kept on each side of each new cell (``ECO1_CELL_GAP=1``).
 
-PROBE_RESULTS
+===========================  ==============================  ==============================
+After iteration              A: as built                     B: one free site each side
+===========================  ==============================  ==============================
+0 to 6                       3,298 2,732 2,344 1,473 1,035   3,050 2,662 2,390 1,317 831
+                             950 836                         724 493
+Metal2 shorts, spacing       384, 218                        208, 108
+markers within 50 um of a    836 of 836                      487 of 493
+repair buffer
+===========================  ==============================  ==============================
+
+Every marker of both probes lies within a 100 by 200 um region of the
+crossbar, x 600 to 700 um and y 2,400 to 2,600 um, and all but 6 of B's lie
+within 50 um of one of the 18 repair buffers, which the stage packed into the
+few free sites there, up to 111 um from their targets. These buffers split the
+10 new nets that the edit leaves over the fanout limit of 8 for the repair
+stage. Keeping one free site beside each new cell cut the markers after 6
+iterations from 836 to 493. The probes' scripts are the flow's
+(flow/eco1/repair.tcl with the settings above); the marker places were read
+from their router reports (eco1_repair_drc.rpt) against the cells' placement
+reports.
 
 Open
 ----
 
 - The ECO's repair, antenna, fill, final and GDS stages, its sign-off run and
   its own checks were not run to the end; no ECO database is complete.
-- Next: route only the ECO's nets, holding every other net as fixed wiring, so
-  that a routing round no longer re-routes the chip; and repair func and shift
-  in one stage, so that one routing round serves both.
+- Cause of the repair's slow routing: its fanout buffers crowd one region of
+  the crossbar (above). Next: the edit buffers its own new nets over the
+  fanout limit, as it already buffers release nets, so that they are routed
+  once in the route stage; new cells keep a free site on each side
+  (``ECO1_CELL_GAP=1``, probe B); a routing round routes only the ECO's nets
+  and holds every other net as fixed wiring, so that it no longer re-routes
+  the chip; and func and shift are repaired in one stage, so that one routing
+  round serves both.

@@ -60,8 +60,12 @@ which the sign-off command's parasitics check found (runs/eco1_1.rst). In run
 eco1_2 (runs/eco1_2.rst), which rebuilt release 1.1 from an empty build with
 the same sign-off figures, the ECO's route stage ended with 0 router markers
 and every net routed, but its repair stage's routing was still at 456 markers
-after 8 iterations when the run was stopped. Each detailed route of the ECO
-re-routes the whole chip from its guides, about an hour a round. The ECO's
+after 8 iterations when the run was stopped. Two probes of that stage placed
+every marker in one region of the crossbar, beside the 18 buffers that the
+repair packed there for the edit's 10 new nets over the fanout limit; a free
+site beside each new cell cut the markers from 836 to 493 after 6 iterations.
+Each detailed route of the ECO re-routes the whole chip from its guides, about
+an hour a round. The ECO's
 sign-off run, its own checks on a complete database, the recording run and
 the release run have not been made.
 
