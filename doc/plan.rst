@@ -702,6 +702,11 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    nearest net with room under the fanout limit of 8. Where no net within
    200 um has room, the shallowest full net within reach is split by a new
    ``sg13g2_buf_4`` that takes half its loads.
+#. It buffers each new net over the fanout limit. The resynthesized netlist
+   has no buffers, and ten of its nets drive 9 to 16 loads. Their loads are
+   halved across their wider spread until no group holds more than 8, and
+   each group gets an ``sg13g2_buf_2`` at its centre, so that the repair
+   stage finds no fanout to mend in the crowded crossbar.
 
 Clock nets, reset nets and the scan enable are found the same way: by the
 name of the register's clock and reset nets in the new netlist, and behind the
@@ -719,7 +724,8 @@ of the cells and release drivers on its nets. Cells are then placed in turn on
 the free sites nearest their targets: flops first, then logic. A free site is
 one that holds fill. The fill cells under a new cell are removed, and the
 gaps beside it are filled again at the end under names of their own
-(``ECO1_FILL_*``). No legalizer runs, so no release cell can move, which the
+(``ECO1_FILL_*``). A new cell keeps one free site on each side within its
+free run, which gives the router room at its pins. No legalizer runs, so no release cell can move, which the
 ``[frozen]`` placement item and the cells-moved target of 0 check.
 
 Clocks
@@ -742,14 +748,23 @@ enters segment k ahead of the segment's ``clk_core`` flop nearest to the
 group, after the scan link's own hold buffers, and the group is walked nearest
 first. The segments grow from 1,044 to 1,045 flops to 1,068 to 1,070, so the
 chains stay balanced. The crossbar lies in the band's north third, so the
-links of the southern segments run up to 1.6 mm and are buffered by the repair
-stage.
+links of the southern segments run up to 1.6 mm. A link longer than 400 um
+gets a chain of ``sg13g2_buf_2``: the first beside the output that drives the
+link, so that the functional net keeps its load, and the others spread along
+the link's L-shaped path, so that no wire of the link runs further than
+400 um.
 
 Routing and repair
 ------------------
 
 Only the nets that the edit touched are routed again, by incremental global
-routing and detailed routing. The incremental global router routes only the
+routing and detailed routing. The detailed router lays every net that has
+guides, so that each round would otherwise route the whole chip again (about
+383,000 wires in track assignment). Before each detailed route, every net
+that still has its wires loses its guides, and the router keeps those wires
+and routes round them. Nets with a non-default rule (the clock trees' upper
+nets) keep their guides and are routed again, since their held wires read as
+spacing markers against the supply rails. The incremental global router routes only the
 nets whose changes it saw in its own session, and the detailed router skips a
 net without guides, so the routing stage reconnects every touched net and
 creates each net of the edit again. It stops if a touched net is left without

@@ -8,8 +8,14 @@ set eco_prefix eco1
 # keep ECO1_CELL_GAP free sites on each side within their free run.
 set drt_iterations [env_or ECO1_DRT_ITERATIONS 30]
 set mend_rounds [env_or ECO1_ROUTE_ROUNDS 3]
-set cell_gap [env_or ECO1_CELL_GAP 0]
+set cell_gap [env_or ECO1_CELL_GAP 1]
 set avoid {}
+# ECO1_ROUTE_SCOPE: "changed" routes only the nets without wires in each detailed route,
+# "all" lets the router lay every net of the chip again from its guides.
+set route_scope [env_or ECO1_ROUTE_SCOPE changed]
+if {$route_scope ni {changed all}} {
+    stop "ECO1_ROUTE_SCOPE is $route_scope, not changed or all"
+}
 
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} $name]
@@ -304,6 +310,32 @@ proc read_markers {drc_report} {
     return $markers
 }
 
+# Hold the wires of every routed net
+# The detailed router lays every net that has guides, so that each ECO round on the chip
+# would route the whole chip again (about 383k wires in track assignment, run eco1_2). A net
+# without guides keeps its wires, which the router works around. Before each detailed route,
+# a net that has wires loses its guides, and only the nets whose wires a stage removed are
+# routed. A net with a non-default rule keeps its guides and is routed again: held, the
+# wires of the clock roots read as spacing markers against the supply rails (336 in a probe).
+proc hold_routed_nets {} {
+    if {$::route_scope eq "all"} {
+        puts "route: every net with guides is routed"
+        return
+    }
+    set held 0
+    set routed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} || ![llength [$net getGuides]]} continue
+        if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+            $net clearGuides
+            incr held
+        } else {
+            incr routed
+        }
+    }
+    puts "route: $held nets hold their wires, $routed nets with guides are routed"
+}
+
 # Route in detail, then mend what the router leaves, round by round
 # Markers that stand after the router's iterations are mended before the next detailed route:
 # an ECO cell at a marker moves to other free sites, away from every marker so far, and each
@@ -314,6 +346,7 @@ proc route_rounds {drc_report movable report rounds} {
     set dbu [$block getDbUnitsPerMicron]
     set margin [expr {$dbu}]
     set ::avoid {}
+    hold_routed_nets
     detailed_route -output_drc $drc_report -droute_end_iter $::drt_iterations -verbose 1
     for {set round 1} {$round <= $rounds} {incr round} {
         set markers [read_markers $drc_report]
@@ -399,6 +432,7 @@ proc route_rounds {drc_report movable report rounds} {
         }
         puts "route: round $round moved [dict size $move] cells and freed [dict size $free] nets"
         global_route -end_incremental
+        hold_routed_nets
         detailed_route -output_drc $drc_report -droute_end_iter $::drt_iterations -verbose 1
     }
 }

@@ -94,6 +94,32 @@ proc net_distance {net x y} {
     return $best
 }
 
+# Move loads behind a new buffer
+# The buffer is named by its kind and goes to the mean of its loads' cells and the extra
+# points given. Returns the buffer's output net.
+proc buffer_loads {master kind net iterms {points {}}} {
+    set counter ::${kind}_buffers
+    set buffer [new_inst $master $::eco_prefix\_${kind}_buffer_[set $counter]]
+    set output [new_net $::eco_prefix\_${kind}_net_[set $counter]]
+    incr $counter
+    foreach iterm $iterms {
+        lappend points [cell_xy [$iterm getInst]]
+        disconnect $iterm
+        connect $iterm $output
+    }
+    connect [$buffer findITerm A] $net
+    connect [$buffer findITerm X] $output
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    dict set ::targets [$buffer getName] [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+    return $output
+}
+
 # Connect a new load to a signal within the fanout limit
 # The load joins the nearest net of the signal's buffer tree that has room. Where none
 # lies within 200 um, the shallowest full net within reach is split: a new buffer takes
@@ -135,25 +161,8 @@ proc connect_load {net iterm x y} {
             lappend loads [list [pin_distance $other $x $y] $other]
         }
         set loads [lrange [lsort -real -index 0 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-        set buffer [new_inst sg13g2_buf_4 $::eco_prefix\_fanout_buffer_$::fanout_buffers]
-        set output [new_net $::eco_prefix\_fanout_net_$::fanout_buffers]
-        incr ::fanout_buffers
-        set sum_x $x
-        set sum_y $y
-        foreach entry $loads {
-            set moved [lindex $entry 1]
-            lassign [cell_xy [$moved getInst]] px py
-            incr sum_x $px
-            incr sum_y $py
-            disconnect $moved
-            connect $moved $output
-        }
-        connect [$buffer findITerm A] $split
-        connect [$buffer findITerm X] $output
-        set count [expr {[llength $loads] + 1}]
-        dict set ::targets [$buffer getName] [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-        puts "eco: [$split getName] split, [$buffer getName] takes [llength $loads] of its loads"
-        set best $output
+        set best [buffer_loads sg13g2_buf_4 fanout $split [lmap entry $loads {lindex $entry 1}] [list [list $x $y]]]
+        puts "eco: [$split getName] split, [[[driver_of $best] getInst] getName] takes [llength $loads] of its loads"
     }
     connect $iterm $best
 }
@@ -507,6 +516,45 @@ dict for {clock flops} $clocks {
     connect_clock [$block findNet $clock] $flops
 }
 
+# Join a scan input to the output before it
+# A link longer than the reach gets a chain of buffers: the first beside the output, so that
+# the functional net keeps its load, and the others spread along the link's L-shaped path,
+# so that no wire runs further than the reach. One such link of 1,557 um, left to the repair
+# stage, broke the capacitance limit (run eco1_2).
+set link_reach [expr {400 * $dbu}]
+set scan_buffers 0
+proc scan_link {iterm net from to} {
+    lassign $from fx fy
+    lassign $to tx ty
+    set dx [expr {abs($tx - $fx)}]
+    set distance [expr {$dx + abs($ty - $fy)}]
+    if {$distance <= $::link_reach} {
+        connect $iterm $net
+        return
+    }
+    set count [expr {int(ceil(double($distance) / $::link_reach))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$distance * $index / $count}]
+        if {$along <= $dx} {
+            set x [expr {$fx + ($tx > $fx ? $along : -$along)}]
+            set y $fy
+        } else {
+            set x $tx
+            set y [expr {$fy + ($ty > $fy ? 1 : -1) * ($along - $dx)}]
+        }
+        set buffer [new_inst sg13g2_buf_2 $::eco_prefix\_scan_buffer_$::scan_buffers]
+        set output [new_net $::eco_prefix\_scan_net_$::scan_buffers]
+        incr ::scan_buffers
+        connect [$buffer findITerm A] $net
+        connect [$buffer findITerm X] $output
+        dict set ::targets [$buffer getName] [list $x $y]
+        set net $output
+    }
+    connect $iterm $net
+    puts [format "eco: scan link to %s of %.0f um takes %d buffers" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $count]
+}
+
 # Splice the new flops into the chains
 # The flops are split by height into eight groups, lowest first, and group k goes into
 # chain k's top segment ahead of its clk_core flop nearest the group.
@@ -595,13 +643,15 @@ for {set chain 0} {$chain < 8} {incr chain} {
         set group [lreplace $group $nearest $nearest]
     }
     set previous_net $scan_net
+    set previous_xy [cell_xy [[driver_of $scan_net] getInst]]
     foreach flop $walk {
-        connect [$flop findITerm SCD] $previous_net
+        scan_link [$flop findITerm SCD] $previous_net $previous_xy [cell_xy $flop]
         set previous_net [[$flop findITerm Q] getNet]
+        set previous_xy [cell_xy $flop]
     }
     set scd [$ahead findITerm SCD]
     disconnect $scd
-    connect $scd $previous_net
+    scan_link $scd $previous_net $previous_xy [inst_xy $ahead]
     puts [format "eco: chain %d takes %d new flops ahead of %s, %.0f um from their centre" $chain [llength $walk] \
         [$ahead getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -643,22 +693,57 @@ foreach inst [$block getInsts] {
 if {[llength $open]} {
     stop "unconnected pins of new cells: [lrange $open 0 9]"
 }
-# Release nets must stay within the fanout limit, and new nets are buffered by the repair stage.
+# Buffer the new nets over the fanout limit
+# The resynthesized netlist has no buffers, and repair buffers placed after routing crowd the
+# crossbar (run eco1_2). The loads of such a net are halved across their wider spread until
+# no group exceeds the limit, and each group gets a buffer at its centre.
+proc split_loads {loads} {
+    if {[llength $loads] <= $::max_fanout} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+set load_buffers 0
+set buffered_nets 0
+foreach name [lsort [dict keys $touched]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $start_nets $name] || [load_count $net] <= $max_fanout} continue
+    if {[llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} {
+        stop "new net $name over the fanout limit has ports or is no signal net"
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads [list {*}[cell_xy [$iterm getInst]] $iterm]
+    }
+    set groups [split_loads $loads]
+    if {[llength $groups] > $max_fanout} {
+        stop "new net $name has [llength $loads] loads, more than one level of buffers serves"
+    }
+    foreach group $groups {
+        buffer_loads sg13g2_buf_2 load $net [lmap load $group {lindex $load 2}]
+    }
+    incr buffered_nets
+    puts "eco: new net $name with [llength $loads] loads takes [llength $groups] buffers"
+}
+puts "eco: $buffered_nets new nets over the fanout limit take $load_buffers buffers"
+
+# Every touched net must stay within the fanout limit.
 set overloaded {}
-set new_overloaded 0
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || [load_count $net] <= $max_fanout} continue
-    if {[dict exists $start_nets $name]} {
-        lappend overloaded "$name ([load_count $net])"
-    } else {
-        incr new_overloaded
-    }
+    lappend overloaded "$name ([load_count $net])"
 }
 if {[llength $overloaded]} {
-    stop "release nets over the fanout limit: [lrange $overloaded 0 9]"
+    stop "nets over the fanout limit: [lrange $overloaded 0 9]"
 }
-puts "eco: $new_overloaded new nets over the fanout limit, left to the repair stage"
 
 # Write the edit
 set handle [open $::env(REPORTS)/2_edit_targets.txt w]
@@ -670,7 +755,7 @@ close $handle
 set handle [open $::env(REPORTS)/2_edit_removed.txt w]
 puts $handle [join $removed_cells "\n"]
 close $handle
-puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers), [llength $removed_cells] removed"
+puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers, $load_buffers load buffers, $scan_buffers scan buffers), [llength $removed_cells] removed"
 write_touched $::env(REPORTS)/2_edit_nets.txt
 write_db $::env(OUT_DB)
 count_removed $::env(OUT_DB) eco1_edit
