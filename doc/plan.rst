@@ -758,13 +758,11 @@ Routing and repair
 ------------------
 
 Only the nets that the edit touched are routed again, by incremental global
-routing and detailed routing. The detailed router lays every net that has
-guides, so that each round would otherwise route the whole chip again (about
-383,000 wires in track assignment). Before each detailed route, every net
-that still has its wires loses its guides, and the router keeps those wires
-and routes round them. Nets with a non-default rule (the clock trees' upper
-nets) keep their guides and are routed again, since their held wires read as
-spacing markers against the supply rails. The incremental global router routes only the
+routing and detailed routing. The detailed router then lays every net that
+has guides again, about 383,000 wires in track assignment, so that each round
+on the chip takes 20 minutes or more. Holding the wires of every unchanged net
+(``ECO1_ROUTE_SCOPE=changed``: such a net loses its guides) left the router
+unable to move them, and the route stage stalled at about 1,200 markers. The incremental global router routes only the
 nets whose changes it saw in its own session, and the detailed router skips a
 net without guides, so the routing stage reconnects every touched net and
 creates each net of the edit again. It stops if a touched net is left without

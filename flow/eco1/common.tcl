@@ -10,9 +10,9 @@ set drt_iterations [env_or ECO1_DRT_ITERATIONS 30]
 set mend_rounds [env_or ECO1_ROUTE_ROUNDS 3]
 set cell_gap [env_or ECO1_CELL_GAP 1]
 set avoid {}
-# ECO1_ROUTE_SCOPE: "changed" routes only the nets without wires in each detailed route,
-# "all" lets the router lay every net of the chip again from its guides.
-set route_scope [env_or ECO1_ROUTE_SCOPE changed]
+# ECO1_ROUTE_SCOPE: "all" lets the router lay every net of the chip again from its guides;
+# "changed" routes only the nets without wires in each detailed route (see hold_routed_nets).
+set route_scope [env_or ECO1_ROUTE_SCOPE all]
 if {$route_scope ni {changed all}} {
     stop "ECO1_ROUTE_SCOPE is $route_scope, not changed or all"
 }
@@ -310,13 +310,15 @@ proc read_markers {drc_report} {
     return $markers
 }
 
-# Hold the wires of every routed net
+# Hold the wires of every routed net, with ECO1_ROUTE_SCOPE=changed
 # The detailed router lays every net that has guides, so that each ECO round on the chip
-# would route the whole chip again (about 383k wires in track assignment, run eco1_2). A net
+# routes the whole chip again (about 383k wires in track assignment, run eco1_2). A net
 # without guides keeps its wires, which the router works around. Before each detailed route,
 # a net that has wires loses its guides, and only the nets whose wires a stage removed are
 # routed. A net with a non-default rule keeps its guides and is routed again: held, the
 # wires of the clock roots read as spacing markers against the supply rails (336 in a probe).
+# The route stage's 1,668 nets stalled so at about 1,200 markers after 10 iterations, while
+# the whole chip routed again reached 0 after 5 (run eco1_3), so it is not the default.
 proc hold_routed_nets {} {
     if {$::route_scope eq "all"} {
         puts "route: every net with guides is routed"

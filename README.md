@@ -217,7 +217,7 @@ The chip testbench's twelve runs take about 198 s together in release 1.1 and
 | `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip |
 | `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in release 1.1's chip and ECO 1's, one session a corner |
 
-The ECO's routing rounds take `ECO1_DRT_ITERATIONS` (the router's last iteration in a round, 30), `ECO1_ROUTE_ROUNDS` (mending rounds, 3) and `ECO1_CELL_GAP` (free sites kept on each side of a new cell, 1) and `ECO1_ROUTE_SCOPE` (`changed`: each detailed route lays only the nets without wires and holds every other net's wires; `all`: the router lays every net again from its guides, as the chip's own ECO step does) from the environment, for probes of the router; the build uses the defaults.
+The ECO's routing rounds take `ECO1_DRT_ITERATIONS` (the router's last iteration in a round, 30), `ECO1_ROUTE_ROUNDS` (mending rounds, 3) and `ECO1_CELL_GAP` (free sites kept on each side of a new cell, 1) and `ECO1_ROUTE_SCOPE` (`all`, the default: the router lays every net again from its guides, as the chip's own ECO step does; `changed`: each detailed route lays only the nets without wires and holds every other net's wires, which stalled at about 1,200 markers in run eco1_3) from the environment, for probes of the router; the build uses the defaults.
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
 
 Every own check has a target of the same name with `-selftest`, which runs it on
