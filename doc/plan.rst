@@ -772,9 +772,12 @@ then is mended before the next round, up to three rounds: an ECO cell at a
 marker moves to free sites clear of every marker so far, and each signal net
 at a marker loses its wires and gets new guides. Release cells never move. A
 stage that ends with a marker stops. The repair stages hold every cell and every net
-that the ECO did not touch, so that design rules, setup (``func``) and hold
+that the ECO did not touch, so that design rules (``func``) and hold
 (``func``, then ``shift``, both corners) are repaired on the ECO's nets alone,
-and each repair buffer goes to free sites like the edit's cells. The antenna
+and each repair buffer goes to free sites like the edit's cells. Setup is not
+repaired: the only endpoints under a 0.1 ns margin at the routed ECO are
+release paths from ``rst_n`` into the reset tree, whose cells are held, and
+the resizer's setup repair stopped on that tree (RSZ-0074). The antenna
 stage adds diodes only, on free sites, and frees no cell. The chip's final,
 GDS and view steps then run unchanged on the result.
 

@@ -57,9 +57,12 @@ puts "repair: $held_cells cells and [llength $held_nets] nets held, [dict size $
 
 # Repair design rules, then setup and hold
 eco_start
+# No setup repair: the only endpoints under its 0.1 ns margin at the routed ECO are release
+# paths from rst_n into the reset tree (+0.057 ns), whose cells stay as they are, and setup
+# repair stopped the stage there (RSZ-0074, with and without rebuffering, run eco1_3), on a
+# reset tree net that takes the new flops' resets. The sign-off command judges setup.
 if {$mode eq "func"} {
     repair_design
-    repair_timing -setup -setup_margin 0.1 -verbose
 }
 
 # Hold repair only inserts buffers, and a held cell would refuse one ahead of its pin.
