@@ -17,13 +17,13 @@ except = ["_21061_", "_40117_", "_40118_", "_40119_", "_40120_", "_40121_", "_40
 reason = "the old next-state logic of read_data[6], removed once the new cone drives the register"
 
 # The ECO's own targets, from the edit (specification, section Functional ECO 1)
-# The edit adds 684 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
+# The edit adds 761 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
 # copies, 16 fanout buffers on release trees, 20 buffers on its own nets over the fanout
-# limit and 33 scan link buffers. The repair and antenna stages may add up to 49 buffers
-# and diodes.
+# limit, 33 scan link buffers and 77 row select link buffers. The repair and antenna stages
+# may add up to 49 buffers and diodes.
 [[goal]]
 figure = "cells_added"
-max = 733
+max = 810
 
 # the 11 cells of read_data[6]'s old next-state logic
 [[goal]]
@@ -34,8 +34,8 @@ max = 11
 figure = "cells_moved"
 max = 0
 
-# The edit touches 1,105 nets, new ones included, and the repair and antenna stages a few
+# The edit touches 1,182 nets, new ones included, and the repair and antenna stages a few
 # tens more.
 [[goal]]
 figure = "nets_rerouted"
-max = 1160
+max = 1240

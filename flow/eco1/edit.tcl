@@ -120,6 +120,48 @@ proc buffer_loads {master kind net iterms {points {}}} {
     return $output
 }
 
+# Join a load to a distant net through buffers
+# A link longer than the reach gets a chain of buffers: the first beside the output, so that
+# the net keeps its load, and the others spread along the link's L-shaped path, so that no
+# wire runs further than the reach. One scan link of 1,557 um, left to the repair stage,
+# broke the capacitance limit (run eco1_2), and a row select net of 1,310 um did so after
+# antenna repair (run eco1_3).
+set link_reach [expr {400 * $dbu}]
+set scan_buffers 0
+set select_buffers 0
+proc link_load {kind iterm net from to} {
+    lassign $from fx fy
+    lassign $to tx ty
+    set dx [expr {abs($tx - $fx)}]
+    set distance [expr {$dx + abs($ty - $fy)}]
+    if {$distance <= $::link_reach} {
+        connect $iterm $net
+        return
+    }
+    set count [expr {int(ceil(double($distance) / $::link_reach))}]
+    set counter ::${kind}_buffers
+    for {set index 0} {$index < $count} {incr index} {
+        set along [expr {$distance * $index / $count}]
+        if {$along <= $dx} {
+            set x [expr {$fx + ($tx > $fx ? $along : -$along)}]
+            set y $fy
+        } else {
+            set x $tx
+            set y [expr {$fy + ($ty > $fy ? 1 : -1) * ($along - $dx)}]
+        }
+        set buffer [new_inst sg13g2_buf_2 $::eco_prefix\_${kind}_buffer_[set $counter]]
+        set output [new_net $::eco_prefix\_${kind}_net_[set $counter]]
+        incr $counter
+        connect [$buffer findITerm A] $net
+        connect [$buffer findITerm X] $output
+        dict set ::targets [$buffer getName] [list $x $y]
+        set net $output
+    }
+    connect $iterm $net
+    puts [format "eco: %s link to %s of %.0f um takes %d buffers" $kind "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+        [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $count]
+}
+
 # Connect a new load to a signal within the fanout limit
 # The load joins the nearest net of the signal's buffer tree that has room. Where none
 # lies within 200 um, the shallowest full net within reach is split: a new buffer takes
@@ -477,7 +519,7 @@ foreach row [dict get $cones row_outputs] {
     set old [$d_pin getNet]
     disconnect $d_pin
     connect [$gate findITerm A] $old
-    connect [$gate findITerm B] $select_net
+    link_load select [$gate findITerm B] $select_net [dict get $targets [$mux getName]] [dict get $targets [$gate getName]]
     connect [$gate findITerm X] $d_net
     connect $d_pin $d_net
     incr row_muxes
@@ -514,45 +556,6 @@ foreach target $targets_list {
 }
 dict for {clock flops} $clocks {
     connect_clock [$block findNet $clock] $flops
-}
-
-# Join a scan input to the output before it
-# A link longer than the reach gets a chain of buffers: the first beside the output, so that
-# the functional net keeps its load, and the others spread along the link's L-shaped path,
-# so that no wire runs further than the reach. One such link of 1,557 um, left to the repair
-# stage, broke the capacitance limit (run eco1_2).
-set link_reach [expr {400 * $dbu}]
-set scan_buffers 0
-proc scan_link {iterm net from to} {
-    lassign $from fx fy
-    lassign $to tx ty
-    set dx [expr {abs($tx - $fx)}]
-    set distance [expr {$dx + abs($ty - $fy)}]
-    if {$distance <= $::link_reach} {
-        connect $iterm $net
-        return
-    }
-    set count [expr {int(ceil(double($distance) / $::link_reach))}]
-    for {set index 0} {$index < $count} {incr index} {
-        set along [expr {$distance * $index / $count}]
-        if {$along <= $dx} {
-            set x [expr {$fx + ($tx > $fx ? $along : -$along)}]
-            set y $fy
-        } else {
-            set x $tx
-            set y [expr {$fy + ($ty > $fy ? 1 : -1) * ($along - $dx)}]
-        }
-        set buffer [new_inst sg13g2_buf_2 $::eco_prefix\_scan_buffer_$::scan_buffers]
-        set output [new_net $::eco_prefix\_scan_net_$::scan_buffers]
-        incr ::scan_buffers
-        connect [$buffer findITerm A] $net
-        connect [$buffer findITerm X] $output
-        dict set ::targets [$buffer getName] [list $x $y]
-        set net $output
-    }
-    connect $iterm $net
-    puts [format "eco: scan link to %s of %.0f um takes %d buffers" "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
-        [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}] $count]
 }
 
 # Splice the new flops into the chains
@@ -645,13 +648,13 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set previous_net $scan_net
     set previous_xy [cell_xy [[driver_of $scan_net] getInst]]
     foreach flop $walk {
-        scan_link [$flop findITerm SCD] $previous_net $previous_xy [cell_xy $flop]
+        link_load scan [$flop findITerm SCD] $previous_net $previous_xy [cell_xy $flop]
         set previous_net [[$flop findITerm Q] getNet]
         set previous_xy [cell_xy $flop]
     }
     set scd [$ahead findITerm SCD]
     disconnect $scd
-    scan_link $scd $previous_net $previous_xy [inst_xy $ahead]
+    link_load scan $scd $previous_net $previous_xy [inst_xy $ahead]
     puts [format "eco: chain %d takes %d new flops ahead of %s, %.0f um from their centre" $chain [llength $walk] \
         [$ahead getName] [expr {double($best_distance) / $dbu}]]
 }
@@ -755,7 +758,7 @@ close $handle
 set handle [open $::env(REPORTS)/2_edit_removed.txt w]
 puts $handle [join $removed_cells "\n"]
 close $handle
-puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers, $load_buffers load buffers, $scan_buffers scan buffers), [llength $removed_cells] removed"
+puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers, $load_buffers load buffers, $scan_buffers scan buffers, $select_buffers select buffers), [llength $removed_cells] removed"
 write_touched $::env(REPORTS)/2_edit_nets.txt
 write_db $::env(OUT_DB)
 count_removed $::env(OUT_DB) eco1_edit
