@@ -707,6 +707,10 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    halved across their wider spread until no group holds more than 8, and
    each group gets an ``sg13g2_buf_2`` at its centre, so that the repair
    stage finds no fanout to mend in the crowded crossbar.
+#. It buffers each long link, as the Scan section below describes. The row
+   mux sits near the row's next and active bits and the OR beside the row
+   output register, up to 1.4 mm away, so 30 of the 64 select nets take such
+   a chain (77 buffers).
 
 Clock nets, reset nets and the scan enable are found the same way: by the
 name of the register's clock and reset nets in the new netlist, and behind the
