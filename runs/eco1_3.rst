@@ -1,5 +1,5 @@
-eco1_3: ECO 1 built to GDS and signed off
-==========================================
+eco1_3: ECO 1 built to GDS and judged by the sign-off command
+=============================================================
 
 The ECO was built twice from its edit on the build folder of eco1_2, whose
 release 1.1 chip and resynthesized ECO netlist were kept, with
@@ -204,3 +204,22 @@ ir-sum              pass
 ==================  ======  ==================================================
 
 The picture eco1_3_chip.png is build B's GDS.
+
+Sign-off
+--------
+
+``make signoff-eco1 THREADS=8 SIGNOFF_FLAGS=--record`` on build B ended::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail nets_rerouted: 1793 (at most 1240)
+    SIGNOFF FAIL xcor_chip_eco1 (not signed off): 30 passed; failed: goals; not applicable: rebuilt, faults, record
+
+Every other group passed, among them setup (+0.04361 ns), hold (+0.0217 ns),
+capacitance, DRC (2,497 s), LVS, antennas, IR drop, power (172.8 mW), the
+bench, gate-level simulation, equivalence, the frozen placement and mutants.
+The goals read 761 cells added (at most 810), 11 removed and 0 moved. The
+run wrote the ECO's 16 figures to runs/signoff.csv. The rerouted-net goal
+counts every net whose wires differ from release 1.1's: the whole-chip route
+moved about 600 release nets beside the 1,182 that the edit touched. It is
+listed in signoff/pending (xcor_chip_eco1:goals), which a ``--only goals``
+run reads as open; no full run has been made since.

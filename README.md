@@ -54,34 +54,39 @@ free sites, incremental routing, repair of the ECO's nets, antennas, fill,
 final and GDS). Its sign-off configuration is signoff/xcor_chip_eco1.toml.
 
 The ECO's function passes its own configuration's design, bench, coverage and
-mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20). Its
-layout is not finished. The first build left the edit's new nets unrouted,
-which the sign-off command's parasitics check found (runs/eco1_1.rst). In run
-eco1_2 (runs/eco1_2.rst), which rebuilt release 1.1 from an empty build with
-the same sign-off figures, the ECO's route stage ended with 0 router markers
-and every net routed, but its repair stage's routing was still at 456 markers
-after 8 iterations when the run was stopped. Two probes of that stage placed
-every marker in one region of the crossbar, beside the 18 buffers that the
-repair packed there for the edit's 10 new nets over the fanout limit; a free
-site beside each new cell cut the markers from 836 to 493 after 6 iterations.
-Each detailed route of the ECO re-routes the whole chip from its guides, about
-an hour a round. The ECO's
-sign-off run, its own checks on a complete database, the recording run and
-the release run have not been made.
+mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20; run
+eco1_1). Run eco1_3 (runs/eco1_3.rst) built the ECO to GDS in 34 minutes from
+its edit: the edit buffers its own long links and nets over the fanout limit,
+the route stage reached 0 router markers, both repair stages changed nothing,
+and the antenna stage added 33 diodes. Its sign-off run (`make signoff-eco1
+SIGNOFF_FLAGS=--record`) ended `SIGNOFF FAIL xcor_chip_eco1` with 30 checks
+passed and one failed, the goal of at most 1,240 rerouted nets (1,793
+measured): every routing round lays the whole chip again, and the router
+moves release nets beside the edit's. That goal is now listed in
+signoff/pending, so the next full run reads `SIGNOFF OPEN` at best. Setup
+(+0.0436 ns), hold (+0.0217 ns), DRC, LVS, antennas, IR drop, the bench,
+gate-level simulation, equivalence and mutants passed.
+Of its own checks, `fill-timing` fails: with the GDS's metal fill, the chip
+reads -0.053 ns of func setup at the slow corner on a release path from the
+core reset to a crossbar clock gate, which the new flops' resets load, and
+-0.026 ns on `read_data[6]`'s new read cone (+0.044 ns without fill, flat
++0.088 ns with fill). `chip-check` fails only its placement utilization
+window. The other own checks pass. Release 1.2 is therefore not made.
 
-| ECO target | Value | Measured (run eco1_1; setup and hold, run eco1_2) |
+| ECO target | Value | Measured (run eco1_3) |
 |---|---|---|
-| cells added | at most 680 (631 from the edit, up to 49 from repair) | 656 |
+| cells added | at most 810 (761 from the edit, up to 49 from repair and antennas) | 761 |
 | cells removed | at most 11 (the old next-state logic of `read_data[6]`) | 11 |
 | cells moved | 0 | 0 |
-| nets rerouted | at most 1,100 (1,052 touched by the edit) | 767 |
+| nets rerouted | at most 1,240 (1,182 touched by the edit) | 1,793 (pending) |
 | chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % |
-| setup and hold | not negative | +0.048 ns setup, +0.029 ns hold (shift, fast) at route (flow's timing, not sign-off) |
-| changed paths, func | not negative | row outputs +1.065 ns setup (slow), +0.247 ns hold (fast); read_data[6] +0.269 ns setup; at route |
+| setup and hold | not negative | +0.0436 ns setup, +0.0217 ns hold at sign-off |
+| timing with metal fill | not negative | -0.053 ns setup (func, slow), +0.028 ns hold (shift, fast); flat +0.088 ns setup |
+| changed paths, func | not negative | row outputs +1.228 ns setup (slow), +0.244 ns hold (fast); ONE bits +0.588 / +0.110 ns; read_data[6] +0.213 / +0.551 ns |
 
-signoff/pending lists what is open for the ECO: its parasitics (no complete
-database), its record, and chip-check's utilization window, which is a
-placement target and reads 69.9 % on the ECO's database, a routed chip.
+signoff/pending lists what is open for the ECO: the rerouted-net goal,
+timing with metal fill (eco1-fill-timing) and chip-check's utilization window, which is a placement
+target and reads 69.9 % on the ECO's database, a routed chip.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
