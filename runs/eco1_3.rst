@@ -180,6 +180,16 @@ stopped. Both misses are listed in signoff/pending (eco1-fill-timing). The
 fixes that follow are for the edit: join reset loads at the deepest net with
 room near them, and size each new cone gate to the load of its placed net.
 
+A probe build (C) joined each new flop's reset to the deepest net with room
+within 200 um instead of the nearest, with build B's scripts otherwise, in a
+folder of its own; its edit script was a working copy and is not committed.
+It made the path worse: -0.162 ns of func slow setup without the fill
+(build B: +0.072 ns on this path), because the core reset tree is one long
+chain of buffers, and its deep nets lie on the way to the clock gate's
+enable too (``place12461`` then drove 8 loads, 0.106 pF). The new resets must
+stay off that chain, for example on a branch of their own from the tree's
+root.
+
 Own checks
 ----------
 
