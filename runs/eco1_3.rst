@@ -177,8 +177,9 @@ crashed (segmentation fault) with its default moves. With only sizing and
 pin swaps it found 54 endpoints under the margin, changed nothing in its
 first five passes, which all started from the held reset paths, and was
 stopped. Both misses are listed in signoff/pending (eco1-fill-timing). The
-fixes that follow are for the edit: join reset loads at the deepest net with
-room near them, and size each new cone gate to the load of its placed net.
+fixes that follow are for the edit: keep the new resets off the reset tree's
+chain to the clock gate, and size each new cone gate to the load of its
+placed net.
 
 A probe build (C) joined each new flop's reset to the deepest net with room
 within 200 um instead of the nearest, with build B's scripts otherwise, in a
