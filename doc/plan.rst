@@ -702,6 +702,18 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    nearest net with room under the fanout limit of 8. Where no net within
    200 um has room, the shallowest full net within reach is split by a new
    ``sg13g2_buf_4`` that takes half its loads.
+#. The new flops' resets are the exception: they get a tree of their own. The
+   193 ``RESET_B`` pins are halved across their wider spread until no group
+   holds more than 8, each group gets an ``sg13g2_buf_2`` at its centre, the
+   buffers are grouped so in turn under ``sg13g2_buf_4``, and one branch
+   ``sg13g2_buf_4`` beside the reset tree's root driver takes the last level
+   (37 buffers, and 7 link buffers on the links over 400 um). The release
+   reset tree so gains one load, on its root net, and none of its deeper nets
+   gains any. Joined at the release tree's nets near its root, the new resets
+   had slowed a release path from the core reset synchronizer through 13 of
+   the tree's buffers to the crossbar's clock gate enable to -0.053 ns with
+   metal fill (run eco1_3); joined at its deepest nets with room, to
+   -0.162 ns without fill, since those nets lie on the same chain.
 #. It buffers each new net over the fanout limit. The resynthesized netlist
    has no buffers, and ten of its nets drive 9 to 16 loads. Their loads are
    halved across their wider spread until no group holds more than 8, and
@@ -711,6 +723,17 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    mux sits near the row's next and active bits and the OR beside the row
    output register, up to 1.4 mm away, so 30 of the 64 select nets take such
    a chain (77 buffers).
+#. It sizes the cone logic to its loads. The resynthesized cone has
+   single-drive cells, and its placement spreads them between the crossbar's
+   rows and the register block: ``read_data[6]``'s path had nets of 250 to
+   670 um and loads up to 131 fF, and missed setup by 0.026 ns with metal
+   fill (run eco1_3). Each cone cell's load is estimated at the targets as
+   4 fF a pin and 0.2 fF per um of the net's half-perimeter. A cell whose
+   load exceeds what its drive serves (30 fF for drive 1, 60 fF for drive 2,
+   120 fF for drive 4) takes the next drive of its kind in the cell list, and
+   a cell with no larger drive gets an ``sg13g2_buf_4`` beside it above
+   45 fF. The edit sizes up 71 cells (56 of them the pending registers'
+   write muxes) and adds 3 such buffers.
 
 Clock nets, reset nets and the scan enable are found the same way: by the
 name of the register's clock and reset nets in the new netlist, and behind the
@@ -761,7 +784,7 @@ the link's L-shaped path, so that no wire of the link runs further than
 Routing and repair
 ------------------
 
-Only the nets that the edit touched are routed again, by incremental global
+The nets that the edit touched are routed again, by incremental global
 routing and detailed routing. The detailed router then lays every net that
 has guides again, about 383,000 wires in track assignment, so that each round
 on the chip takes 20 minutes or more. Holding the wires of every unchanged net
@@ -802,6 +825,20 @@ them.
 
 Verification
 ------------
+
+The ECO's targets follow from the edit. Cells added: the edit's cells (807)
+and up to 49 buffers and diodes from the repair and antenna stages, at most
+856. Cells removed: the 11 cells of ``read_data[6]``'s old next-state logic.
+Cells moved: none. Nets rerouted: the nets that the edit touches (1,104, new
+ones included), the release nets that the router must lay again beside them,
+and a few tens from the repair and antenna stages, at most 1,820. A new cell's
+pins are reached by vias to Metal2, so a release net whose Metal2 wire passes
+over one of them is laid again although its pins did not change; after
+placement, ``flow/eco1/crossing.py`` counts 658 such nets
+(reports/3_place_crossing.txt). Counted so on build B of run eco1_3, it gave
+598 such nets and 1,780 in all, against the 1,793 rerouted nets that the
+sign-off command measured there, whose first target of 1,240 counted only the
+touched nets.
 
 The ECO is judged by its own sign-off configuration,
 signoff/xcor_chip_eco1.toml, with the chip's limits unchanged. Its design file

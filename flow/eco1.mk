@@ -42,7 +42,7 @@ eco1-route: $(ECO1)/4_route.odb
 eco1-repair: $(ECO1)/6_repair_shift.odb
 eco1-antenna: $(ECO1)/7_antenna.odb
 eco1-final: $(ECO1)/6_final.odb
-eco1-gds: $(ECO1)/6_final.gds
+eco1-gds: $(ECO1)/6_final.gds $(ECO1)/reports/3_place_crossing.txt
 
 # Run one ECO stage: name, command; records its run time
 define eco1_stage
@@ -104,6 +104,14 @@ $(ECO1)/3_place.odb: $(ECO1)/2_edit.odb flow/eco1/place.tcl $(ECO1_DEPENDS)
 	$(call eco1_stage,3_place,IN_DB=$< OUT_DB=$@ \
 		$(ECO1_OPENROAD) -log $(ECO1)/logs/3_place.log flow/eco1/place.tcl > /dev/null)
 	@grep -E '^(eco:|count_removed:)' $(ECO1)/logs/3_place.log
+
+# The release nets that the router may lay again beside the touched ones, for the ECO's target
+$(ECO1)/reports/3_place_crossing.txt: $(ECO1)/3_place.odb $(CHIP_BUILD)/6_final.def flow/eco1/crossing.py
+	@rm -f $@
+	openroad -python -exit flow/eco1/crossing.py --def $(CHIP_BUILD)/6_final.def --odb $< \
+		--touched $(ECO1)/reports/3_place_nets.txt --out $@ > $(ECO1)/logs/3_place_crossing.log 2>&1 \
+		|| { tail -n 5 $(ECO1)/logs/3_place_crossing.log; exit 1; }
+	@grep -E '^crossing:' $(ECO1)/logs/3_place_crossing.log
 
 $(ECO1)/4_route.odb: $(ECO1)/3_place.odb flow/eco1/route.tcl $(ECO1_DEPENDS)
 	$(call eco1_stage,4_route,IN_DB=$< OUT_DB=$@ TOUCHED=$(ECO1)/reports/3_place_nets.txt STAGE=eco1_route \

@@ -17,13 +17,14 @@ except = ["_21061_", "_40117_", "_40118_", "_40119_", "_40120_", "_40121_", "_40
 reason = "the old next-state logic of read_data[6], removed once the new cone drives the register"
 
 # The ECO's own targets, from the edit (specification, section Functional ECO 1)
-# The edit adds 761 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
-# copies, 16 fanout buffers on release trees, 20 buffers on its own nets over the fanout
-# limit, 33 scan link buffers and 77 row select link buffers. The repair and antenna stages
+# The edit adds 807 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
+# copies, 15 fanout buffers on release trees, 20 buffers on its own nets over the fanout
+# limit, 33 scan link and 77 row select link buffers, 37 buffers of the new resets' own tree
+# and 7 on its links, and 3 drive buffers in the read cone. The repair and antenna stages
 # may add up to 49 buffers and diodes.
 [[goal]]
 figure = "cells_added"
-max = 810
+max = 856
 
 # the 11 cells of read_data[6]'s old next-state logic
 [[goal]]
@@ -34,8 +35,10 @@ max = 11
 figure = "cells_moved"
 max = 0
 
-# The edit touches 1,182 nets, new ones included, and the repair and antenna stages a few
-# tens more.
+# The edit touches 1,104 nets, new ones included. The router also lays again a release net
+# whose Metal2 wire passes over a new cell's pin, since the pin is reached by a via to
+# Metal2: 658 such nets after placement (reports/3_place_crossing.txt, flow/eco1/crossing.py).
+# The repair and antenna stages may add a few tens more.
 [[goal]]
 figure = "nets_rerouted"
-max = 1240
+max = 1820

@@ -526,10 +526,81 @@ foreach row [dict get $cones row_outputs] {
 }
 puts "eco: $row_muxes row output registers take the constant row"
 
+# Halve loads {x y iterm} across their wider spread until no group exceeds the fanout limit
+proc split_loads {loads} {
+    if {[llength $loads] <= $::max_fanout} {
+        return [list $loads]
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+
+# A tree of its own for new loads of a release net
+# The loads are halved across their wider spread until no group exceeds the fanout limit,
+# and each group gets a buffer at its centre; the buffers are grouped so in turn, until one
+# branch buffer beside the net's driver takes the last level. So the release net gains one
+# load beside its driver, and no net of its tree gains any. Links over the reach get buffers.
+set tree_buffers 0
+set reset_buffers 0
+proc own_tree {kind net iterms} {
+    set net [lindex [tree_nets $net] 0]
+    if {[load_count $net] >= $::max_fanout} {
+        stop "[$net getName], the root of a tree, has no room for a branch"
+    }
+    set level {}
+    foreach iterm $iterms {
+        lappend level [list {*}[cell_xy [$iterm getInst]] $iterm]
+    }
+    set master sg13g2_buf_2
+    while {1} {
+        set top [expr {[llength $level] <= $::max_fanout}]
+        if {$top} {
+            set groups [list $level]
+        } else {
+            set groups [split_loads $level]
+        }
+        set next {}
+        foreach group $groups {
+            if {$top} {
+                set centre [inst_xy [[driver_of $net] getInst]]
+            } else {
+                set centre [list [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}] \
+                    [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]]
+            }
+            set buffer [new_inst [expr {$top ? "sg13g2_buf_4" : $master}] $::eco_prefix\_${kind}_tree_buffer_$::tree_buffers]
+            set output [new_net $::eco_prefix\_${kind}_tree_net_$::tree_buffers]
+            incr ::tree_buffers
+            connect [$buffer findITerm X] $output
+            dict set ::targets [$buffer getName] $centre
+            foreach member $group {
+                lassign $member x y iterm
+                link_load $kind $iterm $output $centre [list $x $y]
+            }
+            lappend next [list {*}$centre [$buffer findITerm A]]
+        }
+        if {$top} {
+            connect [$buffer findITerm A] $net
+            break
+        }
+        set level $next
+        set master sg13g2_buf_4
+    }
+    puts "eco: [llength $iterms] new loads of [$net getName] take a tree of their own, $::tree_buffers buffers so far"
+}
+
 # Clock, reset and scan enable of the new flops
 # Each new flop takes the clock and reset nets of its register in the resynthesized
-# netlist, found by name in the routed database, and the scan enable behind its pad.
+# netlist, found by name in the routed database, and the scan enable behind its pad. The
+# resets get a tree of their own from the reset tree's root: joined to the release tree's
+# nets near its root, they slowed a release path from the core reset through 13 of its
+# buffers to the crossbar's clock gate enable to -0.053 ns with fill (run eco1_3).
 set clocks [dict create]
+set resets [dict create]
 set enable_root [[[find_inst u_pad_scan_en] findITerm p2c] getNet]
 foreach target $targets_list {
     if {![dict get $target added]} continue
@@ -551,11 +622,15 @@ foreach target $targets_list {
         if {[lsearch -exact [dict keys [tree_nets $root]] $sibling_net] < 0} {
             stop "[$sibling getName]/$pin is not on the tree of [$root getName]"
         }
-        connect_load $root [$flop findITerm $pin] $x $y
     }
+    dict lappend resets [$reset getName] [$flop findITerm RESET_B]
+    connect_load $enable_root [$flop findITerm SCE] $x $y
 }
 dict for {clock flops} $clocks {
     connect_clock [$block findNet $clock] $flops
+}
+dict for {name iterms} $resets {
+    own_tree reset [$block findNet $name] $iterms
 }
 
 # Splice the new flops into the chains
@@ -700,18 +775,6 @@ if {[llength $open]} {
 # The resynthesized netlist has no buffers, and repair buffers placed after routing crowd the
 # crossbar (run eco1_2). The loads of such a net are halved across their wider spread until
 # no group exceeds the limit, and each group gets a buffer at its centre.
-proc split_loads {loads} {
-    if {[llength $loads] <= $::max_fanout} {
-        return [list $loads]
-    }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $loads]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
-}
 set load_buffers 0
 set buffered_nets 0
 foreach name [lsort [dict keys $touched]] {
@@ -737,6 +800,82 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "eco: $buffered_nets new nets over the fanout limit take $load_buffers buffers"
 
+# Size the cone logic to its loads
+# The resynthesized cone has single-drive cells, which the placement spreads between the
+# crossbar's rows and the register block: read_data[6]'s path had nets of 250 to 670 um and
+# loads up to 131 fF, and missed setup by 0.026 ns with fill (run eco1_3). Each cone cell's
+# load is estimated from its net's pins and half-perimeter at the targets; a cell over the
+# load that its drive serves takes the next drive of its kind in the cell list, and a cell
+# with none gets a buffer beside it over a load that a buffer serves better.
+set wire_ff_per_um 0.2
+set pin_ff 4
+set drive_limits {1 30 2 60 4 120}
+set buffer_above_ff 45
+set handle [open $::env(DONT_USE)]
+set dont_use [lsearch -all -inline -not -regexp [split [read $handle] "\n"] {^(#|$)}]
+close $handle
+proc estimated_load {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [cell_xy [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set hpwl [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+    return [expr {[load_count $net] * $::pin_ff + $hpwl * $::wire_ff_per_um}]
+}
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+set resized 0
+set drive_buffers 0
+foreach cell $logic_list {
+    set inst [dict get $cell_inst [dict get $cell name]]
+    set output [output_of $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set load [estimated_load $net]
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $name -> kind drive]} {
+        stop "cone cell [$inst getName] of $name has no drive in its name"
+    }
+    set need 4
+    foreach {size limit} $drive_limits {
+        if {$load <= $limit} {
+            set need $size
+            break
+        }
+    }
+    if {$need <= $drive} continue
+    set chosen ""
+    foreach {size limit} $drive_limits {
+        if {$size <= $drive} continue
+        set master "${kind}_$size"
+        if {[$db findMaster $master] eq "NULL" || $master in $dont_use} continue
+        set chosen $master
+        if {$size >= $need} break
+    }
+    if {$chosen ne ""} {
+        $inst swapMaster [$db findMaster $chosen]
+        incr resized
+        puts [format "eco: %s of %s drives about %.0f fF, and becomes %s" [$inst getName] $name $load $chosen]
+    } elseif {$load > $buffer_above_ff} {
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        set buffered [buffer_loads sg13g2_buf_4 drive $net $loads]
+        dict set targets $::eco_prefix\_drive_buffer_[expr {$drive_buffers - 1}] [cell_xy $inst]
+        puts [format "eco: %s of %s drives about %.0f fF, and takes a buffer beside it" [$inst getName] $name $load]
+    }
+}
+puts "eco: $resized cone cells sized up, $drive_buffers drive buffers"
+
 # Every touched net must stay within the fanout limit.
 set overloaded {}
 foreach name [dict keys $touched] {
@@ -758,7 +897,7 @@ close $handle
 set handle [open $::env(REPORTS)/2_edit_removed.txt w]
 puts $handle [join $removed_cells "\n"]
 close $handle
-puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers, $load_buffers load buffers, $scan_buffers scan buffers, $select_buffers select buffers), [llength $removed_cells] removed"
+puts "eco: $added_cells cells added ([llength $new_flops] flops, [llength $logic_list] cone logic, [expr {2 * $row_muxes}] row logic, $clock_copies clock buffers, $fanout_buffers fanout buffers, $load_buffers load buffers, $scan_buffers scan buffers, $select_buffers select buffers, $tree_buffers tree buffers, $reset_buffers reset link buffers, $drive_buffers drive buffers, $resized cells sized up), [llength $removed_cells] removed"
 write_touched $::env(REPORTS)/2_edit_nets.txt
 write_db $::env(OUT_DB)
 count_removed $::env(OUT_DB) eco1_edit
