@@ -152,8 +152,11 @@ $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.spef &
 
 # The chip's GDS recipe streams the ECO's final DEF; its own final views count as made.
 # The recipe's sessions read the cell list from the build folder that they are given.
+# The old GDS goes first: the inner make takes the final views as old, so it would keep a
+# GDS that is older than they are.
 $(ECO1)/6_final.gds: $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.spef flow/common/stream_gds.py \
 		flow/chip/activ_fill.py flow/chip/metal_fill.py flow/chip/fill_keepout.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
+	rm -f $@
 	$(MAKE) --no-print-directory CHIP_BUILD=$(ECO1) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.spef \
 		$(ECO1)/dont_use.txt $(ECO1)/6_final.gds
 
