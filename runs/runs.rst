@@ -47,6 +47,7 @@ release_1_1 chip     chip   49dff0a    release       +0.073     0      +0.032   
 eco1_1               chip   --         ECO route     +0.050     0      +0.027 (s)    --        --     69.9 %
 eco1_2               chip   e86ec7c    ECO route     +0.048     0      +0.029 (s)    --        --     --
 eco1_3               chip   3172238    ECO sign-off  +0.044     0      +0.022        0         0      69.9 %
+eco1_4               chip   e31ee24    ECO sign-off  +0.035     0      +0.026        0         0      70.0 %
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.
