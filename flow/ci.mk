@@ -6,10 +6,22 @@ SIGNOFF = signoff run -j $(THREADS)
 .PHONY: ci ci-function ci-tile-function ci-chip-function ci-own ci-tile-flow ci-chip-flow ci-latency ci-eco1-function \
 	ci-eco1-flow
 
-ci: ci-function ci-own ci-tile-flow ci-chip-flow ci-latency ci-eco1-function ci-eco1-flow
+ci: ci-function ci-own ci-tile-flow ci-chip-flow ci-latency ci-eco1-flow
 	@echo "ci: 10 passed, 0 failed"
 
-ci-function: ci-tile-function ci-chip-function
+# The three function runs take two lanes side by side, CI_LANE_THREADS jobs each: the chip's,
+# and the tile's followed by the ECO's. Each lane's output follows once both have ended.
+CI_LANE_THREADS ?= 7
+ci-function:
+	@mkdir -p $(CI_OUT)
+	@$(MAKE) --no-print-directory ci-chip-function THREADS=$(CI_LANE_THREADS) > $(CI_OUT)/lane_chip.log 2>&1 & \
+	lane=$$!; \
+	$(MAKE) --no-print-directory ci-tile-function ci-eco1-function THREADS=$(CI_LANE_THREADS) \
+		> $(CI_OUT)/lane_tile_eco1.log 2>&1; second=$$?; \
+	wait $$lane; first=$$?; \
+	cat $(CI_OUT)/lane_chip.log $(CI_OUT)/lane_tile_eco1.log; \
+	echo "ci-function: chip lane exit $$first, tile and ECO lane exit $$second"; \
+	[ $$first -eq 0 ] && [ $$second -eq 0 ]
 
 # Bench, coverage and mutants on the RTL, at both levels
 ci-tile-function:

@@ -185,13 +185,15 @@ make ci THREADS=8
 
 `make ci` is what `.ci/run` calls, with eight threads a tool. It runs:
 
-- `signoff run --only lock,design,bench,coverage,mutants` at both levels;
+- `signoff run --only lock,design,bench,coverage,mutants` at both levels and
+  of ECO 1's configuration, in two lanes side by side with seven jobs each
+  (`CI_LANE_THREADS`): the chip's, and the tile's followed by the ECO's;
 - the register unit bench and the bench self-test on faulty copies (`make unit unit-selftest bench-selftest`);
 - the tile flow through placement, its target check and the check's self-test;
 - `signoff run --early` on the placed tile and on the synthesized chip;
 - the reader-to-count latency check and its self-test on both synthesized netlists;
-- `make eco1-sources`, then `signoff run --only lock,design,bench,coverage,mutants` of
-  ECO 1's configuration and `signoff run --early` on its resynthesized netlist.
+- `make eco1-sources` ahead of the ECO's lane, and `signoff run --early` on
+  ECO 1's resynthesized netlist.
 
 CI took about 57 minutes before ECO 1's checks were added. With them it took
 7,284 s (121 minutes) in CI's own run of commit 3ba0a87, and 8,275 s
