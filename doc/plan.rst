@@ -837,8 +837,8 @@ over one of them is laid again although its pins did not change; after
 placement, ``flow/eco1/crossing.py`` counts 658 such nets
 (reports/3_place_crossing.txt). Counted so on build B of run eco1_3, it gave
 598 such nets and 1,780 in all, against the 1,793 rerouted nets that the
-sign-off command measured there, whose first target of 1,240 counted only the
-touched nets.
+sign-off command measured there; the first target, 1,240, had counted only the
+touched nets. Run eco1_4 measured 1,779.
 
 The ECO is judged by its own sign-off configuration,
 signoff/xcor_chip_eco1.toml, with the chip's limits unchanged. Its design file
