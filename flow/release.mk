@@ -52,7 +52,8 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 # Build both levels, sign them off and run every own check
 # Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
 # it reads the tile's verdict and power from the tile's run folder, which a run empties first.
-# The ECO's build runs beside the chip's sign-off and the own checks of both levels.
+# The ECO's build runs beside the chip's sign-off and the own checks of both levels, and the
+# ECO's own checks beside its sign-off, but for its IR sum, which reads that run's drop report.
 # Its step loop calls $(MAKE), so even make -n runs it, each step as a dry run that
 # overwrites that step's log and adds a line to the summary: read the recipe instead.
 signoff:
@@ -68,8 +69,8 @@ signoff:
 	step tile; \
 	step signoff-tile & step chip-gds; wait; \
 	{ step signoff-chip; step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); } & step eco1-gds; wait; \
-	step signoff-eco1 & step ir-sum power-breakdown; wait; \
-	step signoff-eco1-scripts
+	step signoff-eco1 & { step ir-sum power-breakdown signoff-eco1-layout-scripts; }; wait; \
+	step signoff-eco1-ir
 	@cat $(SIGNOFF_OUT)/summary.txt
 	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
@@ -102,6 +103,13 @@ ECO1_SCRIPT_VARIABLES = CHIP_NETLIST=$(ECO1_FINAL).v CHIP_SPEF=$(ECO1_FINAL).spe
 	MAKEUP_BUILD=$(ECO1_CHECKS)/targets FOURSTATE_BUILD=$(ECO1_CHECKS)/fourstate ANTENNA_BUILD=$(ECO1_CHECKS)/antenna
 ECO1_SIGNOFF_LOGS = $(SIGNOFF_OUT)/eco1
 ECO1_SUMMARY = $(SIGNOFF_OUT)/eco1_summary.txt
+
+# The ECO's own checks without its IR sum, and the IR sum once its sign-off run has ended
+.PHONY: signoff-eco1-layout-scripts signoff-eco1-ir
+signoff-eco1-layout-scripts:
+	@$(MAKE) --no-print-directory signoff-eco1-scripts ECO1_SCRIPTS="$(filter-out ir-sum,$(ECO1_SCRIPTS))"
+signoff-eco1-ir:
+	@$(MAKE) --no-print-directory signoff-eco1-scripts ECO1_SCRIPTS=ir-sum ECO1_SUMMARY=$(SIGNOFF_OUT)/eco1_summary_ir.txt
 
 # Run every own check on the ECO's chip, each step even after a failed one
 signoff-eco1-scripts:

@@ -225,7 +225,7 @@ The chip testbench's twelve runs take about 198 s together in release 1.1 and
 | `make images` | layout pictures from the GDS of each level |
 | `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
 | `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from release 1.1's routed chip to GDS |
-| `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip |
+| `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip (`make signoff` runs them side by side as `signoff-eco1-layout-scripts`, all but the IR sum, and then `signoff-eco1-ir`, which reads the sign-off run's drop report) |
 | `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in release 1.1's chip and ECO 1's, one session a corner |
 
 The ECO's routing rounds take `ECO1_DRT_ITERATIONS` (the router's last iteration in a round, 30), `ECO1_ROUTE_ROUNDS` (mending rounds, 3) and `ECO1_CELL_GAP` (free sites kept on each side of a new cell, 1) and `ECO1_ROUTE_SCOPE` (`all`, the default: the router lays every net again from its guides, as the chip's own ECO step does; `changed`: each detailed route lays only the nets without wires and holds every other net's wires, which stalled at about 1,200 markers in run eco1_3) from the environment, for probes of the router; the build uses the defaults.
