@@ -199,7 +199,10 @@ CI took about 57 minutes before ECO 1's checks were added. With them it took
 7,284 s (121 minutes) in CI's own run of commit 3ba0a87, and 8,275 s
 (138 minutes) in its run of commit 49bce90, against the requirements' aim of
 20 minutes and CI's limit of 180 minutes; the ECO's coverage and mutants are
-most of the difference (74 minutes on this machine).
+most of the difference (74 minutes on this machine). With the function runs in
+two lanes, `.ci/run` on a clean clone of commit 9703b92 (empty HOME, no lock
+folder beside it) passed in 5,065 s (84 minutes); the chip's mutants took
+4,128 s and the ECO's 4,607 s there, side by side.
 The chip testbench's twelve runs take about 198 s together in release 1.1 and
 208 s in ECO 1, against the 40 s that the sign-off command asks for.
 
