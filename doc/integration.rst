@@ -250,12 +250,12 @@ or a Gray-coded pointer inside the chip.
      - Use
      - Source
    * - ``clk_core``
-     - 133.3 MHz (7.5 ns)
+     - 133.3 MHz (7.5 ns) ±500 ppm, at most 40 ps of cycle jitter
      - north
      - core and the four tiles
      - interface specification, Chip ports
    * - ``clk_sample``
-     - 100 MHz (10 ns)
+     - 100 MHz (10 ns) ±500 ppm, at most 40 ps of cycle jitter
      - south, next to the south-west corner
      - forwarded by the receivers with ``sample_in``, capture register and
        FIFO write side
@@ -317,9 +317,10 @@ through a reset. You bring the chip up as follows:
 #. Run ``clk_core``, then release ``rst_n``. ``clk_sample`` must run before
    you start the frame timer, because the sample domain leaves its reset
    through a synchronizer of its own.
-#. Keep ``spi_cs_n`` high and ``spi_sck`` still for at least 60 ns after
-   ``rst_n`` rises. The core serves requests once it has seen the SPI side
-   idle for four consecutive core cycles.
+#. Keep ``spi_sck`` still for at least 60 ns after ``rst_n`` rises, and
+   ``spi_cs_n`` high until the first transaction starts. The core serves
+   requests once it has seen the SPI side idle for four consecutive core
+   cycles.
 #. Read ``ID`` to confirm that the core serves requests. A read that the core
    has not yet accepted returns 0.
 
@@ -337,7 +338,8 @@ has no effect, and the next transaction is served.
      - second rising ``clk_core`` edge after ``rst_n`` rises
      - interface specification, Resets
    * - first ``spi_sck`` edge after ``rst_n`` rises
-     - 60 ns or more, ``spi_cs_n`` high until then
+     - 60 ns or more, ``spi_cs_n`` high from that rise until the transaction
+       starts
      - interface specification, Resets
    * - core accepts requests
      - after four consecutive idle core cycles
@@ -464,8 +466,8 @@ Registers, and the transaction format is in its section SPI transactions.
      - 0.39 us in FILL
      - interface specification, SPI transactions
    * - read after a write, in a later transaction
-     - 25 periods or more after the write's last edge
-     - 1 us
+     - 24 periods or more after the write's last edge
+     - 0.96 us
      - interface specification, SPI transactions
 
 Delays and selects
@@ -489,10 +491,10 @@ because its first cycles still use the old configuration.
 Frame length
 ------------
 
-A frame lasts ``FRAME_LEN`` sweeps of 512 core cycles (3.84 us). A full
-readout of the 1,024 tile words fits in one frame only from 342 sweeps. For a
-shorter frame you read the words in parts over several frames, or you stop the
-timer after the frame and read it at leisure.
+A frame lasts ``FRAME_LEN`` sweeps of 512 core cycles (3.84 us). At 25 MHz a
+full readout of the 1,024 tile words can be confirmed within one frame only
+from 344 sweeps. For a shorter frame you read the words in parts over several
+frames, or you stop the timer after the frame and read it at leisure.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +509,8 @@ timer after the frame and read it at leisure.
    * - 1024 (reset value)
      - 3.93 ms
      - interface specification, Registers
-   * - 342, minimum for a full readout
-     - 1.313 ms, against a burst of 1.31 ms
+   * - 344, minimum for a full readout
+     - 1.321 ms at 25 MHz
      - interface specification, Reading a frame
    * - 86, minimum for one tile of 256 words
      - 0.33 ms
@@ -1071,5 +1073,6 @@ The runs also leave these limitations:
      - release_1_1
    * - Only the shift of the scan chains is specified and checked.
      - release_1_1
-   * - Below 342 sweeps a frame cannot be read completely within the frame.
+   * - Below 344 sweeps a full readout of a frame cannot be confirmed within
+       the frame.
      - interface specification, Reading a frame

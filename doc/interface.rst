@@ -22,12 +22,15 @@ Port                   Dir    Side         Function
 =====================  =====  ===========  ==================================================
 ``sample_in[31:0]``    in     west, south  Bit r is receiver r, captured on rising
                                            ``clk_sample``. Bits 15:0 west, 31:16 south.
-``clk_sample``         in     south        Forwarded sample clock, 100 MHz, slot next to the
+``clk_sample``         in     south        Forwarded sample clock, 100 MHz ±500 ppm with at
+                                           most 40 ps of cycle jitter, slot next to the
                                            south-west corner
-``clk_core``           in     north        Core clock, 133.3 MHz
+``clk_core``           in     north        Core clock, 133.3 MHz ±500 ppm with at most 40 ps
+                                           of cycle jitter
 ``rst_n``              in     north        Chip reset, active low
-``spi_sck``            in     north        SPI clock, at most 25 MHz, low between
-                                           transactions (mode 0)
+``spi_sck``            in     north        SPI clock, at most 25 MHz, high and low for at
+                                           least 20 ns each, low between transactions
+                                           (mode 0). It may pause low inside a transaction.
 ``spi_cs_n``           in     north        SPI select, active low
 ``spi_mosi``           in     north        SPI data to the chip
 ``spi_miso``           out    north        SPI data from the chip, always driven
@@ -132,10 +135,10 @@ Bits     Field              Meaning
 =======  =================  ================================================================
 15:0     ``FRAME_COUNT``    Bank swaps since reset, wrapping at 2^16
 16       ``RUNNING``        The frame timer is not in IDLE
-17       ``CHANGED``        A ``DELAY``, ``ROW_SEL`` or ``COL_SEL`` write took effect at the
-                            start of the frame in the readout bank
+17       ``CHANGED``        A ``DELAY``, ``ROW_SEL`` or ``COL_SEL`` write was copied at the
+                            load point of the frame in the readout bank
 18       ``FIRST``          The frame in the readout bank is frame 0 of a run
-19       ``OVERFLOW``       A sample was dropped at a full FIFO. Sticky until reset.
+19       ``OVERFLOW``       A sample was dropped at a full FIFO. Sticky until ``rst_n``.
 20       ``VALID``          The readout bank holds a complete frame
 31:21    \-                 0
 =======  =================  ================================================================
@@ -202,7 +205,7 @@ write or read. A completed write reaches its register within 40 core cycles of
 its last edge. Writes other than ``CTRL`` are held while the frame timer is
 near a load point (16 cycles either side of it in RUN, samples 505 to 537 in
 FILL), so a write can take up to 52 core cycles in FILL. Any two core accesses are at least 8 ``spi_sck`` periods (about
-42 core cycles) apart. A read in a later transaction comes at least 25 periods
+42 core cycles) apart. A read in a later transaction comes at least 24 periods
 after the last edge of a write and returns the written value.
 
 
@@ -216,10 +219,12 @@ Writing ``CTRL.RUN`` = 1 while the frame timer is in IDLE moves it to FILL and
 sets ``RUNNING``. The sample domain then leaves its own reset through its
 two-flop synchronizer. Sample index n = 0 is the value on ``sample_in`` at the
 first rising ``clk_sample`` edge after that release, and each following edge
-gives the next n. Samples enter the delay unit in order, one per core-input
-cycle with ``valid``. The exact edge of n = 0 depends on the phase of the two
-clocks. A testbench that needs it keeps the samples constant around the
-release or finds it from the self-term counts.
+gives the next n. The FIFO read register takes a sample on the third or fourth
+rising ``clk_core`` edge after the ``clk_sample`` edge that writes it into the
+FIFO (the edge after its capture). Samples enter the delay unit in order, one
+per core-input cycle with ``valid``. The exact edge of n = 0 depends on the
+phase of the two clocks. A testbench that needs it keeps the samples constant
+around the release or finds it from the self-term counts.
 
 When sample 521 (B + 481, with the base latency B = 40) enters, the load
 point for frame 0 takes place. In the core-input cycle in which sample 649 (B + 481 + 128) enters, the timer
@@ -420,8 +425,11 @@ two core accesses are at least 42 core cycles apart. A word can therefore come
 from the older bank only if the count changed after step 1, which step 3 shows.
 If c2 differs, read again. Use a frame only if ``VALID`` is 1. A frame with
 ``FIRST`` counted nothing before its mark, and one with ``CHANGED`` mixes two
-configurations. A full burst takes
-1.31 ms and fits in one frame from ``FRAME_LEN`` = 342.
+configurations. A full burst takes 1.31 ms. With the shortest gaps that the
+pin timing allows, the ``STATUS`` request of step 3 comes 1,314.6 us after that
+of step 1, and step 1 sees a new count up to 2.56 us (one poll) after it
+changes. At 25 MHz the procedure therefore confirms a full readout from
+``FRAME_LEN`` = 344 (1.321 ms).
 
 
 Resets
@@ -443,9 +451,9 @@ Resets
        for four consecutive cycles. The SPI side is idle from ``spi_cs_n``
        high until the first ``spi_sck`` edge of the next transaction, and
        ``rst_n`` does not make it idle. A transaction whose first ``spi_sck``
-       edge comes 60 ns or more after ``rst_n`` rises, with ``spi_cs_n`` high
-       until then, is served. A transaction that ``rst_n`` interrupted has no
-       effect, and the next one is served.
+       edge comes 60 ns or more after ``rst_n`` rises is served if ``spi_cs_n``
+       was high from that rise until the transaction starts. A transaction
+       that ``rst_n`` interrupted has no effect, and the next one is served.
    * - sample (``clk_sample``)
      - ``rst_n`` through its own synchronizer, and the frame timer in IDLE
      - capture register, both FIFO pointers, overflow detector
@@ -501,7 +509,10 @@ Delays changed in consecutive frames       Each frame uses its delays from its m
 First frame after reset or restart         Every tap holds a sample of the run, at every delay up to 480.
 ``CTRL.RUN`` = 1 in FILL or RUN            No effect.
 ``CTRL.RUN`` = 0 in FILL                   Back to IDLE at once and the sample domain is reset. No mark is
-                                           issued and ``FRAME_COUNT`` keeps its value.
+                                           issued and ``FRAME_COUNT`` keeps its value. A write completed 16
+                                           core cycles or more before the frame 0 mark acts in FILL, one
+                                           completed after that mark stops the timer at frame 1's mark.
+                                           Between, the order is free.
 ``CTRL.RUN`` = 0 in RUN                    A write completed 16 core cycles or more before a frame mark stops
                                            at that mark, one completed after it at the next mark. Between,
                                            the order is free.
@@ -511,6 +522,6 @@ First frame after reset or restart         Every tap holds a sample of the run, 
 Host read after a stop, up to frame 1's    The stopped run's last frame, with its ``STATUS``, as in Stop and
 mark of the next run                       restart.
 ``sample_in`` while the timer is in IDLE   Ignored. No word enters the FIFO.
-FIFO full                                  The word is dropped and ``OVERFLOW`` is set until reset.
+FIFO full                                  The word is dropped and ``OVERFLOW`` is set until ``rst_n``.
 ``rd_en`` at the tile while in reset       Ignored. A request in the first cycle after release is served.
 =========================================  ===================================================================

@@ -92,9 +92,9 @@ specification's limit. The cycle in which T holds a value is the tile's port
 cycle. The depth D from the core input to R is fixed by the delay unit and
 equal for every receiver. Because the marks travel with the data, D does not
 appear in any result. From the pin to the core input a sample spends one
-``clk_sample`` cycle in the capture register and about three to four core
-cycles in the FIFO (write, pointer synchronizer, read register), an estimate
-until the first netlist simulation.
+``clk_sample`` cycle in the capture register and three or four core cycles in
+the FIFO (write, pointer synchronizer, read register), as given in the
+interface specification, Start.
 
 
 Delay unit
@@ -333,10 +333,11 @@ is 5.1 to 5.4 ns at the slow corner. That path keeps about
 one cycle and is captured by a chip register beside the T registers.
 
 A full readout over SPI moves 1,024 words of 32 bits, which takes
-1,024 x 32 x 40 ns = 1.31 ms at 25 MHz. A sweep lasts 512 x 7.5 ns = 3.84 us,
-so a full readout fits in one frame only from 1.31 ms / 3.84 us = 341.3, that
-is 342 sweeps (1.313 ms). You read shorter frames in parts. One tile of 256
-words takes 0.33 ms and fits from 86 sweeps.
+1,024 x 32 x 40 ns = 1.31 ms at 25 MHz. A sweep lasts 512 x 7.5 ns = 3.84 us.
+With the ``STATUS`` reads around the burst and the poll that finds the new
+count, a full readout can be confirmed within one frame only from 344 sweeps
+(1.321 ms, interface specification, Reading a frame). You read shorter frames
+in parts. One tile of 256 words takes 0.33 ms and fits from 86 sweeps.
 
 
 Frame timer, start and stop
@@ -589,7 +590,7 @@ SRAM schedule         one read per tracked position per 16 samples on port A, 16
 load point lead       160 cycles against 128 needed
 prescaler floor       513 values per sweep, 10 bits
 integrator            (2^23 - 1) x 512 = 4,294,966,784 < 2^32
-readout per frame     1.31 ms, one frame from 342 sweeps
+readout per frame     1.31 ms, confirmed in one frame from 344 sweeps
 SRAM read register    1.33 ns of slack at the slow corner in the placed tile
 scan chains           tile: 1,973 and 1,972 flops; chip: eight top segments of
                       1,044 to 1,045 flops (signoff_3), so chain k holds about

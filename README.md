@@ -171,8 +171,8 @@ Known limitations, each with the run that measured it:
 - The IOVDD current and the supply current in shift were not analysed
   (release_1_1).
 - Only the shift of the scan chains is specified and checked (release_1_1).
-- Below 342 sweeps a frame cannot be read completely within the frame
-  (interface specification, Reading a frame).
+- Below 344 sweeps a full readout of a frame cannot be confirmed within the
+  frame (interface specification, Reading a frame).
 
 The integration notes (doc/integration.rst) cover the chip's use, test and
 hand-off views.
