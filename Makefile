@@ -273,7 +273,8 @@ check-selftest: $(TILE)/5_place.odb $(CHECK) flow/common/chain_trace.tcl flow/ti
 	$(call expect_violation,halo_cell,$(CHECK_BUILD)/tile_halo_cell.odb,flow/tile/targets.tcl,,keep-outs)
 	$(call expect_violation,guide_topmetal1,$<,flow/tile/targets.tcl,$(CHECK_BUILD)/tile_guide_topmetal1.odb,routing)
 	$(call expect_violation,low_window,$<,tests/cases/targets/tile_low_window.tcl,,utilization)
-	@echo "check-selftest: the check failed on all 7 faulty inputs"
+	$(call expect_violation,no_metal5_straps,$(CHECK_BUILD)/tile_no_metal5_straps.odb,flow/tile/targets.tcl,,grid)
+	@echo "check-selftest: the check failed on all 8 faulty inputs"
 
 include flow/ci.mk
 include flow/sim.mk

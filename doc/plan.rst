@@ -198,7 +198,9 @@ beside each pair of cells and another for each group of eight. Two group
 registers, 20 bits a column, reach the east end instead of 320 (16 cells x 2 prescalers x 10
 bits). Wiring all 2,560 prescaler bits of a tile to its east end would need
 that many horizontal tracks across a 525 um cut. Metal3 and Metal5 offer
-2 x 525 / 0.42 = 2,500, and about 2,200 once the Metal5 straps are taken out.
+2 x 525 / 0.42 = 2,500, and about 2,350 once the Metal5 straps are taken out,
+because each 1.6 um strap with its spacing blocks about five tracks in every
+18.9 um.
 
 
 Clock gating
@@ -494,6 +496,10 @@ Level          Signal layers       Power grid                                   
                TopMetal1           TopMetal2 over the tiles, joined to the
                                    tile pins by a macro grid
 =============  ==================  ===========================================  ======================
+
+In the tile, each Metal5 strap is 1.6 um wide and lies over a Metal1 rail of
+its own net, one strap of each net every 37.8 um, so the via stacks from the
+rails to the TopMetal1 straps (2.2 um every 37.8 um) pass through it.
 
 The static IR drop of 3% per rail (36 mV at 1.2 V) is shared out between the
 levels, because their drops add. The chip takes 2% (24 mV) from the pads to

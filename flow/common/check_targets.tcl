@@ -424,6 +424,94 @@ if {[info exists ::env(GROUTE_DB)] && $::env(GROUTE_DB) ne "" && ![file exists $
 }
 puts "routing: $routing_note"
 
+# Check the power grid: the straps of each supply net cover every cell row outside
+# the keep-outs, a strap counting for the rows whose centre lies within max_gap of its own.
+proc span_gaps {low high spans} {
+  set gaps {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span from to
+    if {$from > $low} { lappend gaps [list $low [expr {min($from, $high)}]] }
+    set low [expr {max($low, $to)}]
+    if {$low >= $high} break
+  }
+  if {$low < $high} { lappend gaps [list $low $high] }
+  return $gaps
+}
+if {[info exists grid_straps]} {
+  lappend checked grid
+  set strap_layer_name [dict get $grid_straps layer]
+  set strap_layer [$tech findLayer $strap_layer_name]
+  set min_width [expr {round([dict get $grid_straps min_width] * $dbu)}]
+  set max_gap [expr {round([dict get $grid_straps max_gap] * $dbu)}]
+  if {$strap_layer eq "NULL"} {
+    fault grid "no layer $strap_layer_name"
+  } elseif {[$strap_layer getDirection] ne "HORIZONTAL"} {
+    fault grid "$strap_layer_name is [$strap_layer getDirection], the check reads horizontal straps"
+  }
+
+  # cut the rows around the keep-outs
+  set rows [$block getRows]
+  set segments {}
+  foreach row $rows {
+    set box [$row getBBox]
+    set blocked {}
+    foreach keepout $keepouts {
+      lassign $keepout where xl yl xh yh
+      if {$yl < [$box yMax] && [$box yMin] < $yh} { lappend blocked [list $xl $xh] }
+    }
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach gap [span_gaps [$box xMin] [$box xMax] $blocked] {
+      lappend segments [list [$row getName] $centre {*}$gap]
+    }
+  }
+  if {[llength $rows] == 0} { fault grid "the block holds no cell rows" }
+
+  # collect the straps of each net
+  set strap_counts {}
+  set straps [dict create]
+  foreach net_name [dict get $grid_straps nets] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      fault grid "no net $net_name"
+      lappend strap_counts "$net_name no net"
+      continue
+    }
+    set found {}
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $strap_layer} continue
+        if {[$sbox getDX] <= [$sbox getDY] || [$sbox getDY] < $min_width} continue
+        lappend found [list [expr {([$sbox yMin] + [$sbox yMax]) / 2.0}] [$sbox xMin] [$sbox xMax]]
+      }
+    }
+    if {[llength $found] == 0} { fault grid "$net_name has no straps on $strap_layer_name" }
+    dict set straps $net_name $found
+    lappend strap_counts "$net_name [llength $found] straps"
+  }
+
+  # find the parts of each row segment that no near strap covers
+  set uncovered 0
+  foreach segment $segments {
+    lassign $segment row_name centre low high
+    dict for {net_name found} $straps {
+      set spans {}
+      foreach strap $found {
+        lassign $strap strap_centre from to
+        if {abs($strap_centre - $centre) <= $max_gap} { lappend spans [list $from $to] }
+      }
+      set gaps [span_gaps $low $high $spans]
+      if {[llength $gaps] == 0} continue
+      if {$uncovered < 3} {
+        set ranges [lmap gap [lrange $gaps 0 2] {string cat [um [lindex $gap 0]] .. [um [lindex $gap 1]]}]
+        fault grid "$row_name [um $low]..[um $high] um has no $net_name strap over [join $ranges {, }] um"
+      }
+      incr uncovered
+    }
+  }
+  if {$uncovered > 3} { fault grid "[expr {$uncovered - 3}] more row segments lack a strap of one net" }
+  puts "grid: $strap_layer_name [join $strap_counts {, }] over [llength $rows] rows ([llength $segments] segments), $uncovered uncovered"
+}
+
 # Check the routed database. Every wire and via of a signal or clock net lies on the
 # routed layers, and above them a signal net owns nothing but pad pins and the port
 # pins that sit on them.

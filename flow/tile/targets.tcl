@@ -20,3 +20,7 @@ set first_stage_pattern *meta*
 # routing layers
 set top_signal_layer Metal5
 set routing_settings [dict create flow/tile/settings.tcl $signal_layers]
+
+# Metal5 straps over the cell rows
+# A row counts as covered by the straps whose centre lies within one strap pitch of its own.
+set grid_straps {layer Metal5 nets {VDD VSS} min_width 1.0 max_gap 37.8}

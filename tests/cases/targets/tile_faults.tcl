@@ -111,3 +111,22 @@ set net [[$block findBTerm rd_en] getNet]
 set layer [[$db getTech] findLayer TopMetal1]
 odb::dbGuide_create $net $layer $layer [odb::new_Rect 0 0 20000 20000] 0
 save_copy $db guide_topmetal1
+
+# remove the Metal5 straps of the cell grid, west of the SRAMs
+set db [load_copy]
+set block [[$db getChip] getBlock]
+set west [[[lindex [srams $block] 0] getBBox] xMin]
+set layer [[$db getTech] findLayer Metal5]
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} continue
+      if {[$sbox getDY] <= [$block getDbUnitsPerMicron] || [$sbox xMin] >= $west} continue
+      odb::dbSBox_destroy $sbox
+      incr removed
+    }
+  }
+}
+puts "faults: removed $removed Metal5 straps"
+save_copy $db no_metal5_straps
