@@ -9,7 +9,7 @@ TILE_SPEF ?= build/xcor_tile/9_final.spef
 STA_SDC_func ?= sdc/xcor_chip.sdc
 STA_SDC_shift ?= sdc/xcor_chip_shift.sdc
 
-# A SPEF path may hold CORNER, which each session replaces with slow or fast.
+# Both SPEFs are nominal, and each session scales them to its corner.
 # A chip database named here stands in for the chip's netlist and SPEF, with parasitics
 # estimated from its global route (or placement), and every result is marked as an estimate.
 CHIP_ESTIMATE_DB ?=
@@ -81,10 +81,15 @@ STA_TIGHT_FAILURE := ^flat timing func slow: .*FAIL \(setup
 STA_DERATE_FAILURE := ^flat timing: ERROR: the constraints derate early
 STA_SPEF_FAILURE := ^flat timing: ERROR: cannot read .*no_chip.spef
 STA_CELL_FAILURE := ^flat timing: ERROR: no timing view for sg13g2_unknown_cell
+STA_SCALE_FAILURE = ^flat timing: ERROR: .* has the capacitance unit $(1) PF, not the nominal 1 PF
 STA_NO_SPEF := CHIP_SPEF=$(STA_BUILD)/selftest/no_chip.spef ESTIMATE=
 STA_UNKNOWN_CELL := CHIP_NETLIST=$(STA_BUILD)/selftest/unknown_cell.v
+STA_SLOW_CHIP := CHIP_SPEF=$(STA_BUILD)/selftest/chip_slow_scale.spef
+STA_FAST_TILE := TILE_SPEF=$(STA_BUILD)/selftest/tile_fast_scale.spef
 
-# The netlist case adds a cell that no Liberty holds to a copy of the chip netlist.
+# The netlist case adds a cell that no Liberty holds to a copy of the chip netlist. The
+# scale cases give the fast session a chip SPEF at the slow corner's scale, and the slow
+# session a tile SPEF at the fast corner's.
 flat-timing-selftest: sta-inputs $(STA_SCRIPTS) tests/cases/flat_timing/tight_clock.sdc tests/cases/flat_timing/no_derate.sdc
 	$(call sta_expect_failure,flat-timing-selftest,tight_clock,slack,func,slow,tests/cases/flat_timing/tight_clock.sdc,$(STA_TIGHT_FAILURE))
 	$(call sta_expect_failure,flat-timing-selftest,no_derate,slack,func,slow,tests/cases/flat_timing/no_derate.sdc,$(STA_DERATE_FAILURE))
@@ -93,7 +98,11 @@ flat-timing-selftest: sta-inputs $(STA_SCRIPTS) tests/cases/flat_timing/tight_cl
 	@sed '/^endmodule/i\ sg13g2_unknown_cell u_unknown_cell (.A(spi_cs_n));' $(STA_CHIP_NETLIST) \
 		> $(STA_BUILD)/selftest/unknown_cell.v
 	$(call sta_expect_failure,flat-timing-selftest,unknown_cell,slack,func,slow,$(STA_SDC_func),$(STA_CELL_FAILURE),$(STA_UNKNOWN_CELL))
-	@echo "flat-timing-selftest: the check failed on all 4 faulty inputs"
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 1.12 PF/' $(STA_CHIP_SPEF) > $(STA_BUILD)/selftest/chip_slow_scale.spef
+	$(call sta_expect_failure,flat-timing-selftest,chip_slow_scale_fast,slack,func,fast,$(STA_SDC_func),$(call STA_SCALE_FAILURE,1.12),$(STA_SLOW_CHIP))
+	@sed '0,/^\*C_UNIT 1 PF/s//*C_UNIT 0.88 PF/' $(TILE_SPEF) > $(STA_BUILD)/selftest/tile_fast_scale.spef
+	$(call sta_expect_failure,flat-timing-selftest,tile_fast_scale_slow,slack,func,slow,$(STA_SDC_func),$(call STA_SCALE_FAILURE,0.88),$(STA_FAST_TILE))
+	@echo "flat-timing-selftest: the check failed on all 6 faulty inputs"
 
 # Hold from spi_cs_n through the registers it clears, with clear arcs enabled
 clear-arcs: sta-inputs $(STA_SCRIPTS)

@@ -172,8 +172,7 @@ read_constraints $shift_sdc
 set_propagated_clock [all_clocks]
 set parasitics [env_or PARASITICS placement]
 if {$parasitics eq "extraction"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    read_corner_spef [file rootname $::env(IN_DB)].spef [env_or CORNERS slow]
 } elseif {$parasitics eq "global_routing"} {
     read_guides [file rootname $::env(IN_DB)].guide
     estimate_parasitics -global_routing

@@ -24,34 +24,6 @@ proc load_chip_stage {db} {
     set_parasitics
 }
 
-# Read a SPEF with sign-off's capacitance scale
-# Sign-off scales the extracted capacitance by 1.12 at the slow corner and 0.88 at the fast
-# one through the SPEF's unit, so a copy with that unit is read.
-array set spef_cap_scale {slow 1.12 typ 1 fast 0.88}
-proc read_corner_spef {spef corner {corner_args {}}} {
-    set scaled [file rootname $spef]_${corner}_scaled.spef
-    set input [open $spef]
-    set output [open $scaled w]
-    set replaced 0
-    while {[gets $input line] >= 0} {
-        if {!$replaced && [regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
-            set line "*C_UNIT $::spef_cap_scale($corner) PF"
-            set replaced 1
-        }
-        puts $output $line
-        if {[string match "*D_NET*" $line]} {
-            fcopy $input $output
-            break
-        }
-    }
-    close $input
-    close $output
-    if {!$replaced} {
-        stop "no capacitance unit of 1 PF in $spef"
-    }
-    read_spef {*}$corner_args $scaled
-}
-
 # Add hold margin at the tile inputs
 # Flat timing found up to 0.16 ns more hold needed there than the tiles' fast view gives,
 # so the repair stages time them with 0.25 ns of hold uncertainty.

@@ -10,11 +10,8 @@ set_propagated_clock [all_clocks]
 
 # Take parasitics from the stage's wiring
 set source $::env(PARASITICS)
-if {$source eq "spef"} {
+if {$source in {spef extraction}} {
     read_corner_spef [file rootname $::env(IN_DB)].spef $::env(CORNERS)
-} elseif {$source eq "extraction"} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 } elseif {$source eq "global_routing"} {
     # Read the stage's router estimate
     set spef [glob -nocomplain [file rootname $::env(IN_DB)]*$::env(CORNERS)*.spef]

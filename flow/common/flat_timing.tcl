@@ -43,11 +43,19 @@ set libraries [list \
 foreach macro $::env(MACROS) {
   lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner($corner).lib
 }
-set chip_spef [string map [list CORNER $corner] $::env(CHIP_SPEF)]
-set tile_spef [string map [list CORNER $corner] $::env(TILE_SPEF)]
-set inputs [concat $libraries [list $::env(CHIP_NETLIST) $::env(TILE_NETLIST) $chip_spef $tile_spef $::env(SDC)]]
+set inputs [concat $libraries [list $::env(CHIP_NETLIST) $::env(TILE_NETLIST) $::env(CHIP_SPEF) $::env(TILE_SPEF) $::env(SDC)]]
 set missing [lmap file $inputs { if {[file readable $file]} continue; set file }]
 if {[llength $missing]} { stop "cannot read [join $missing {, }]" }
+
+# Scale both levels' nominal parasitics to this corner
+source $::env(FLOW_DIR)/common/corner_spef.tcl
+if {[catch {
+  set chip_spef [corner_spef_copy $::env(CHIP_SPEF) $corner $out/chip_$corner.spef]
+  set tile_spef [corner_spef_copy $::env(TILE_SPEF) $corner $out/tile_$corner.spef]
+} message]} {
+  stop $message
+}
+puts "flat timing: capacitance of both levels scaled by $::spef_cap_scale($corner)"
 
 # Read the views and link the chip over the tile netlist
 # Only pad-ring cells without a timing view may link as black boxes.
@@ -152,13 +160,13 @@ if {!$estimate && [llength $loaded] > 0} {
 
 # Say where the parasitics come from
 if {$estimate} {
-  set source_file $chip_spef.source
-  set source [expr {[file exists $source_file] ? [string trim [exec cat $source_file]] : $chip_spef}]
+  set source_file $::env(CHIP_SPEF).source
+  set source [expr {[file exists $source_file] ? [string trim [exec cat $source_file]] : $::env(CHIP_SPEF)}]
   set parasitics "chip estimated from the $source"
 } else {
-  set parasitics "chip from $chip_spef"
+  set parasitics "chip from $::env(CHIP_SPEF)"
 }
-set parasitics "$parasitics, tile from $tile_spef"
+set parasitics "$parasitics, tile from $::env(TILE_SPEF), both scaled by $::spef_cap_scale($corner)"
 set label [expr {$estimate ? "ESTIMATE " : ""}]
 puts "flat timing: parasitics: $parasitics"
 puts "flat timing: [llength $loaded] loaded drivers without parasitics, $partial with part of them"

@@ -2,6 +2,7 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+source $::env(FLOW_DIR)/common/corner_spef.tcl
 
 # corner names of the cells and of the SRAMs
 array set cell_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}

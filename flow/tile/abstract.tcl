@@ -15,7 +15,8 @@ load_stage $::env(IN_DB)
 set ::TIMING_MODE flow
 set ::TIMING_VIEW 1
 
-# A routed tile is timed with its tree and extracted wiring, a placed one on estimates.
+# A routed tile is timed with its tree and its SPEF at the corner's scale, a placed one on
+# estimates.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
@@ -23,9 +24,10 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
   set ::clock_tree_built 1
   read_constraints $::env(SDC)
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  puts "abstract: routed tile, propagated clock, extracted parasitics"
+  set spef [file rootname $::env(IN_DB)].spef
+  if {![file exists $spef]} { error "no SPEF $spef beside the routed tile" }
+  read_corner_spef $spef $::env(CORNERS)
+  puts "abstract: routed tile, propagated clock, parasitics of $spef scaled by $::spef_cap_scale($::env(CORNERS))"
 } else {
   read_constraints $::env(SDC)
   estimate_parasitics -placement

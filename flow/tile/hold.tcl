@@ -7,7 +7,7 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_routing_layers -signal Metal2-Metal5
 foreach corner [env_or CORNERS slow] {
-  read_spef -corner $corner $::env(SPEF)
+  read_corner_spef $::env(SPEF) $corner [list -corner $corner]
 }
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -7,15 +7,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC)
 
 # parasitics from the stage's wiring
+# An extracted stage is timed from its own SPEF at the corner's scale. Extraction within
+# this session left the clock latency 0.3 ns short of the SPEF's.
 set source $::env(PARASITICS)
-# Read the stage's own SPEF where it has one
-# Extraction within this session left the clock latency 0.3 ns short of the SPEF's.
 set spef [file rootname $::env(IN_DB)].spef
-if {$source eq "extraction" && [file exists $spef]} {
-  read_spef $spef
-} elseif {$source eq "extraction"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+if {$source eq "extraction"} {
+  if {![file exists $spef]} { error "no SPEF $spef beside the database" }
+  read_corner_spef $spef $::env(CORNERS)
 } else {
   estimate_parasitics -$source
 }
