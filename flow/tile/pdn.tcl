@@ -15,14 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # build the cell grid
 # The rails reach the TopMetal1 straps through via stacks. The Metal5 straps form a grid
 # of their own, because in one grid with the rails pdngen stops those stacks at Metal5.
-# Each Metal5 strap is centred on a rail of its own net, and half the pitch is five rows.
+# Each Metal5 strap is centred on a rail of its own net, half the pitch is five rows, and
+# no strap lies on the core edge, where pdngen would cut it and its vias to half width.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 define_pdn_grid -name straps -voltage_domains CORE
-add_pdn_stripe -grid straps -layer Metal5 -width 1.6 -pitch 37.8 -offset 7.56
+add_pdn_stripe -grid straps -layer Metal5 -width 1.6 -pitch 37.8 -offset 15.12
 add_pdn_stripe -grid straps -layer TopMetal1 -width 2.2 -pitch 37.8 -offset 9.45
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
