@@ -47,7 +47,9 @@ proc buffer_slew_violators {buffer_cell} {
         if {![string match "*(VIOLATED)*" $line]} continue
         incr reported
         regexp {^\s*(\S+)} $line -> name
+        # The timer prints names without the database's escapes before brackets.
         set iterm [$block findITerm $name]
+        if {$iterm eq "NULL"} { set iterm [$block findITerm [string map {[ \\[ ] \\]} $name]] }
         if {$iterm eq "NULL"} {
             if {[$block findBTerm $name] ne "NULL"} continue
             stop "eco: slew report names $name, which is no pin of the block"
