@@ -648,16 +648,16 @@ Functional ECO 1: constant row select
 =====================================
 
 Release 1.2 adds bit 6 (``ONE``) to every ``ROW_SEL`` register as an ECO on
-release 1.1's routed chip. While a frame's configuration has it set, the row
+the routed chip that ``make chip-gds`` builds from release 1.1's RTL. While a frame's configuration has it set, the row
 carries a constant 1 in place of its selected tap, so each cell that takes the
 row as an operand counts the ones of its other operand over the frame's valid
 samples. That is each receiver's fraction of ones, which the usual correction of
 a normalized one-bit correlation for comparator offsets needs. The tile is not
-changed, and its release 1.1 views are used. The released RTL, model, bench,
-cases and flow scripts stay as they are, so ``make`` still builds release 1.1.
-The change is a set of patches in eco/, which ``make eco1-sources`` applies to
-a copy in build/xcor_chip_eco1/, and a flow of its own in flow/eco1/ that runs
-on release 1.1's routed chip database.
+changed, and the chip's tile views are used. The released RTL, model, bench
+and cases stay as they are. The change is a set of patches in eco/, which
+``make eco1-sources`` applies to a copy in build/xcor_chip_eco1/, and a flow
+of its own in flow/eco1/ that runs on the routed chip database
+(build/xcor_chip/6_final.odb).
 
 Logic change
 ------------
@@ -853,7 +853,7 @@ names the patched RTL, testbench, cases and model, so the testbench, gate-level
 simulation, coverage and mutants judge the ECO's function. Equivalence proves
 the ECO's netlist against the resynthesized patched RTL, and ``rtl`` against
 the patched RTL. The ``[frozen]`` table holds ports, pins, pin order, outline
-and placement to release 1.1's routed chip, with the fill under the new cells
+and placement to the routed chip that the ECO starts from, with the fill under the new cells
 and the removed next-state cells of ``read_data[6]`` excepted. The ECO's
 targets (cells added, cells removed, nets rerouted, and no cell moved) are
 goals of that configuration. Every own check of the chip runs on the ECO chip

@@ -25,7 +25,7 @@ $(ECO1)/sources.done: $(ECO1_PATCHES) $(ECO1_BASE) $(wildcard rtl/*.v model/*.py
 	@tail -n 12 $(ECO1)/cases.log
 	@touch $@
 
-# The ECO's stages run on release 1.1's routed chip, each saving a database.
+# The ECO's stages run on the routed chip, each saving a database.
 ECO1_START := $(CHIP_BUILD)/6_final.odb
 ECO1_RTL = $(filter-out $(ECO1)/rtl/xcor_tile%.v $(ECO1)/rtl/xcor_sram_256x32.v,$(wildcard $(ECO1)/rtl/*.v))
 ECO1_ENV = $(CHIP_ENV) CHIP_BUILD=$(ECO1) REPORTS=$(ECO1)/reports
@@ -63,7 +63,7 @@ define eco1_timing
 	done; done
 endef
 
-# Slack of the changed paths in release 1.1's chip and in the ECO's, one session a corner
+# Slack of the changed paths in the chip and in the ECO's, one session a corner
 .PHONY: eco1-changed-slack
 eco1-changed-slack: $(CHIP_BUILD)/6_final.odb $(ECO1)/6_final.odb flow/eco1/changed_slack.tcl
 	@rm -f $(ECO1)/reports/changed_slack.txt

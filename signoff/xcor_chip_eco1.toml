@@ -1,4 +1,4 @@
-# Correlator chip, ECO 1: constant row select on release 1.1's routed chip
+# Correlator chip, ECO 1: constant row select on the routed chip
 include = ["signoff/xcor_chip_eco1.limits.toml", "signoff/xcor_chip_settings.toml"]
 design = "designs/xcor_chip_eco1.json"
 
@@ -7,7 +7,7 @@ synth = "build/xcor_chip_eco1/1_synth.v"
 odb = "build/xcor_chip_eco1/6_final.odb"
 gds = "build/xcor_chip_eco1/6_final.gds"
 
-# Release 1.1's routed chip is the start. The new cells take free sites alone, so no release
+# The routed chip of release 1.1's RTL is the start. The new cells take free sites alone, so no release
 # cell moves. Fill is not compared, and the fill under the new cells is removed.
 [frozen]
 start = "build/xcor_chip/6_final.odb"

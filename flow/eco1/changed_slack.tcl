@@ -1,6 +1,6 @@
 # Chip ECO 1: slack of the changed paths at one corner
 # Worst func setup and hold slack at the D pins of the crossbar's row output registers,
-# of the ONE bit registers (none in release 1.1) and of read_data[6]'s register, from the
+# of the ONE bit registers (none in the chip before the ECO) and of read_data[6]'s register, from the
 # database's own SPEF, for the release's chip and the ECO's alike.
 
 source flow/chip/setup.tcl
