@@ -52,28 +52,37 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 # Build both levels, sign them off and run every own check
 # Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
 # it reads the tile's verdict and power from the tile's run folder, which a run empties first.
-# The ECO's build runs beside the chip's sign-off and the own checks of both levels, and the
-# ECO's own checks beside its sign-off, but for its IR sum, which reads that run's drop report.
-# Its step loop calls $(MAKE), so even make -n runs it, each step as a dry run that
-# overwrites that step's log and adds a line to the summary: read the recipe instead.
-signoff:
-	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SIGNOFF_OUT)/summary.txt
-	@step() { for name in "$$@"; do \
+# Once the chip is built, signoff-rest runs two lanes side by side: the chip's sign-off, then
+# the own checks of both levels, its IR sum and power breakdown; and the ECO's build, then its
+# sign-off beside its own checks, then its IR sum, which reads that run's drop report.
+# The steps call $(MAKE), so even make -n runs them, each step as a dry run that overwrites
+# that step's log and adds a line to the summary: read the recipe instead.
+SIGNOFF_STEP = step() { for name in "$$@"; do \
 		echo "signoff: $$name"; start=$$(date +%s); \
 		$(MAKE) --no-print-directory $$name $(SIGNOFF_SCRIPT_VARIABLES) > $(SIGNOFF_OUT)/$$name.log 2>&1; status=$$?; \
 		tail -n 2 $(SIGNOFF_OUT)/$$name.log | sed "s/^/  $$name: /"; \
 		printf "%-22s %-4s %6d s\n" $$name $$([ $$status -eq 0 ] && echo pass || echo FAIL) $$(( $$(date +%s) - start )) \
 			>> $(SIGNOFF_OUT)/summary.txt; \
-	done; }; \
-	step tile; \
-	step signoff-tile & step chip-gds; wait; \
-	{ step signoff-chip; step $(TILE_SCRIPTS) $(CHIP_SCRIPTS); } & step eco1-gds; wait; \
-	step signoff-eco1 & { step ir-sum power-breakdown signoff-eco1-layout-scripts; }; wait; \
-	step signoff-eco1-ir
-	@cat $(SIGNOFF_OUT)/summary.txt
-	@failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
+	done; }
+SIGNOFF_VERDICT = cat $(SIGNOFF_OUT)/summary.txt; \
+	failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
+
+.PHONY: signoff-rest
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SIGNOFF_OUT)/summary.txt
+	@$(SIGNOFF_STEP); step tile; step signoff-tile & step chip-gds; wait
+	@$(MAKE) --no-print-directory signoff-rest SIGNOFF_REST_VERDICT=
+	@$(SIGNOFF_VERDICT)
+
+SIGNOFF_REST_VERDICT ?= 1
+signoff-rest:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF_STEP); \
+	{ step signoff-chip $(TILE_SCRIPTS) $(CHIP_SCRIPTS) ir-sum power-breakdown; } & \
+	{ step eco1-gds; step signoff-eco1 & step signoff-eco1-layout-scripts; wait; step signoff-eco1-ir; }; wait
+	@$(if $(SIGNOFF_REST_VERDICT),$(SIGNOFF_VERDICT))
 
 # Own checks of chip ECO 1
 # The ECO's chip reads the release's tile, so the tile's views, run and reports stay those of
