@@ -728,8 +728,8 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    stage finds no fanout to mend in the crowded crossbar.
 #. It buffers each long link, as the Scan section below describes. The row
    mux sits near the row's next and active bits and the OR beside the row
-   output register, up to 1.4 mm away, so 30 of the 64 select nets take such
-   a chain (77 buffers).
+   output register, up to 1.4 mm away, so 31 of the 64 select nets take such
+   a chain (81 buffers).
 #. It sizes the cone logic to its loads. The resynthesized cone has
    single-drive cells, and its placement spreads them between the crossbar's
    rows and the register block: ``read_data[6]``'s path had nets of 250 to
@@ -739,7 +739,7 @@ script (``flow/eco1/edit.tcl``) then works on the routed database:
    load exceeds what its drive serves (30 fF for drive 1, 60 fF for drive 2,
    120 fF for drive 4) takes the next drive of its kind in the cell list, and
    a cell with no larger drive gets an ``sg13g2_buf_4`` beside it above
-   45 fF. The edit sizes up 71 cells (56 of them the pending registers'
+   45 fF. The edit sizes up 74 cells (56 of them the pending registers'
    write muxes) and adds 3 such buffers.
 
 Clock nets, reset nets and the scan enable are found the same way: by the
@@ -833,19 +833,16 @@ them.
 Verification
 ------------
 
-The ECO's targets follow from the edit. Cells added: the edit's cells (807)
+The ECO's targets follow from the edit. Cells added: the edit's cells (813)
 and up to 49 buffers and diodes from the repair and antenna stages, at most
-856. Cells removed: the 11 cells of ``read_data[6]``'s old next-state logic.
-Cells moved: none. Nets rerouted: the nets that the edit touches (1,104, new
+862. Cells removed: the 8 cells of ``read_data[6]``'s old next-state logic.
+Cells moved: none. Nets rerouted: the nets that the edit touches (1,090, new
 ones included), the release nets that the router must lay again beside them,
-and a few tens from the repair and antenna stages, at most 1,820. A new cell's
+and 58 from the repair and antenna stages, at most 1,790. A new cell's
 pins are reached by vias to Metal2, so a release net whose Metal2 wire passes
 over one of them is laid again although its pins did not change; after
-placement, ``flow/eco1/crossing.py`` counts 658 such nets
-(reports/3_place_crossing.txt). Counted so on build B of run eco1_3, it gave
-598 such nets and 1,780 in all, against the 1,793 rerouted nets that the
-sign-off command measured there; the first target, 1,240, had counted only the
-touched nets. Run eco1_4 measured 1,779.
+placement, ``flow/eco1/crossing.py`` counts 642 such nets
+(reports/3_place_crossing.txt).
 
 The ECO is judged by its own sign-off configuration,
 signoff/xcor_chip_eco1.toml, with the chip's limits unchanged. Its design file

@@ -12,33 +12,32 @@ gds = "build/xcor_chip_eco1/6_final.gds"
 [frozen]
 start = "build/xcor_chip/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_21061_", "_40117_", "_40118_", "_40119_", "_40120_", "_40121_", "_40122_", "_40123_", "_40124_",
-    "_40125_", "place11461"]
+except = ["_40119_", "_40120_", "_40121_", "_40122_", "_40123_", "_40124_", "_40125_", "place11449"]
 reason = "the old next-state logic of read_data[6], removed once the new cone drives the register"
 
 # The ECO's own targets, from the edit (specification, section Functional ECO 1)
-# The edit adds 807 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
-# copies, 15 fanout buffers on release trees, 20 buffers on its own nets over the fanout
-# limit, 33 scan link and 77 row select link buffers, 37 buffers of the new resets' own tree
+# The edit adds 813 cells: 193 flops, 269 cone cells, 64 row muxes and 64 ORs, 25 clock leaf
+# copies, 14 fanout buffers on release trees, 20 buffers on its own nets over the fanout
+# limit, 36 scan link and 81 row select link buffers, 37 buffers of the new resets' own tree
 # and 7 on its links, and 3 drive buffers in the read cone. The repair and antenna stages
 # may add up to 49 buffers and diodes.
 [[goal]]
 figure = "cells_added"
-max = 856
+max = 862
 
-# the 11 cells of read_data[6]'s old next-state logic
+# the 8 cells of read_data[6]'s old next-state logic
 [[goal]]
 figure = "cells_removed"
-max = 11
+max = 8
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The edit touches 1,104 nets, new ones included. The router also lays again a release net
+# The edit touches 1,090 nets, new ones included. The router also lays again a release net
 # whose Metal2 wire passes over a new cell's pin, since the pin is reached by a via to
-# Metal2: 658 such nets after placement (reports/3_place_crossing.txt, flow/eco1/crossing.py).
+# Metal2: 642 such nets after placement (reports/3_place_crossing.txt, flow/eco1/crossing.py).
 # The repair and antenna stages may add a few tens more.
 [[goal]]
 figure = "nets_rerouted"
-max = 1820
+max = 1790
