@@ -32,12 +32,13 @@ proc eco_start {} {
     global_route -start_incremental
 }
 
-# Buffer the timer's slew violators
+# Buffer the timer's slew and capacitance violators
 # repair_design judges a routed net by its own estimate (EST-0027), and it left a nand3_1
-# driving 578 um at 3.83 ns against a 2.51 ns limit. Pad pins and clock nets are skipped.
+# driving 578 um at 3.83 ns against a 2.51 ns limit, and a flop driving 335 fF against
+# 300. Pad pins and clock nets are skipped.
 proc buffer_slew_violators {buffer_cell} {
     sta::redirect_string_begin
-    report_check_types -max_slew -violators -no_line_splits
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits
     set text [sta::redirect_string_end]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

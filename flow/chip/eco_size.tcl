@@ -18,11 +18,13 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 eco_record
 
-# Size cells on paths short of setup
+# Buffer the limit violators that the first ECO's reroute left, and size cells on paths
+# short of setup
 # The first ECO times its new buffers by estimate until they are routed, and one of its
 # rounds left a delay-unit path 0.63 ns slower than routed, 0.052 ns short. Here cells are
 # only sized, on extracted wiring, so that every net keeps its route.
 eco_start
+buffer_slew_violators sg13g2_buf_4
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 eco_legalize
