@@ -52,7 +52,8 @@ SIGNOFF_SCRIPT_VARIABLES := CHIP_NETLIST=$(CHIP_FINAL).v CHIP_SPEF=$(CHIP_FINAL)
 # Build both levels, sign them off and run every own check
 # Each step runs even after a failed one. The chip's sign-off waits for the tile's, because
 # it reads the tile's verdict and power from the tile's run folder, which a run empties first.
-# Once the chip is built, signoff-rest runs two lanes side by side: the chip's sign-off, then
+# Once the chip is built, signoff-rest runs two lanes side by side (signoff-chip-lane and
+# signoff-eco1-lane): the chip's sign-off, then
 # the own checks of both levels, its IR sum and power breakdown; and the ECO's build, then its
 # sign-off beside its own checks, then its IR sum, which reads that run's drop report.
 # The steps call $(MAKE), so even make -n runs them, each step as a dry run that overwrites
@@ -68,7 +69,7 @@ SIGNOFF_VERDICT = cat $(SIGNOFF_OUT)/summary.txt; \
 	failed=$$(grep -c ' FAIL ' $(SIGNOFF_OUT)/summary.txt); \
 	if [ $$failed -gt 0 ]; then echo "signoff: $$failed steps failed"; exit 1; fi; echo "signoff: every step passed"
 
-.PHONY: signoff-rest
+.PHONY: signoff-rest signoff-chip-lane signoff-eco1-lane
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@rm -f $(SIGNOFF_OUT)/summary.txt
@@ -79,10 +80,16 @@ signoff:
 SIGNOFF_REST_VERDICT ?= 1
 signoff-rest:
 	@mkdir -p $(SIGNOFF_OUT)
-	@$(SIGNOFF_STEP); \
-	{ step signoff-chip $(TILE_SCRIPTS) $(CHIP_SCRIPTS) ir-sum power-breakdown; } & \
-	{ step eco1-gds; step signoff-eco1 & step signoff-eco1-layout-scripts; wait; step signoff-eco1-ir; }; wait
+	@$(MAKE) --no-print-directory signoff-chip-lane & $(MAKE) --no-print-directory signoff-eco1-lane; wait
 	@$(if $(SIGNOFF_REST_VERDICT),$(SIGNOFF_VERDICT))
+
+signoff-chip-lane:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF_STEP); step signoff-chip $(TILE_SCRIPTS) $(CHIP_SCRIPTS) ir-sum power-breakdown
+
+signoff-eco1-lane:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(SIGNOFF_STEP); step eco1-gds; step signoff-eco1 & step signoff-eco1-layout-scripts; wait; step signoff-eco1-ir
 
 # Own checks of chip ECO 1
 # The ECO's chip reads the release's tile, so the tile's views, run and reports stay those of
