@@ -33,15 +33,15 @@ xcor_chip_eco1,timed_endpoints,52472
 xcor_chip_eco1,wire_length_um,3.2434e+06
 xcor_tile,bench_cycles,7249
 xcor_tile,bench_samples_per_kcycle,750
-xcor_tile,cell_area_um2,443984
+xcor_tile,cell_area_um2,443826
 xcor_tile,core_area_um2,928419
 xcor_tile,die_area_um2,947017
 xcor_tile,excepted_endpoints,0
 xcor_tile,exceptions,2
-xcor_tile,hold_slack_ns,0.092964
+xcor_tile,hold_slack_ns,0.097043
 xcor_tile,period_ns,7.5
-xcor_tile,power_mw,28.1588
-xcor_tile,setup_slack_ns,0.16958
+xcor_tile,power_mw,28.1762
+xcor_tile,setup_slack_ns,0.093907
 xcor_tile,synth_cells,17327
 xcor_tile,timed_endpoints,25254
-xcor_tile,wire_length_um,1.12317e+06
+xcor_tile,wire_length_um,1.12379e+06
