@@ -48,6 +48,10 @@ eco1_1               chip   --         ECO route     +0.050     0      +0.027 (s
 eco1_2               chip   e86ec7c    ECO route     +0.048     0      +0.029 (s)    --        --     --
 eco1_3               chip   3172238    ECO sign-off  +0.044     0      +0.022        0         0      69.9 %
 eco1_4               chip   e31ee24    ECO sign-off  +0.035     0      +0.026        0         0      70.0 %
+signoff_6 tile       tile   4c2b740    sign-off      +0.094     0      +0.097        0         0      58.5 %
+signoff_6 chip       chip   00cd4e1    sign-off      +0.411     0      +0.034        0         --     68.7 %
+signoff_6 ECO        chip   03b700a    ECO route     +0.405     0      +0.032        --        --     69.8 %
+signoff_7 chip       chip   a2fa045    sign-off      +0.376     0      +0.034        0         0      68.7 %
 ===================  =====  =========  ============  =========  =====  ============  ========  =====  ========
 
 (*) with ideal clocks, before a clock tree.

@@ -2,19 +2,19 @@ name,figure,value
 xcor_chip,bench_active_from_ns,11735
 xcor_chip,bench_active_to_ns,196055
 xcor_chip,bench_samples_per_kcycle,750
-xcor_chip,cell_area_um2,1.02044e+06
+xcor_chip,cell_area_um2,1.01783e+06
 xcor_chip,core_area_um2,6.34767e+06
 xcor_chip,die_area_um2,1.03813e+07
-xcor_chip,excepted_endpoints,594
+xcor_chip,excepted_endpoints,582
 xcor_chip,exceptions,16
-xcor_chip,hold_slack_ns,0.031888
+xcor_chip,hold_slack_ns,0.033711
 xcor_chip,max_delays_ns,7.5
 xcor_chip,period_ns,7.5
-xcor_chip,power_mw,172.6
-xcor_chip,setup_slack_ns,0.072947
+xcor_chip,power_mw,172.777
+xcor_chip,setup_slack_ns,0.376165
 xcor_chip,synth_cells,29536
-xcor_chip,timed_endpoints,51314
-xcor_chip,wire_length_um,3.0453e+06
+xcor_chip,timed_endpoints,51308
+xcor_chip,wire_length_um,3.03281e+06
 xcor_chip_eco1,bench_active_from_ns,11735
 xcor_chip_eco1,bench_active_to_ns,196055
 xcor_chip_eco1,bench_samples_per_kcycle,750

@@ -1,5 +1,5 @@
 signoff_6: corner parasitics at both levels and the tile's Metal5 straps
-=======================================================================
+========================================================================
 
 Two parts of the flow were weaker than the requirements. Flat timing, fill
 timing, the tile's slow and fast Liberty and the tile's post-route hold
@@ -37,12 +37,12 @@ which read nominal parasitics. On the new tile's routed database, the views
 written the old way (extraction within the session) and the new way (the
 tile's SPEF at the corner's scale) differ most in the clock insertion:
 
-==================================  ============  ============
-Tile clock insertion (min / max)    old method    new views
-==================================  ============  ============
-slow view                           0.880 / 1.176  1.090 / 1.503
-fast view                           0.391 / 0.522  0.509 / 0.688
-==================================  ============  ============
+==================================  ==============  ==============
+Tile clock insertion (min / max)    old method      new views
+==================================  ==============  ==============
+slow view (ns)                      0.880 / 1.176   1.090 / 1.503
+fast view (ns)                      0.391 / 0.522   0.509 / 0.688
+==================================  ==============  ==============
 
 The difference is mostly the in-session extraction, whose clock latency was
 about 0.3 ns short of the SPEF's, and partly the corner scale. The chip's
@@ -84,21 +84,21 @@ ECO's targets and ``[frozen]`` exceptions of 03b700a, which the ECO's edit on
 this chip gave: 8 removed cells, ``place11449`` among them in place of
 release 1.1's ``place11461``).
 
-==============  ========  ===================================================
-Stage           Time      Result
-==============  ========  ===================================================
-tile 8_route    394 s     0 markers; global route 0 overflow, Metal5 16.9 %
-tile 8_hold     385 s     258 cells added or resized at both corners' scale
-tile 9_final    6 s       slow setup +0.072 ns, fast hold +0.097 ns (flow)
-chip 9_route    1,674 s   0 markers; func slow setup -0.105 ns (flow)
-chip 9_eco      779 s     10 slow wires and 1 slew net buffered; +0.411 ns
-chip 9_eco_shift 408 s    shift slow hold -0.062 to +0.037 ns
-chip 6_final    21 s      band 68.7 %; func +0.411 / +0.034 ns (flow)
-ECO 2_edit      62 s      813 cells added, 74 sized up, 8 removed
-ECO 4_route     810 s     0 markers; 1,090 nets freed
-ECO 7_antenna   448 s     40 violations, 59 diodes, 0 left
-ECO 6_final     22 s      band 69.8 %; func +0.405 / +0.032 ns (flow)
-==============  ========  ===================================================
+================  ========  =================================================
+Stage             Time      Result
+================  ========  =================================================
+tile 8_route      394 s     0 markers; global route 0 overflow, Metal5 16.9 %
+tile 8_hold       385 s     258 cells added or resized at both corners' scale
+tile 9_final      6 s       slow setup +0.072 ns, fast hold +0.097 ns (flow)
+chip 9_route      1,674 s   0 markers; func slow setup -0.105 ns (flow)
+chip 9_eco        779 s     10 slow wires and 1 slew net buffered; +0.411 ns
+chip 9_eco_shift  408 s     shift slow hold -0.062 to +0.037 ns
+chip 6_final      21 s      band 68.7 %; func +0.411 / +0.034 ns (flow)
+ECO 2_edit        62 s      813 cells added, 74 sized up, 8 removed
+ECO 4_route       810 s     0 markers; 1,090 nets freed
+ECO 7_antenna     448 s     40 violations, 59 diodes, 0 left
+ECO 6_final       22 s      band 69.8 %; func +0.405 / +0.032 ns (flow)
+================  ========  =================================================
 
 Sign-off
 --------

@@ -10,7 +10,7 @@ at 133 MHz. The chip (`xcor_chip`) holds the pad ring, the top logic with four
 256x16 SRAMs, and four instances of one hardened tile (`xcor_tile`, 16x8 cells
 and two 256x32 SRAMs each).
 
-<img src="runs/signoff_5_chip.png" width="360" alt="xcor_chip, release 1.1: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
+<img src="runs/signoff_7_chip.png" width="360" alt="xcor_chip, run signoff_7: pad ring and seal ring, the band with its four delay SRAMs at the west edge, and the four tiles to the east">
 
 The specification is in doc/plan.rst (floorplan and clocking) and
 doc/interface.rst (ports, registers and every ordering rule). The design review
@@ -26,7 +26,7 @@ gave `SIGNOFF PASS xcor_tile` (30 checks) and `SIGNOFF PASS xcor_chip`
 and self-test passing and all 24 hand-off views written. Every figure equals
 that of the recording run signoff_5 (runs/signoff_5.rst, commit ecb5338,
 whose flow, RTL and constraints 49dff0a keeps), which recorded
-runs/signoff.csv. In the specification's power windows the tile draws
+runs/signoff.csv at that commit. In the specification's power windows the tile draws
 28.16 mW and the chip 172.60 mW, against 50.60 and 266.78 mW for release 1.0
 (run power_1) and the goals of 38.0 and 215.0 mW. The tile keeps the outline
 and pins frozen at 437f965 (runs/rtl_freeze.rst); its RTL changed for the
@@ -35,8 +35,36 @@ from the top's synthesized cells, which the delay unit's gates added to; the
 signal pads stayed where they were.
 
 Release 1.0 is commit 3942fed (run release_1_0, runs/release_1_0.rst), and a
-checkout of 3942fed still builds it. The sources of release 1.1 are unchanged
-since 49dff0a, so `make tile chip-gds` on later commits still builds it.
+checkout of 3942fed still builds it. A checkout of 49dff0a builds release 1.1.
+
+### The current layout (not released)
+
+Later commits build release 1.1's RTL with a corrected flow, so their layout
+is not release 1.1's. The tile's power grid has Metal5 straps over every cell
+row beside its TopMetal1 straps, as the requirements ask (doc/plan.rst,
+section Power and routing), and every slow or fast session of the flow and of
+the own checks reads the extracted parasitics at the sign-off command's scale
+(1.12 at the slow corner, 0.88 at the fast one), the tile's slow and fast
+Liberty and its hold repair among them. In release 1.1 the tile's views were
+timed on nominal parasitics extracted within their own session, which put
+the tile's clock insertion 0.33 ns short at the slow corner (1.176 against
+1.503 ns on the same tile), and flat timing read nominal parasitics at both
+corners.
+
+Run signoff_6 (runs/signoff_6.rst) built the tile, the chip and ECO 1 on it
+from an empty build folder. The tile signed off, `SIGNOFF PASS xcor_tile`
+with 29 checks: setup +0.094 ns, hold +0.097 ns, 28.18 mW, and its
+`grid` check in tile-check finds Metal5 straps of both nets over every cell
+row. The chip's sign-off failed `electrical` on a delay-unit flop that drove
+335 fF against 300 fF and on a net at 2.546 ns of slew against 2.507 ns,
+which the chip's ECO steps had not buffered. They now buffer capacitance
+violators too, and run signoff_7 (runs/signoff_7.rst, commit a2fa045)
+rebuilt the chip from its first ECO step and ended `SIGNOFF PASS xcor_chip` with 30 checks (setup +0.376 ns, hold +0.034 ns, 172.78 mW), recorded in runs/signoff.csv. Timing with
+metal fill is not met: each tile alone under the chip's fill, which is not
+timing-aware over the tiles, misses setup by 0.155 ns at the slow corner on
+its reset path, now that fill timing reads the tile's SPEF at that corner's
+scale. ECO 1 is built on the mended chip but not signed off there.
+signoff/pending lists what is open.
 
 ### Release 1.2: ECO 1, constant row select (not released)
 
@@ -46,7 +74,7 @@ carries a constant 1, so each cell that takes it counts the ones of its other
 operand, which is each receiver's fraction of ones for offset correction
 (doc/interface.rst, Taps, lanes and results). A chip on which the bit is never
 written behaves as release 1.1, and release 1.1 reads the bit back as 0. The
-change is made as an ECO on release 1.1's routed chip (doc/plan.rst, section
+change is made as an ECO on the routed chip (doc/plan.rst, section
 Functional ECO 1): the RTL, model, testbench and case changes are patches in
 eco/ that `make eco1-sources` applies to a copy in build/xcor_chip_eco1/, and
 `make eco1-gds` runs the ECO's stages (resynthesis, netlist edit, placement on
@@ -55,71 +83,67 @@ final and GDS). Its sign-off configuration is signoff/xcor_chip_eco1.toml.
 
 The ECO's function passes its own configuration's design, bench, coverage and
 mutants (100 % lines, 98.88 % branches, mutants 26 of 30 and 16 of 20; run
-eco1_1). Run eco1_4 (runs/eco1_4.rst) built the ECO to GDS in 34 minutes from
-its edit: the edit buffers its own long links and nets over the fanout limit,
-gives the new flops' resets a buffer tree of their own from the reset tree's
-root, and sizes the new read cone to its loads; the route stage reached 0
-router markers, both repair stages changed nothing, and the antenna stage
-added 27 diodes. Its sign-off run (`make signoff-eco1 SIGNOFF_FLAGS=--record`)
-ended `SIGNOFF PASS xcor_chip_eco1` with 31 checks passed: setup +0.0354 ns,
-hold +0.0261 ns, DRC, LVS, antennas, IR drop, power 172.8 mW, the bench,
-gate-level simulation, equivalence, the frozen placement, mutants and the
-ECO's goals. Every own check passes on the ECO chip but chip-check's
-placement utilization window (70.0 % on the ECO's placement database, a
-routed chip, against 45..65 %; listed in signoff/pending). Release 1.2 is not
-made yet: it needs one `make signoff SIGNOFF_FLAGS=--record` from an empty
-build and a release run from a clean checkout, which have not been run.
+eco1_1). On release 1.1's chip, run eco1_4 (runs/eco1_4.rst) ended
+`SIGNOFF PASS xcor_chip_eco1` with 31 checks. On the current layout, run
+signoff_6 (runs/signoff_6.rst) built the ECO on signoff_6's chip in 31
+minutes: 813 cells added, 8 removed, 0 router markers after the route stage,
+no change from either repair stage, and 59 antenna diodes. Its sign-off run
+had passed 26 checks, `frozen` among them, and failed `electrical` on the
+release nets that it inherits from that chip, when it was stopped. Rebuilt
+on the mended chip of run signoff_7 (`make eco1-gds` at a2fa045), the ECO
+routes to 0 markers and takes 54 antenna diodes, and its flow timing reads
++0.378 ns setup and +0.020 ns hold; its sign-off run has not been made, so
+the figures below are signoff_6's flow and own-check figures.
 
-| ECO target | Value | Measured (run eco1_4) |
+| ECO target | Value | Measured (run signoff_6) |
 |---|---|---|
-| cells added | at most 856 (807 from the edit, up to 49 from repair and antennas) | 807 |
-| cells removed | at most 11 (the old next-state logic of `read_data[6]`) | 11 |
-| cells moved | 0 | 0 |
-| nets rerouted | at most 1,820 (1,104 touched by the edit, 658 release nets with Metal2 over a new pin, 58 for repair and antennas) | 1,779 |
+| cells added | at most 862 (813 from the edit, up to 49 from repair and antennas) | 813 from the edit (the sign-off command's figure was not reached) |
+| cells removed | at most 8 (the old next-state logic of `read_data[6]`) | 8 from the edit |
+| cells moved | 0 | 0 (`frozen` passed) |
+| nets rerouted | at most 1,790 (1,090 touched by the edit, 642 release nets with Metal2 over a new pin, 58 for repair and antennas) | not reached |
 | chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % |
-| setup and hold | not negative | +0.0354 ns setup, +0.0261 ns hold at sign-off |
-| timing with metal fill | not negative | +0.014 ns setup (func, slow), +0.029 ns hold (func and shift, fast); flat +0.081 ns setup |
-| changed paths, func | not negative | row outputs +1.212 ns setup (slow), +0.242 ns hold (fast); ONE bits +1.220 / +0.108 ns; read_data[6] +3.281 / +0.433 ns |
+| setup and hold | not negative | +0.405 ns setup, +0.032 ns hold in the flow; sign-off failed `electrical` |
+| timing with metal fill | not negative | chip +0.263 ns setup (func, slow); each tile alone -0.156 ns setup (u_tile3, slow) |
 
 The rerouted-net target counts, beside the touched nets, the release nets
 that the router must lay again because a Metal2 wire of theirs passes over a
-new cell's pin (`flow/eco1/crossing.py`, after placement). The first target,
-1,240, counted only the touched nets, and the sign-off run of eco1_3 measured
-1,793; counted so on that build, the new rule gives 1,780.
+new cell's pin (`flow/eco1/crossing.py`, after placement).
 
-signoff/pending lists what is open for the ECO: chip-check's utilization
-window, which is a placement target and reads 70.0 % on the ECO's database,
-a routed chip.
+signoff/pending lists what is open for the ECO: its sign-off on the mended
+chip, timing with metal fill, and chip-check's utilization window, which is
+a placement target and reads 69.8 % on the ECO's database, a routed chip.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | release_1_1 | 49dff0a |
-| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.170 ns; chip +0.073 ns at sign-off; flat +0.134 ns (`make flat-timing`) | release_1_1 | 49dff0a |
-| hold, slow and fast | not negative | tile +0.093 ns; chip +0.032 ns at sign-off; flat +0.016 ns worst and +0.043 ns into the tiles at the fast corner (`make flat-timing`) | release_1_1 | 49dff0a |
-| power, func, typical corner, the workload's window | tile at most 38.0 mW, chip at most 215.0 mW | tile 28.16 mW, chip 172.60 mW (release 1.0: 50.60 and 266.78 mW in the same windows, run power_1) | release_1_1 | 49dff0a |
-| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | release_1_1 | 49dff0a |
-| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers, the gates' enables followed to their flops (`make latency-check`) | release_1_1 | 49dff0a |
-| cells as placed | about 84,000 (corrected in the plan's size table) | 119,081 placed: 4 x 20,495 in the tiles (17,543 synthesized with 672 clock gates, 2 scan, 2,950 repair buffers) and 37,101 in the top (30,060 synthesized, 10 scan, 6,700 repair buffers, 331 pad-ring cells); 130,325 routed, adding the clock trees (4 x 483 + 2,816), hold buffers (4 x 494 + 3,269), more repair buffers (4 x 20 + 70) and antenna diodes (4 x 90 + 741); SRAMs, tiles and filler not counted (`make cell-makeup`) | release_1_1 | 49dff0a |
-| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | release_1_1 | 49dff0a |
-| tile utilization | 56 % | 56.0 % placed, 58.5 % routed with the clock gates (56.1 % routed in release 1.0) | release_1_1 | 49dff0a |
-| band utilization | about 60 % | 60.7 % placed, 68.9 % routed | release_1_1 | 49dff0a |
-| channels between tiles | at most 30 um | 30 um | release_1_1 | 49dff0a |
-| die | square | 3,222 um square (3,220 um in release 1.0; the band is sized from the top's synthesized cells) | release_1_1 | 49dff0a |
-| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | release_1_1 | 49dff0a |
-| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.702 mV VDD, 0.656 mV VSS); chip 0.66 % VDD (7.885 mV) fed at its supply pads, set by the tiles' 113 mW; both levels add 0.716 % VDD and 0.476 % VSS (`make ir-sum`) | release_1_1 | 49dff0a |
-| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells | release_1_1 | 49dff0a |
-| benches | pass at both levels | tile 9 runs, chip 12 runs (17 items), also on both final netlists (18 gate-level items at the tile, 24 at the chip) | release_1_1 | 49dff0a |
-| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 98.85 % (the hold branch of the slots' gated claim register is never taken, since its gate opens only at a grant or a clear) | release_1_1 | 49dff0a |
-| mutants | 85 % of 30, 70 % of 20 | tile 26 of 30 and 20 of 20; chip 26 of 30 and 16 of 20 (release 1.0: tile 29 and 20, chip 26 and 17) | release_1_1 | 49dff0a |
-| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly through every gate on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | release_1_1 | 49dff0a |
-| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,876 signal and clock nets of the routed chip: 418,433 segments and 356,457 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 450,471 global-route guides, none above TopMetal1 (`make chip-check`) | release_1_1 | 49dff0a |
-| timing with metal fill | not negative | with the timing-aware fill of the signed-off GDS, tied to ground: chip +0.052 ns setup and +0.031 ns hold, flat +0.114 ns setup and +0.014 ns hold, each tile alone at least +0.019 ns setup (u_tile0) (`make fill-timing`) | release_1_1 | 49dff0a |
+| core clock | 133 MHz (7.5 ns) | met at sign-off at both levels | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| setup slack, worst mode and corner, 5 % OCV | not negative | tile +0.094 ns; chip +0.376 ns at sign-off; flat +0.376 ns (`make flat-timing`, both levels' parasitics at the slow corner's scale) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| hold, slow and fast | not negative | tile +0.097 ns; chip +0.034 ns at sign-off; flat +0.034 ns worst and +0.153 ns into the tiles at the fast corner (`make flat-timing`) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| power, func, typical corner, the workload's window | tile at most 38.0 mW, chip at most 215.0 mW | tile 28.18 mW, chip 172.78 mW (release 1.0: 50.60 and 266.78 mW in the same windows, run power_1) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| throughput | 750 samples per receiver per 1,000 core cycles (at least 749) | 750 (chip bench `workload`) | signoff_7 | a2fa045 |
+| R to C latency | 5 cycles, equal for every receiver and tap | 5 for all 64 R bits into 10,240 count registers, the gates' enables followed to their flops (`make latency-check`) | signoff_7 | a2fa045 |
+| cells as placed | about 84,000 (corrected in the plan's size table) | 119,064 placed: 4 x 20,495 in the tiles and 37,084 in the top; 129,962 routed: 4 x 21,558 and 43,730; SRAMs, tiles and filler not counted (`make cell-makeup`) | signoff_7 | a2fa045 |
+| SRAMs | 12 | 12: eight 256x32 in the tiles, four two-port 256x16 in the band | signoff_7 | a2fa045 |
+| tile utilization | 56 % | 56.0 % placed, 58.5 % routed | signoff_6 | 4c2b740 |
+| band utilization | about 60 % | 60.7 % placed, 68.7 % routed | signoff_7 | a2fa045 |
+| channels between tiles | at most 30 um | 30 um | signoff_7 | a2fa045 |
+| die | square | 3,222 um square | signoff_7 | a2fa045 |
+| removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_7 | a2fa045 |
+| static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.700 mV VDD, 0.656 mV VSS) on the grid with Metal5 straps; chip 0.71 % VDD (8.52 mV) and 0.52 % VSS (6.24 mV) fed at its supply pads; both levels add 0.717 % VDD (8.608 mV) and 0.477 % VSS (5.729 mV) (`make ir-sum`) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| benches | pass at both levels | tile 9 runs, chip 12 runs (17 items), also on both final netlists (18 gate-level items at the tile, 24 at the chip) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 98.85 % | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| mutants | 85 % of 30, 70 % of 20 | tile 26 of 30 and 20 of 20; chip 26 of 30 and 16 of 20 | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly through every gate on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| power grid | partitions: grid on Metal5 and TopMetal1 | tile: Metal1 rails, Metal5 straps (1.6 um, each net every 37.8 um) and TopMetal1 straps; every cell row under a Metal5 strap of each net (`make tile-check`, target `grid`) | signoff_6 | 4c2b740 |
+| routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,607 signal and clock nets of the routed chip: 419,233 segments and 356,999 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 450,290 global-route guides, none above TopMetal1 (`make chip-check`) | signoff_7 | a2fa045 |
+| timing with metal fill | not negative | **not met**: each tile alone under the chip's fill, tied to ground, -0.155 ns setup at the slow corner (u_tile0 and u_tile3; +0.072 ns without fill); the chip with its timing-aware fill +0.242 ns setup and +0.035 ns hold (`make fill-timing`; signoff/pending) | signoff_7 | a2fa045 |
 
-Open: the chip has 119,081 cells as placed, against the estimate of about
-84,000. The plan's size table gives the reasons.
+Open: timing with metal fill over the tiles (above), and ECO 1's sign-off on
+the mended chip. The chip has 119,064 cells as placed, against the estimate
+of about 84,000; the plan's size table gives the reasons.
 
 Known limitations, each with the run that measured it:
 
@@ -130,20 +154,19 @@ Known limitations, each with the run that measured it:
 - The kit's extra DRC rules were left out at the chip, as at a release of over
   10,000 cells (release_1_1).
 - The metal fill is not in the sign-off command's parasitics. With the
-  timing-aware fill tied to ground, the least setup slack is +0.052 ns and the
-  least hold slack +0.031 ns at the chip, and +0.014 ns of hold in flat
-  timing. Each tile alone keeps only +0.019 ns of setup under the fill over it,
-  which is not timing-aware. The kit's TopMetal1 fill is not timing-aware
-  either, and the Activ and GatPoly fill is not extracted (release_1_1,
-  `make fill-timing`).
-- The tile's worst setup path runs from `rst_n` to a sweep register's clock
-  gate, +0.170 ns at sign-off, and its clock-pin slew at the typical corner is
-  145 ps against the limit of 150 ps (release_1_1).
-- The chip's static VDD drop is 7.9 mV, set by the tiles' 113 mW drawn at
-  their pin centres. Only the east and west pads are tied to the core ring
-  (ir_1, release_1_1).
-- The thinnest hold margin is +0.032 ns at sign-off and +0.016 ns in flat
-  timing (fast corner, both modes) (release_1_1).
+  timing-aware fill tied to ground, the chip keeps +0.242 ns of setup and
+  +0.035 ns of hold. Each tile alone misses setup by 0.155 ns under the fill
+  over it, which is not timing-aware (see Open). The kit's TopMetal1 fill is
+  not timing-aware either, and the Activ and GatPoly fill is not extracted
+  (signoff_7, `make fill-timing`).
+- The tile's worst setup path runs from `rst_n` through its reset buffers to a
+  sweep register's clock gate, +0.094 ns at sign-off, and its clock-pin slew
+  at the typical corner is 138.9 ps against the limit of 150 ps (signoff_6).
+- The chip's static VDD drop is 8.5 mV, set by the tiles drawn at their pin
+  centres. Only the east and west pads are tied to the core ring (ir_1,
+  signoff_7).
+- The thinnest hold margin is +0.034 ns at sign-off and in flat timing (fast
+  corner, both modes), and +0.153 ns into the tiles (signoff_7).
 - The hold of `spi_cs_n` through the SPI flops that it clears is measured, not
   repaired: +0.361 ns at the fast corner. Hold repair with the preset and clear
   arcs enabled stalls, because the reset nets then become data paths that miss
@@ -212,24 +235,24 @@ The chip testbench's twelve runs take about 198 s together in release 1.1 and
 |---|---|
 | `make tile` | tile to GDS, with its LEF and slow, typical and fast Liberty (one session a corner) |
 | `make chip-place`, `chip-cts` and later chip stages | chip through each stage |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and every own check with its self-test; `build/signoff/summary.txt` lists each step |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and every own check with its self-test, then ECO 1's build, sign-off and own checks beside the chip's (`make signoff-rest`, whose two lanes are `signoff-chip-lane` and `signoff-eco1-lane`); `build/signoff/summary.txt` lists each step |
 | `make handoff` | from the build as it stands: GDS, LEF, Liberty (tile slow, typical, fast; chip slow, fast), netlists, parasitics, SDC by mode, cell lists, pad order and removed-cell counts in `build/handoff`; fails on a missing or empty view (`handoff-selftest`) |
 | `make cell-makeup` | each level's cells as placed and as routed, by the step that added them |
 | `make power-breakdown` | each level's sign-off power by group (clock network, registers, combinational, SRAM, pads) and by unit |
 | `make scan-shift-tile`, `scan-shift-chip` | shift simulation through every chain |
 | `make fourstate-tile`, `fourstate-chip` | four-state simulation (Icarus): no output or tile control pin unknown after reset |
-| `make flat-timing` | chip and tile netlists with their parasitics in one session per corner and mode |
+| `make flat-timing` | chip and tile netlists with both levels' parasitics at the session's corner scale (1.12 slow, 0.88 fast, as the sign-off command scales them), one session per corner and mode |
 | `make clear-arcs` | hold from `spi_cs_n` through the cleared SPI state, with preset and clear arcs enabled |
 | `make scan-links` | shift hold at every scan link between clocks, with 1 ns between the clock pins |
 | `make latency-check` | R to C at exactly five register stages for every receiver and tap |
 | `make ir-sum` | each rail's worst drop over the tile and the chip, against 3 % |
 | `make removed-check` | 0 removed cells at every stage of both levels |
-| `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers, and at the chip the global-route guides and every routed signal wire |
+| `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers, at the tile the Metal5 straps of the grid over every cell row, and at the chip the global-route guides and every routed signal wire |
 | `make images` | layout pictures from the GDS of each level |
 | `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
-| `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from release 1.1's routed chip to GDS |
+| `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from the routed chip to GDS |
 | `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip (`make signoff` runs them side by side as `signoff-eco1-layout-scripts`, all but the IR sum, and then `signoff-eco1-ir`, which reads the sign-off run's drop report) |
-| `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in release 1.1's chip and ECO 1's, one session a corner |
+| `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in the chip and ECO 1's, one session a corner |
 
 The ECO's routing rounds take `ECO1_DRT_ITERATIONS` (the router's last iteration in a round, 30), `ECO1_ROUTE_ROUNDS` (mending rounds, 3) and `ECO1_CELL_GAP` (free sites kept on each side of a new cell, 1) and `ECO1_ROUTE_SCOPE` (`all`, the default: the router lays every net again from its guides, as the chip's own ECO step does; `changed`: each detailed route lays only the nets without wires and holds every other net's wires, which stalled at about 1,200 markers in run eco1_3) from the environment, for probes of the router; the build uses the defaults.
 | `make antenna-strict` | the kit's antenna deck without credit for a diode that joins only on a higher metal, on the chip's GDS, with a 10 % margin over each rule's limit |
