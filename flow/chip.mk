@@ -183,6 +183,10 @@ $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.v $(CH
 # The kit's Metal1 to Metal5 fill left Metal2 under the density rules, so those metals get
 # an own fill, which keeps clear of the clock network and of nets under 1 ns of setup
 # slack. Grounded fill took up to 0.78 ns from a mode's worst path (fill_timing_1).
+# The fill over the tiles keeps clear of the tile's clock network and of its nets under
+# 1 ns against the tile's own constraints, at the slow corner: without that, it took
+# 0.227 ns from the tile's worst path (run signoff_7), and 0.078 ns with the plain halo
+# (run fill_timing_3); metal_fill.py gives nets under 0.25 ns a wider one.
 CHIP_TILE_GDS ?= $(CHIP_TILE_VIEWS)/9_final.gds
 CHIP_KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 CHIP_KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
@@ -194,17 +198,22 @@ CHIP_GDS_CELLS = $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg
 	$(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(CHIP_SRAM_VIEWS)/gds/$(CHIP_SRAM).gds $(CHIP_TILE_GDS)
 CHIP_GDS_STEM = $(CHIP_BUILD)/6_final_gds
 CHIP_KEEPOUT_SLACK_NS ?= 1.0
+CHIP_KEEPOUT_SCRIPTS = flow/chip/fill_keepout.tcl flow/tile/fill_keepout.tcl flow/common/fill_keepout.tcl $(TILE_SDC)
 CHIP_KEEPOUT = $(CHIP_ENV) IN_DB=$(CHIP_BUILD)/6_final.odb THRESHOLD=$(CHIP_KEEPOUT_SLACK_NS) $(CHIP_OPENROAD)
 CHIP_KEEPOUT_FILES = $(CHIP_BUILD)/reports/6_gds_keepout_func.txt $(CHIP_BUILD)/reports/6_gds_keepout_shift.txt
+CHIP_TILE_KEEPOUT = $(CHIP_BUILD)/reports/6_gds_keepout_xcor_tile.txt
+CHIP_TILE_KEEPOUT_RUN = $(TILE_ENV) REPORTS=$(CHIP_BUILD)/reports IN_DB=$(CHIP_TILE_VIEWS)/9_final.odb CORNERS=slow \
+	THRESHOLD=$(CHIP_KEEPOUT_SLACK_NS) OUT=$(CHIP_TILE_KEEPOUT) $(CHIP_OPENROAD)
 
 $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.odb $(CHIP_BUILD)/6_final.spef \
-		flow/common/stream_gds.py flow/chip/activ_fill.py flow/chip/metal_fill.py flow/chip/fill_keepout.tcl \
-		$(CHIP_SHIFT_SDC) $(CHIP_DEPENDS) $(CHIP_TILE_GDS)
+		flow/common/stream_gds.py flow/chip/activ_fill.py flow/chip/metal_fill.py $(CHIP_KEEPOUT_SCRIPTS) \
+		$(CHIP_SHIFT_SDC) $(CHIP_DEPENDS) $(CHIP_TILE_GDS) $(CHIP_TILE_VIEWS)/9_final.odb $(CHIP_TILE_VIEWS)/9_final.spef
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/reports $(CHIP_BUILD)/klayout
 	@echo "chip: 6_gds"
 	@start=$$(date +%s); { \
 		MODE=func OUT=$(word 1,$(CHIP_KEEPOUT_FILES)) $(CHIP_KEEPOUT) flow/chip/fill_keepout.tcl && \
 		MODE=shift OUT=$(word 2,$(CHIP_KEEPOUT_FILES)) $(CHIP_KEEPOUT) flow/chip/fill_keepout.tcl && \
+		$(CHIP_TILE_KEEPOUT_RUN) flow/tile/fill_keepout.tcl && \
 		klayout -b -r flow/common/stream_gds.py -rd design=xcor_chip -rd in_def=$(CHIP_BUILD)/6_final.def \
 			-rd tech=$(CHIP_PLATFORM)/sg13g2.lyt -rd map=$(CHIP_PLATFORM)/sg13g2.map \
 			-rd lefs="$(CHIP_GDS_LEFS)" -rd gds="$(CHIP_GDS_CELLS)" -rd out=$(CHIP_GDS_STEM)_streamed.gds && \
@@ -216,7 +225,7 @@ $(CHIP_BUILD)/6_final.gds: $(CHIP_BUILD)/6_final.def $(CHIP_BUILD)/6_final.odb $
 			-rd no_activ -rd no_metal $(CHIP_GDS_STEM)_sealed.gds && \
 		klayout -b -r flow/chip/metal_fill.py -rd source=$(CHIP_GDS_STEM)_topmetal.gds \
 			-rd out=$(CHIP_GDS_STEM)_metal.gds -rd top=xcor_chip -rd threads=$(CHIP_THREADS) \
-			-rd keepout="$(CHIP_KEEPOUT_FILES)" && \
+			-rd keepout="$(CHIP_KEEPOUT_FILES)" -rd macro_keepout=xcor_tile=$(CHIP_TILE_KEEPOUT) && \
 		klayout -b -r flow/chip/activ_fill.py -rd step=proxy -rd source=$(CHIP_GDS_STEM)_sealed.gds \
 			-rd out=$(CHIP_GDS_STEM)_proxy.gds && \
 		$(CHIP_KIT_KLAYOUT) -r $(CHIP_KIT_SCRIPTS)/filler.py -rd output_file=$(CHIP_GDS_STEM)_proxy_filled.gds \
@@ -244,7 +253,7 @@ chip-gds-selftest: flow/chip/activ_fill.py tests/cases/chip_gds/no_seal_ring.gds
 # The metal fill must stop on a layout without a seal ring or with another top cell,
 # and its fill of a small die must pass the kit's filler rules
 chip-metal-fill-selftest: flow/chip/metal_fill.py tests/cases/metal_fill/no_seal_ring.gds \
-		tests/cases/metal_fill/wrong_top.gds tests/cases/metal_fill/small_die.gds
+		tests/cases/metal_fill/wrong_top.gds tests/cases/metal_fill/small_die.gds tests/cases/metal_fill/tile_keepout.txt
 	@mkdir -p $(CHIP_BUILD)/selftest_metal_fill
 	@for case in no_seal_ring:'ERROR: no seal ring' wrong_top:'ERROR: expected the single top cell'; do \
 		name=$${case%%:*}; expect=$${case#*:}; \
@@ -256,6 +265,14 @@ chip-metal-fill-selftest: flow/chip/metal_fill.py tests/cases/metal_fill/no_seal
 			{ echo "chip-metal-fill-selftest: $$name failed for another reason"; \
 			  tail -n 3 $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_$$name.log; exit 1; }; \
 	done
+	@echo "chip-metal-fill-selftest: metal fill on small_die with a keep-out on a tile that it does not hold"
+	@if klayout -b -r flow/chip/metal_fill.py -rd source=tests/cases/metal_fill/small_die.gds \
+			-rd macro_keepout=xcor_tile=tests/cases/metal_fill/tile_keepout.txt \
+			-rd out=$(CHIP_BUILD)/selftest_metal_fill/selftest_no_tile.gds -rd threads=1 > $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_no_tile.log 2>&1; then \
+		echo "chip-metal-fill-selftest: the fill passed a keep-out on a missing tile"; exit 1; fi
+	@grep -q "ERROR: no instance of xcor_tile" $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_no_tile.log || \
+		{ echo "chip-metal-fill-selftest: the keep-out on a missing tile failed for another reason"; \
+		  tail -n 3 $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_no_tile.log; exit 1; }
 	@echo "chip-metal-fill-selftest: metal fill on small_die"
 	@klayout -b -r flow/chip/metal_fill.py -rd source=tests/cases/metal_fill/small_die.gds \
 		-rd out=$(CHIP_BUILD)/selftest_metal_fill/selftest_small_die.gds -rd threads=1 > $(CHIP_BUILD)/selftest_metal_fill/selftest_metal_fill_small_die.log 2>&1 || \
@@ -267,7 +284,7 @@ chip-metal-fill-selftest: flow/chip/metal_fill.py tests/cases/metal_fill/no_seal
 		{ echo "chip-metal-fill-selftest: the kit's deck stopped on small_die"; exit 1; }
 	@markers=$$(grep -c '<item>' $(CHIP_BUILD)/selftest_metal_fill/selftest_small_die.lyrdb); \
 		if [ "$$markers" != 0 ]; then echo "chip-metal-fill-selftest: $$markers filler rule markers on small_die"; exit 1; fi
-	@echo "chip-metal-fill-selftest: the fill stopped on both bad layouts and the small die is clean"
+	@echo "chip-metal-fill-selftest: the fill stopped on both bad layouts and the missing tile, and the small die is clean"
 
 # Constraints and taps on the placed database, before the clock tree
 # Sign-off reads the tile at every corner, so all three views are made first.

@@ -155,7 +155,8 @@ $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.spef &
 # The old GDS goes first: the inner make takes the final views as old, so it would keep a
 # GDS that is older than they are.
 $(ECO1)/6_final.gds: $(ECO1)/6_final.odb $(ECO1)/6_final.def $(ECO1)/6_final.spef flow/common/stream_gds.py \
-		flow/chip/activ_fill.py flow/chip/metal_fill.py flow/chip/fill_keepout.tcl $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS)
+		flow/chip/activ_fill.py flow/chip/metal_fill.py $(CHIP_KEEPOUT_SCRIPTS) $(CHIP_SHIFT_SDC) $(CHIP_DEPENDS) \
+		$(CHIP_TILE_VIEWS)/9_final.odb $(CHIP_TILE_VIEWS)/9_final.spef
 	rm -f $@
 	$(MAKE) --no-print-directory CHIP_BUILD=$(ECO1) -o $(ECO1)/6_final.odb -o $(ECO1)/6_final.def -o $(ECO1)/6_final.spef \
 		$(ECO1)/dont_use.txt $(ECO1)/6_final.gds

@@ -153,7 +153,7 @@ try:
                     for (name, _, _), value in list(zip(picked, values))[1:]:
                         if value < 0:
                             negative.append(f"flat {name} {mode} {corner} {check} {value:.3f} ns")
-        lines += ["Flat, chip and tile netlists with their SPEF at unit capacitance scale", ""] + table(result) + [""]
+        lines += ["Flat, chip and tile netlists with their SPEF, capacitance scaled by 1.12 at slow and 0.88 at fast", ""] + table(result) + [""]
 
     # Capacitance added by the fill
     if arguments.spef:

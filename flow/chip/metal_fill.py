@@ -35,6 +35,13 @@ BORDER_UM = 2.0
 # the dielectric between two metals, so that the plate and most of the fringe stay clear.
 KEEPOUT_SAME_UM = 1.0
 KEEPOUT_ADJACENT_UM = 0.5
+
+# The wires of nets under a quarter of a nanosecond keep a wider halo: twice as far on their
+# own layer and the metals above and below, and half a micron on the metals two away. The
+# plain halo still took 0.078 ns from the tile's worst path (0.072 ns of slack) in run
+# fill_timing_3, spread over every metal with fill.
+WIDE_SLACK_NS = 0.25
+WIDE_UM = (2.0, 1.0, 0.5)
 STACK = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
 
 
@@ -55,9 +62,14 @@ def write(layout, path):
     layout.write(path, options)
 
 
-def read_keepout(paths, units):
-    boxes = {name: pya.Region() for name in STACK}
+def empty_boxes():
+    return {kind: {name: pya.Region() for name in STACK} for kind in ("plain", "wide")}
+
+
+def read_boxes(paths, units):
+    boxes = empty_boxes()
     nets = set()
+    kind = "plain"
     for path in paths:
         try:
             handle = open(path)
@@ -70,24 +82,54 @@ def read_keepout(paths, units):
                     continue
                 if fields[0] == "net" and len(fields) == 3:
                     nets.add(fields[1])
+                    try:
+                        kind = "wide" if float(fields[2]) < WIDE_SLACK_NS else "plain"
+                    except ValueError:
+                        if fields[2] != "clock":
+                            fail(f"{path} line {number}: expected a slack or clock, found '{fields[2]}'")
+                        kind = "plain"
                     continue
                 try:
                     left, bottom, right, top = (units(float(value)) for value in fields[1:])
                 except ValueError:
                     left = None
-                if len(fields) != 5 or fields[0] not in boxes or left is None or left >= right or bottom >= top:
+                if len(fields) != 5 or fields[0] not in STACK or left is None or left >= right or bottom >= top:
                     fail(f"{path} line {number}: expected net NAME SLACK or LAYER XMIN YMIN XMAX YMAX, found '{line.strip()}'")
-                boxes[fields[0]].insert(pya.Box(left, bottom, right, top))
-    rectangles = sum(region.count() for region in boxes.values())
-    print(f"metal_fill: keep-out of {len(nets)} nets, {rectangles} wire rectangles from {' '.join(paths)}")
+                boxes[kind][fields[0]].insert(pya.Box(left, bottom, right, top))
+    counts = {kind: sum(region.count() for region in layers.values()) for kind, layers in boxes.items()}
+    print(f"metal_fill: keep-out of {len(nets)} nets, {counts['plain']} wire rectangles and {counts['wide']} "
+          f"under {WIDE_SLACK_NS} ns from {' '.join(paths)}")
+    return boxes
+
+
+def read_keepout(paths, macro_paths, top, units):
+    boxes = read_boxes(paths, units) if paths else empty_boxes()
+
+    # A macro's keep-out is in the macro's coordinates: place a copy on each of its instances.
+    for entry in macro_paths:
+        cell_name, _, path = entry.partition("=")
+        if not cell_name or not path:
+            fail(f"expected CELL=FILE in macro_keepout, found '{entry}'")
+        placed = [instance for instance in top.each_inst() if instance.cell.name == cell_name]
+        if not placed:
+            fail(f"no instance of {cell_name} in {top.name} for the keep-out file {path}")
+        macro_boxes = read_boxes([path], units)
+        for instance in placed:
+            for kind, layers in macro_boxes.items():
+                for name, region in layers.items():
+                    boxes[kind][name] += region.transformed(instance.cplx_trans)
+        print(f"metal_fill: keep-out of {cell_name} placed on {len(placed)} instances")
 
     # grow each layer's wiring by its own halo and the halo of its neighbours
+    halos = {"plain": (KEEPOUT_SAME_UM, KEEPOUT_ADJACENT_UM), "wide": WIDE_UM}
     keepout = {}
     for level, name in enumerate(STACK[:-1]):
-        region = boxes[name].sized(units(KEEPOUT_SAME_UM))
-        for neighbour in STACK[max(level - 1, 0):level + 2]:
-            if neighbour != name:
-                region += boxes[neighbour].sized(units(KEEPOUT_ADJACENT_UM))
+        region = pya.Region()
+        for kind, halo in halos.items():
+            for other, wiring in boxes[kind].items():
+                distance = abs(STACK.index(other) - level)
+                if distance < len(halo) and not wiring.is_empty():
+                    region += wiring.sized(units(halo[distance]))
         keepout[name] = region.merged()
     return keepout
 
@@ -185,7 +227,7 @@ def summary(name, stats, units, die, target):
     return (metal + fill) / area, min(ratios), max(ratios)
 
 
-def fill_metals(source, target_path, top_name, target, threads, keepout_paths):
+def fill_metals(source, target_path, top_name, target, threads, keepout_paths, macro_keepout_paths):
     started = time.time()
     if not source or not target_path:
         fail("give the layout as -rd source=GDS and the result as -rd out=GDS")
@@ -241,7 +283,7 @@ def fill_metals(source, target_path, top_name, target, threads, keepout_paths):
     no_filler_index = layout.find_layer(*NO_METAL_FILLER)
 
     # keep out of the halos around critical wiring
-    keepout = read_keepout(keepout_paths, units) if keepout_paths else {}
+    keepout = read_keepout(keepout_paths, macro_keepout_paths, top, units) if keepout_paths or macro_keepout_paths else {}
     for name, region in keepout.items():
         inputs[f"{name}_keepout"] = region
         processor.input(f"{name}_keepout", region)
@@ -303,4 +345,5 @@ fill_metals(
     float(option("target", "45")) / 100.0,
     int(option("threads", "4")),
     option("keepout", "").split(),
+    option("macro_keepout", "").split(),
 )
