@@ -511,15 +511,23 @@ sign-off command time the chip without it. The tiles carry no fill of their
 own, and the chip's fill covers them too. The Metal1 to Metal5 fill keeps 1 um
 clear of the wires of the clock network and of every net with less than 1 ns of
 setup slack at the slow corner in either mode, and 0.5 um beyond them on the
-metal above and below. ``make fill-timing`` reads the fill back from the final
-GDS, ties it to VSS, which gives each wire the most capacitance that the fill
-can add, extracts the chip and each tile with it, and times both modes at both
-corners, each tile alone and the flat chip. It fails on any negative slack.
-With fill that ignored timing, func setup at the slow corner fell from +0.249
-to -0.281 ns (run fill_timing_1). With the keep-out it is +0.077 ns, and the
-least hold is +0.030 ns at the chip and +0.011 ns flat (runs fill_timing_2
-and release_1_0). The Activ and GatPoly fill is not in the extraction rules
-and is left out.
+metal above and below. Over the tiles it keeps the same clearance from the
+tile's clock network and from the tile's nets under 1 ns against the tile's
+own constraints, the tile timed alone at the slow corner; the chip's fill step
+places that keep-out on each of the four instances. Nets under 0.25 ns keep a
+wider halo: 2 um on their own layer, 1 um on the metals above and below and
+0.5 um on the metals two away. ``make fill-timing`` reads the fill back from
+the final GDS, ties it to VSS, which gives each wire the most capacitance that
+the fill can add, extracts the chip and each tile with it, and times both
+modes at both corners, each tile alone and the flat chip. It fails on any
+negative slack. With fill that ignored timing, func setup at the slow corner
+fell from +0.249 to -0.281 ns (run fill_timing_1), and with the keep-out of
+the chip's nets it was +0.077 ns (fill_timing_2). Over the tiles, fill that
+ignored the tile's timing took each tile alone from +0.072 to -0.155 ns
+(signoff_7), the tile's keep-out with the plain halo left -0.006 ns
+(fill_timing_3), and the wider halo +0.028 ns (fill_timing_4). The kit's
+TopMetal1 fill is not timing-aware, and the Activ and GatPoly fill is not in
+the extraction rules and is left out.
 
 The chip's drop is set by the tiles. Sign-off draws each tile's power (50.55
 mW in its own run) at the centres of the tile's 47 TopMetal1 supply pins, and

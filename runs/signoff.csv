@@ -18,19 +18,19 @@ xcor_chip,wire_length_um,3.03281e+06
 xcor_chip_eco1,bench_active_from_ns,11735
 xcor_chip_eco1,bench_active_to_ns,196055
 xcor_chip_eco1,bench_samples_per_kcycle,750
-xcor_chip_eco1,cell_area_um2,1.04059e+06
+xcor_chip_eco1,cell_area_um2,1.03821e+06
 xcor_chip_eco1,core_area_um2,6.34767e+06
 xcor_chip_eco1,die_area_um2,1.03813e+07
-xcor_chip_eco1,excepted_endpoints,594
+xcor_chip_eco1,excepted_endpoints,582
 xcor_chip_eco1,exceptions,16
-xcor_chip_eco1,hold_slack_ns,0.02614
+xcor_chip_eco1,hold_slack_ns,0.019804
 xcor_chip_eco1,max_delays_ns,7.5
 xcor_chip_eco1,period_ns,7.5
-xcor_chip_eco1,power_mw,172.796
-xcor_chip_eco1,setup_slack_ns,0.035355
+xcor_chip_eco1,power_mw,172.973
+xcor_chip_eco1,setup_slack_ns,0.378132
 xcor_chip_eco1,synth_cells,30047
-xcor_chip_eco1,timed_endpoints,52472
-xcor_chip_eco1,wire_length_um,3.2434e+06
+xcor_chip_eco1,timed_endpoints,52466
+xcor_chip_eco1,wire_length_um,3.23812e+06
 xcor_tile,bench_cycles,7249
 xcor_tile,bench_samples_per_kcycle,750
 xcor_tile,cell_area_um2,443826

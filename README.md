@@ -59,11 +59,16 @@ row. The chip's sign-off failed `electrical` on a delay-unit flop that drove
 335 fF against 300 fF and on a net at 2.546 ns of slew against 2.507 ns,
 which the chip's ECO steps had not buffered. They now buffer capacitance
 violators too, and run signoff_7 (runs/signoff_7.rst, commit a2fa045)
-rebuilt the chip from its first ECO step and ended `SIGNOFF PASS xcor_chip` with 30 checks (setup +0.376 ns, hold +0.034 ns, 172.78 mW), recorded in runs/signoff.csv. Timing with
-metal fill is not met: each tile alone under the chip's fill, which is not
-timing-aware over the tiles, misses setup by 0.155 ns at the slow corner on
-its reset path, now that fill timing reads the tile's SPEF at that corner's
-scale. ECO 1 is built on the mended chip but not signed off there.
+rebuilt the chip from its first ECO step and ended `SIGNOFF PASS xcor_chip` with 30 checks (setup +0.376 ns, hold +0.034 ns, 172.78 mW), recorded in runs/signoff.csv.
+There, each tile alone under the chip's metal fill missed setup by 0.155 ns
+at the slow corner on its reset path, because the fill over the tiles
+ignored the tile's timing. The chip's fill now keeps clear of the tile's
+clock network and of its nets under 1 ns, with a wider halo under 0.25 ns
+(doc/plan.rst, section Power and routing), and run signoff_8
+(runs/signoff_8.rst, commit e590c5d) filled the same chip and ECO 1 again
+and signed both off: `SIGNOFF PASS xcor_chip` (30 checks, figures as in
+signoff_7) and `SIGNOFF PASS xcor_chip_eco1` (31 checks), with fill timing
+passing at both (each tile alone +0.028 ns of slow setup under the fill).
 signoff/pending lists what is open.
 
 ### Release 1.2: ECO 1, constant row select (not released)
@@ -91,27 +96,29 @@ no change from either repair stage, and 59 antenna diodes. Its sign-off run
 had passed 26 checks, `frozen` among them, and failed `electrical` on the
 release nets that it inherits from that chip, when it was stopped. Rebuilt
 on the mended chip of run signoff_7 (`make eco1-gds` at a2fa045), the ECO
-routes to 0 markers and takes 54 antenna diodes, and its flow timing reads
-+0.378 ns setup and +0.020 ns hold; its sign-off run has not been made, so
-the figures below are signoff_6's flow and own-check figures.
+routes to 0 markers and takes 54 antenna diodes. Run signoff_8
+(runs/signoff_8.rst, commit e590c5d) filled it again with the fill that
+keeps clear of the tiles' critical wiring and ended `SIGNOFF PASS
+xcor_chip_eco1` with 31 checks, recorded in runs/signoff.csv.
 
-| ECO target | Value | Measured (run signoff_6) |
+| ECO target | Value | Measured (run signoff_8) |
 |---|---|---|
-| cells added | at most 862 (813 from the edit, up to 49 from repair and antennas) | 813 from the edit (the sign-off command's figure was not reached) |
-| cells removed | at most 8 (the old next-state logic of `read_data[6]`) | 8 from the edit |
-| cells moved | 0 | 0 (`frozen` passed) |
-| nets rerouted | at most 1,790 (1,090 touched by the edit, 642 release nets with Metal2 over a new pin, 58 for repair and antennas) | not reached |
-| chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % |
-| setup and hold | not negative | +0.405 ns setup, +0.032 ns hold in the flow; sign-off failed `electrical` |
-| timing with metal fill | not negative | chip +0.263 ns setup (func, slow); each tile alone -0.156 ns setup (u_tile3, slow) |
+| cells added | at most 862 (813 from the edit, up to 49 from repair and antennas) | 813 (`goals`) |
+| cells removed | at most 8 (the old next-state logic of `read_data[6]`) | 8 (`goals`) |
+| cells moved | 0 | 0 (`goals`, `frozen`) |
+| nets rerouted | at most 1,790 (1,090 touched by the edit, 642 release nets with Metal2 over a new pin, 58 for repair and antennas) | 1,737 (`goals`) |
+| chains | balanced within 1 % | 1,068 to 1,070 top flops, 0.19 % (`make chip-check` on the ECO) |
+| setup and hold | not negative | +0.378 ns setup, +0.020 ns hold at sign-off; flat timing +0.378 ns setup and +0.020 ns hold (shift, slow corner) |
+| power | at most 215.0 mW | 172.97 mW |
+| timing with metal fill | not negative | chip +0.245 ns setup (func, slow), +0.034 ns hold; each tile alone +0.028 ns setup (u_tile0, slow) |
 
 The rerouted-net target counts, beside the touched nets, the release nets
 that the router must lay again because a Metal2 wire of theirs passes over a
 new cell's pin (`flow/eco1/crossing.py`, after placement).
 
-signoff/pending lists what is open for the ECO: its sign-off on the mended
-chip, timing with metal fill, and chip-check's utilization window, which is
-a placement target and reads 69.8 % on the ECO's database, a routed chip.
+signoff/pending lists what is open for the ECO: chip-check's utilization
+window, which is a placement target and reads 69.8 % on the ECO's database,
+a routed chip.
 
 The table gives each target with its latest measured figure; runs/runs.rst
 lists the runs, and each run has its record there.
@@ -132,18 +139,17 @@ lists the runs, and each run has its record there.
 | die | square | 3,222 um square | signoff_7 | a2fa045 |
 | removed cells, every stage | 0 | 0 at every stage of both levels (`make removed-check`) | signoff_7 | a2fa045 |
 | static IR drop | 3 % per rail (2 % chip, 1 % tile) | tile 0.06 % (0.700 mV VDD, 0.656 mV VSS) on the grid with Metal5 straps; chip 0.71 % VDD (8.52 mV) and 0.52 % VSS (6.24 mV) fed at its supply pads; both levels add 0.717 % VDD (8.608 mV) and 0.477 % VSS (5.729 mV) (`make ir-sum`) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
-| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells | signoff_6, signoff_7 | 4c2b740, a2fa045 |
+| DRC, LVS, antennas | clean | tile clean; chip LVS clean, drc passes, antennas pass in the sign-off command and in `make antenna-strict`; the extra rules are left out at the chip, as at a release of over 10,000 cells; the chip's GDS with its present fill passed drc and `make antenna-strict` in signoff_8 | signoff_6, signoff_8 | 4c2b740, e590c5d |
 | benches | pass at both levels | tile 9 runs, chip 12 runs (17 items), also on both final netlists (18 gate-level items at the tile, 24 at the chip) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
 | coverage, lines and branches | 90 % at both levels | tile 100 % / 100 %, chip 100 % / 98.85 % | signoff_6, signoff_7 | 4c2b740, a2fa045 |
 | mutants | 85 % of 30, 70 % of 20 | tile 26 of 30 and 20 of 20; chip 26 of 30 and 16 of 20 | signoff_6, signoff_7 | 4c2b740, a2fa045 |
 | scan chains | 8 chains, shift through every chain | all 8 chip chains and the tile's 2 shift correctly through every gate on the final netlists (`make scan-shift-chip`, `scan-shift-tile`); chain lengths 1,044 to 1,045 top flops, 0.10 % apart (`make chip-check`) | signoff_6, signoff_7 | 4c2b740, a2fa045 |
 | power grid | partitions: grid on Metal5 and TopMetal1 | tile: Metal1 rails, Metal5 straps (1.6 um, each net every 37.8 um) and TopMetal1 straps; every cell row under a Metal5 strap of each net (`make tile-check`, target `grid`) | signoff_6 | 4c2b740 |
 | routing layers | signals on Metal1 to TopMetal1, TopMetal2 only for supplies and bond pads | 42,607 signal and clock nets of the routed chip: 419,233 segments and 356,999 vias, none above TopMetal1; 57 port pins on TopMetal2, each on its bond pad; 450,290 global-route guides, none above TopMetal1 (`make chip-check`) | signoff_7 | a2fa045 |
-| timing with metal fill | not negative | **not met**: each tile alone under the chip's fill, tied to ground, -0.155 ns setup at the slow corner (u_tile0 and u_tile3; +0.072 ns without fill); the chip with its timing-aware fill +0.242 ns setup and +0.035 ns hold (`make fill-timing`; signoff/pending) | signoff_7 | a2fa045 |
+| timing with metal fill | not negative | fill tied to ground: the chip +0.242 ns setup (func, slow) and +0.035 ns hold (fast); each tile alone under the fill over it +0.028 ns setup (u_tile0, slow; +0.072 ns without fill) and +0.098 ns hold (fast); flat +0.242 ns and +0.035 ns (`make fill-timing`) | signoff_8 | e590c5d |
 
-Open: timing with metal fill over the tiles (above), and ECO 1's sign-off on
-the mended chip. The chip has 119,064 cells as placed, against the estimate
-of about 84,000; the plan's size table gives the reasons.
+The chip has 119,064 cells as placed, against the estimate of about 84,000;
+the plan's size table gives the reasons.
 
 Known limitations, each with the run that measured it:
 
@@ -155,10 +161,10 @@ Known limitations, each with the run that measured it:
   10,000 cells (release_1_1).
 - The metal fill is not in the sign-off command's parasitics. With the
   timing-aware fill tied to ground, the chip keeps +0.242 ns of setup and
-  +0.035 ns of hold. Each tile alone misses setup by 0.155 ns under the fill
-  over it, which is not timing-aware (see Open). The kit's TopMetal1 fill is
-  not timing-aware either, and the Activ and GatPoly fill is not extracted
-  (signoff_7, `make fill-timing`).
+  +0.035 ns of hold, and each tile alone +0.028 ns of setup. The kit's
+  TopMetal1 fill is not timing-aware (without it the tile's worst path read
+  7 ps better in run fill_timing_3), and the Activ and GatPoly fill is not
+  extracted (signoff_8, `make fill-timing`).
 - The tile's worst setup path runs from `rst_n` through its reset buffers to a
   sweep register's clock gate, +0.094 ns at sign-off, and its clock-pin slew
   at the typical corner is 138.9 ps against the limit of 150 ps (signoff_6).
@@ -249,7 +255,7 @@ The chip testbench's twelve runs take about 198 s together in release 1.1 and
 | `make removed-check` | 0 removed cells at every stage of both levels |
 | `make tile-check`, `chip-check` | utilization, keep-outs, pin sides, macro orientation, chains, channels and routing layers, at the tile the Metal5 straps of the grid over every cell row, and at the chip the global-route guides and every routed signal wire |
 | `make images` | layout pictures from the GDS of each level |
-| `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell, and the metal fill of a small die passes the kit's filler rules |
+| `make chip-gds-selftest`, `chip-metal-fill-selftest` | the Activ and metal fill scripts stop on a die without a seal ring, the metal fill also on another top cell and on a tile keep-out for a layout without tiles, and the metal fill of a small die passes the kit's filler rules |
 | `make eco1-sources`, `eco1-gds` | ECO 1's patched sources and cases, and its stages from the routed chip to GDS |
 | `make signoff-eco1`, `signoff-eco1-scripts` | the sign-off command on ECO 1's configuration, and every own check on ECO 1's chip (`make signoff` runs them side by side as `signoff-eco1-layout-scripts`, all but the IR sum, and then `signoff-eco1-ir`, which reads the sign-off run's drop report) |
 | `make eco1-changed-slack` | func setup and hold slack at the row output registers, the ONE bit registers and `read_data[6]`, in the chip and ECO 1's, one session a corner |
