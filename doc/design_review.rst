@@ -77,10 +77,10 @@ recorded in ``runs/``.
        cycles after ``frame_start``, word 255
    * - 7
      - ``FRAME_LEN`` 0 defines no frame, above 2^23 sweeps an integrator can
-       wrap, and below 342 sweeps a full readout spans a swap unseen.
+       wrap, and a full readout of a short frame spans a swap unseen.
      - moderate
      - 23-bit ``FRAME_LEN`` with 0 stored as 1, ``FRAME_COUNT`` in ``STATUS``,
-       342 sweeps stated as the minimum for a full readout.
+       344 sweeps stated as the minimum for a full readout.
      - chip ``test=spi`` (``FRAME_LEN`` 0 and 0x7FFFFF) and ``test=swap_readout``
        (a burst across a swap seen by ``FRAME_COUNT``)
    * - 8

@@ -512,8 +512,8 @@ frames, or you stop the timer after the frame and read it at leisure.
    * - 344, minimum for a full readout
      - 1.321 ms at 25 MHz
      - interface specification, Reading a frame
-   * - 86, minimum for one tile of 256 words
-     - 0.33 ms
+   * - 88, minimum for one tile of 256 words
+     - 0.338 ms at 25 MHz
      - chip specification, Integrator banks and readout
 
 Starting and stopping

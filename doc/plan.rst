@@ -339,7 +339,8 @@ A full readout over SPI moves 1,024 words of 32 bits, which takes
 With the ``STATUS`` reads around the burst and the poll that finds the new
 count, a full readout can be confirmed within one frame only from 344 sweeps
 (1.321 ms, interface specification, Reading a frame). You read shorter frames
-in parts. One tile of 256 words takes 0.33 ms and fits from 86 sweeps.
+in parts. One tile's burst of 256 words takes 0.33 ms and is confirmed within
+one frame from 88 sweeps (0.338 ms).
 
 
 Frame timer, start and stop
